@@ -1,0 +1,135 @@
+Nerja-EGS design review
+=======================
+
+The plan was reviewed by reading, by reviewers who had only the hand-off sheet
+and the plan. Each finding below is a concrete case worked through the plan,
+with the fix that the Nerja-EGS specification now carries and the bench run or
+flow run that covers it. A second reading of the plan added cases S1 to S4,
+which changed the bank and tournament rules (win lookahead, ahead rule, hot-bank
+withhold, enqueue before APB). The bench runs are named as in the testbench's
+run table.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back requests and one bank winning every placement with a different flow: an entry held to write-back at P11 plus 2 leaves the fifth read without an entry, and its update is lost.
+     - high
+     - Write-through at the verdict's own edge unless a read takes the port. Port order: read, write-through, dirty write-back, APB, enqueue. Seven entries, at most two auxiliary, so the scheduler always finds one of its five.
+     - ``hot_bank``; the bank's free-entry assertion
+   * - R2
+     - Every backlogged flow in one bank at 260 M frames/s: the bank has no free port edges, and one enqueue FIFO stalls every bank.
+     - high
+     - A queue of four words per bank that merges words of one flow, credits per bank, ``enq_ready`` low only for a full target queue, and bank = (index + row) mod ``NUM_BANKS``.
+     - ``hot_bank``
+   * - R3
+     - One-row container under back-to-back requests: an enqueue or APB entry hit by every examination never writes back, so the next enqueue or APB access waits forever.
+     - high
+     - A dirty entry writes back at the next edge without a read, whatever is pending on it. A read that hits an auxiliary entry makes it a scheduler entry.
+     - ``one_row``
+   * - R4
+     - A flow empties with due 50 positions ahead and returns 39,000 positions later: a 16-bit modular compare makes it look far ahead. Period 0 and long-disabled flows wrap the same way.
+     - high
+     - Signed 24-bit compare. Entry rule on the first examination with frames. Lower bound now - 2^14 on a due grant. Periods below 1.0 invalid and counted.
+     - ``credit``
+   * - R5
+     - A container of 24 equal flows fully booked in rows of 16 and 8: each row gets half the positions, so the first row runs at 75%.
+     - medium
+     - Rule in the specification: no row booked above 1/rows of its container. The reference model checks it in every configuration.
+     - ``rotation`` (the check fails on the 24-flow case)
+   * - R6
+     - Sixteen-row container with pointer and rotation both stepping per placement: row 3 always starts at bank 3.
+     - medium
+     - The rotation steps once per pass of the scan pointer and wraps at ``NUM_BANKS``.
+     - ``rotation``
+   * - R7
+     - The winner filter dropped a flow whose win had not reached its bank, which capped one flow at one win in three.
+     - high
+     - Replaced by the win lookahead of S1. The cap is gone and the round trip is measured with ``LOOKAHEAD_OFF``.
+     - ``one_row``, ``latency``
+   * - R8
+     - Four banks of 2,300 cells in a 20 x 84 um channel fill it to 89%, the unit budgets summed to 42,800, and the corner quadrant sat at 15% against 67% in each arm.
+     - medium
+     - Six banks in each arm and four in the corner quadrant, channels sized from measured bank area at about 60% density, budgets that add up.
+     - trial placement, per-quadrant utilization in the run record
+   * - R9
+     - M6 and M8 are both horizontal, so without M7 straps the mesh reaches the lower grid only where straps happen to overlap.
+     - high
+     - Sparse M7 straps outside the bus corridors join M6 to M8.
+     - floorplan check (strap layers), grid and IR checks of the first full pass
+   * - R10
+     - An APB write is acknowledged, then a four-cycle core reset clears the acknowledge before ``pclk`` sees it, and the core performs the write again after reset.
+     - high
+     - Core reset stretched to 48 cycles. The bridge raises a request only while the synchronized reset flag is clear and ends a waiting access with ``apb_pslverr`` when it rises. The core ignores a request already high at its reset release.
+     - ``core_reset``
+   * - R11
+     - A flow with depth 1 wins and software writes depth 0 while the grant is in flight, so the verdict wraps the depth to 16,383.
+     - high
+     - Depth saturates at 0 and the event is counted. Software writes a depth only while the flow is disabled.
+     - ``races``
+   * - R12
+     - Core reset alone in mid-traffic, then an enqueue in the first cycle after reset lands in a word that software must reload.
+     - high
+     - ``enq_ready`` stays low after core reset until software enables the block.
+     - ``core_reset``
+   * - S1
+     - A 100G container with one row and one flow of period 1.0 on calendar slots 0 to 63. With requests two cycles apart the winner filter dropped the two examinations after each win, so the flow won 22 of 64 positions.
+     - high
+     - Each candidate carries its due, slack and backlog results for 0, 1 and 2 wins not yet applied, and the tournament picks the set that matches the recent winners (win lookahead). Every placement then sees every earlier one.
+     - ``one_row`` (all 64 positions to the flow), ``latency``
+   * - S2
+     - A row leaves its container and returns 40,000 positions later. The signed difference has wrapped to +25,541, so the backlogged flow waits 25 ms for a due grant. Shortening a period from 4,000 to 10 delays it by up to 4,000 positions.
+     - high
+     - Ahead rule: at every examination a due time more than one period ahead is set to now and written back. Ordinary grants never leave such a value.
+     - ``credit``
+   * - S3
+     - A container of 16 rows with one busy flow each in bank 5: bank 5 has no free port edge, its enqueue queue fills, ``enq_ready`` falls for every bank, and bank 5 keeps winning for up to 600 us. An APB access to bank 5 waits as long.
+     - high
+     - A bank whose queue is full, or whose APB access has waited 32 cycles, offers no candidate until it has room or the access completes. Due times are untouched, so credit is kept.
+     - ``hot_bank``
+   * - S4
+     - An enqueue of 3 frames waits in its bank's queue, software disables the flow and writes depth 0, and the APB write goes first, so the depth ends at 3 with no frames behind it.
+     - high
+     - An APB flow access completes after every enqueue word accepted before it, and ``enq_ready`` stays low while it is pending.
+     - ``races``
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 30 20
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - M1
+     - After power-up the active calendar is random and APB reached only the standby copy.
+     - While disabled, a write goes to both copies and a swap is immediate, with a done bit.
+     - ``calendar``
+   * - M2
+     - ``map_req_ready`` and ``enq_ready`` fall two to three edges after ``rst_n``.
+     - "In reset" means the synchronized reset in the specification and the bench.
+     - ``core_reset``
+   * - M3
+     - At 16 banks every flow id is valid, so an invalid-id test applies only below 16.
+     - Invalid slots and periods are tested at every size; invalid ids only at fewer banks.
+     - ``calendar``, ``credit``
+   * - M4
+     - The binary point of the slack was open.
+     - Slack is in whole positions, saturated at 4,095.
+     - ``random``
+   * - M5
+     - The station count read two ways.
+     - One station on each candidate and verdict bus; a second one would lengthen the round trip to 9.
+     - bus plan, ``latency``

@@ -1,0 +1,275 @@
+Nerja-EGS interface specification
+=================================
+
+This is what the mapper, the buffer manager and software see of the block. The
+rules behind it are in the Nerja-EGS specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     - core clock, core reset (active low)
+   * - ``map_req_valid``, ``map_req_ready``
+     - in, out
+     - 1
+     - clk
+     - position request handshake
+   * - ``map_req_data``
+     - in
+     - 24
+     - clk
+     - ``{req_pos[15:0], req_slot[7:0]}``
+   * - ``map_grant_valid``, ``map_grant_ready``
+     - out, in
+     - 1
+     - clk
+     - grant handshake
+   * - ``map_grant_data``
+     - out
+     - 20
+     - clk
+     - ``{kind[1:0], flow[11:0], req_pos[5:0]}``
+   * - ``enq_valid``, ``enq_ready``
+     - in, out
+     - 1
+     - clk
+     - enqueue handshake
+   * - ``enq_data``
+     - in
+     - 16
+     - clk
+     - ``{count[3:0], flow[11:0]}``, a count of 0 means 16 frames
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     -
+     - APB clock, APB reset (active low)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB3
+   * - ``apb_paddr``
+     - in
+     - 16
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - pclk
+     - APB3
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - APB3
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable, test mode (reset bypass)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     -
+     - scan chains (``scan_out`` is 0 until the chains are stitched)
+
+All handshakes transfer when valid and ready are high at a rising edge of
+``clk``. Valid and its data must stay stable until the transfer.
+
+Requests and grants
+-------------------
+
+- ``map_req_ready`` is low in reset, in the cycle after every accepted request,
+  and while the grant FIFO (eight grants) could not hold the grants in flight.
+- Every accepted request gives exactly one grant, and grants leave in request
+  order. Without back-pressure on ``map_grant_ready`` the grant is valid 10 cycles
+  after the request was taken.
+- ``req_pos`` must advance by one per request. A break is counted in
+  ``POS_BREAKS``; the grant is given as usual. ``req_pos[5:0]`` comes back in the
+  grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - Name
+     - flow
+   * - 0
+     - ``due``: a flow whose due time has come
+     - winner
+   * - 1
+     - ``excess``: no flow was due, the backlogged flow with the most slack
+     - winner
+   * - 2
+     - ``idle``: no backlogged flow in the window
+     - 0
+   * - 3
+     - ``idle_disabled``: calendar entry invalid, container disabled, or block disabled
+     - 0
+
+The choice of flow and kind follows the Nerja-EGS specification (Credit rules,
+Tournament) and the reference model. Each placement sees every earlier
+placement, so for the same requests and flow words the grants do not depend on
+request spacing, unless ``LOOKAHEAD_OFF`` is set.
+
+Enqueue
+-------
+
+A word adds ``count`` frames to the flow's depth, which saturates at 16,383. A
+saturation sets the flow's ``overflow`` flag and is counted in
+``DEPTH_OVERFLOWS``. A word for an invalid flow id (index ``NUM_BANKS`` or more)
+is dropped and counted in ``INVALID_ENQUEUES``.
+
+``enq_ready`` is low in reset, while the block is disabled, while an APB access
+to a flow word is pending, and while the skid buffer is full because the bank
+of its head word has four queued words that it has not yet applied. A bank
+applies its words at free port edges. A bank that keeps a full queue withholds
+its candidates until it has room, so the wait is short. Words for one flow are
+applied in the order they were accepted.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. An access to an unmapped address
+ends with ``apb_pslverr``. While the core is in reset, every access ends with
+``apb_pslverr`` and has no effect. An access holds ``apb_pready`` low until the
+core has performed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - [0] ``ENABLE``, [1] ``LOOKAHEAD_OFF``; 0 after core reset
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - [0] active calendar copy, [1] swap pending, [2] swap done (set when a swap takes effect, cleared by the next ``SWAP`` write)
+   * - 0x0008
+     - ``SWAP``
+     - WO
+     - writing 1 to [0] requests a calendar swap
+   * - 0x0010
+     - ``POS_BREAKS``
+     - RO
+     - [15:0] count, saturating
+   * - 0x0014
+     - ``DEPTH_UNDERFLOWS``
+     - RO
+     - [15:0] count, saturating
+   * - 0x0018
+     - ``DEPTH_OVERFLOWS``
+     - RO
+     - [15:0] count, saturating
+   * - 0x001C
+     - ``INVALID_PERIODS``
+     - RO
+     - [15:0] count, saturating
+   * - 0x0020
+     - ``INVALID_ENQUEUES``
+     - RO
+     - [15:0] count, saturating
+   * - 0x0040
+     - ``FLOW_ID``
+     - RW
+     - [11:0] flow id for ``FLOW_CMD``
+   * - 0x0044
+     - ``FLOW_CMD``
+     - WO
+     - 1: read the flow word, 2: masked write; the access completes when the bank has done it, and ends with ``apb_pslverr`` for an invalid id
+   * - 0x0048, 0x004C
+     - ``FLOW_WDATA_LO``, ``_HI``
+     - RW
+     - write data, bits 31:0 and 63:32
+   * - 0x0050, 0x0054
+     - ``FLOW_WMASK_LO``, ``_HI``
+     - RW
+     - write mask, a 1 writes the bit
+   * - 0x0058, 0x005C
+     - ``FLOW_RDATA_LO``, ``_HI``
+     - RO
+     - word of the last read
+   * - 0x0400 + 4c
+     - ``GROUP_CFG[c]``
+     - RW
+     - [7:0] base, [15:8] rows minus 1, [16] enable
+   * - 0x0600 + 4c
+     - ``GROUP_STATE[c]``
+     - RO
+     - [7:0] pointer, [11:8] rotation, [31:16] position count
+   * - 0x1000 + 4s
+     - ``CAL0[s]``
+     - RW
+     - calendar copy 0, slot s: [31] valid, [6:0] container
+   * - 0x1400 + 4s
+     - ``CAL1[s]``
+     - RW
+     - calendar copy 1, slot s
+
+The counters count from 0 after core reset. The SRAMs are not cleared by any
+reset: software writes every calendar slot, container and flow word it uses.
+
+Where requests meet
+-------------------
+
+Flow word. The scheduler's read, a verdict, an enqueue and an APB access can
+meet on one flow word.
+
+- Each placement sees the verdicts of every earlier placement.
+- An enqueue counts from the edge at which its bank applies it. A placement
+  whose bank read follows that edge sees the frames. The exact edge depends on
+  port traffic, so a test may only rely on it after the bank's queue has
+  drained.
+- An APB access to a flow word completes after every enqueue word accepted
+  before it, and ``enq_ready`` stays low while it is pending, so a depth write
+  never lands before an earlier enqueue of the same flow.
+- A masked write takes effect at one edge. Placements whose bank read follows
+  it see the new word; verdicts of earlier placements are applied to the new
+  word.
+- Software writes ``depth`` only while the flow is disabled. Otherwise a grant in
+  flight counts against the new depth (and is counted as an underflow if the
+  depth was 0).
+- A write that sets ``enable`` from 0 to 1 also sets ``empty``.
+
+Container word. The scheduler's update and an APB write of ``GROUP_CFG`` write
+disjoint bits, so neither is lost. A new configuration takes effect at the next
+placement of that container whose group-state read follows the write. The
+order between a write and a placement in flight is free.
+
+Calendar.
+
+- While the block is enabled, a write to the active copy ends with
+  ``apb_pslverr`` and no effect. Writes to the standby copy take effect at once.
+- While the block is disabled, a write to either copy writes both.
+- A swap requested while enabled takes effect at the next request for slot 0,
+  so a calendar cycle never mixes tables. ``STATUS`` shows it pending and then
+  done. A swap requested while disabled takes effect at once.
+- Reads of either copy are always allowed. The order between a read and a
+  request in flight is free.
+
+Registers and resets.
+
+- ``CTRL.ENABLE`` set to 0 makes every later request an ``idle_disabled`` grant
+  and holds ``enq_ready`` low. Placements already past P0 complete as usual.
+- The first access in the first ``pclk`` cycle after APB reset and the first
+  request and enqueue in the first ``clk`` cycle after core reset are handled as
+  in any other cycle: the request is answered with ``idle_disabled`` and the
+  enqueue waits for enable.

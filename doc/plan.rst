@@ -1,0 +1,414 @@
+Nerja-EGS specification
+=======================
+
+Nerja-EGS is the OSU egress scheduler of one 400G line of the fine-grain OTN edge
+chip. The mapper asks for every payload position in turn. For each position we
+look up its ODUflex container in the level-1 calendar, read one 16-flow window of
+that container from sixteen flow banks, and run a tournament among the sixteen
+candidates. The winner goes back to the mapper as a grant and back to its bank
+as a credit update. The chip carries two copies of the block, one per line.
+
+The block is flat, on ASAP7, with a core clock of 850 MHz (``clk``, 1.1765 ns),
+an APB clock of 100 MHz (``pclk``) asynchronous to it, about 48,000 cells and 19
+SRAM macros. Ports, registers and the ordering rules at each shared resource are
+given in the Nerja-EGS interface specification. The review of this plan is kept
+in the Nerja-EGS design review.
+
+Units and memories
+------------------
+
+Every unit is one module in one file. SRAMs, clock gates and synchronizers sit
+behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Macros
+   * - ``egs_req_front``
+     - request intake, position check, calendar and group-state sequencing, window broadcast
+     -
+   * - ``egs_calendar``
+     - ping-pong calendar, swap control, APB access
+     - 2 x fakeram7_256x32
+   * - ``egs_group_state``
+     - scan pointer, position count, rotation, base row, row count and enable per container
+     - 1 x fakeregfile_128x64
+   * - ``egs_bank`` (x ``NUM_BANKS``)
+     - flow word store, in-flight table, enqueue queue, port scheduler, credit evaluation and update
+     - 1 x fakeram_256x64 each
+   * - ``egs_station``
+     - one gated pipeline register on a candidate or verdict bus
+     -
+   * - ``egs_tournament``
+     - win lookahead, first due, most slack, idle
+     -
+   * - ``egs_grant_buf``
+     - grant FIFO and request credit
+     -
+   * - ``egs_enq``
+     - enqueue skid buffer and dispatch to the banks' queues
+     -
+   * - ``egs_apb_bridge``, ``egs_csr``
+     - APB3 slave on ``pclk`` with a four-phase handshake to ``clk``, registers and table access
+     -
+   * - wrappers
+     - ``egs_sram_256x64``, ``egs_sram_256x32``, ``egs_regfile_128x64``, ``egs_clock_gate``, ``egs_sync``, ``egs_reset_sync``
+     -
+
+Flows, banks and containers
+---------------------------
+
+A flow id is ``{row[7:0], index[3:0]}``. Its bank is ``(index + row) mod
+NUM_BANKS`` and its word address in that bank is ``row``, so one row holds
+exactly one flow per bank and ordinary numbering spreads over the banks. Ids
+with an index of ``NUM_BANKS`` or more are invalid. ``NUM_BANKS`` is 16, which
+makes every id valid.
+
+A container owns rows ``base`` to ``base + rows - 1`` (modulo 256). A window is
+one of its rows, that is the flows of that row in all banks. Software places a
+container's flows so that no row is booked above ``1/rows`` of the container's
+rate, because each row gets one placement per pass of the scan pointer. The
+reference model checks this rule in every test configuration.
+
+The flow word is 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - ``due``
+     - due time in container positions, unsigned 16.8 fixed point
+   * - 43:24
+     - ``period``
+     - rate period in container positions, unsigned 12.8; below 1.0 is invalid
+   * - 57:44
+     - ``depth``
+     - frames queued, 0 to 16,383
+   * - 58
+     - ``enable``
+     - the flow may be scheduled
+   * - 59
+     - ``empty``
+     - set when a grant empties the queue and when the flow is enabled
+   * - 60
+     - ``overflow``
+     - set when an enqueue saturates the depth
+   * - 63:61
+     - spare
+     - kept as written
+
+Due times count the container's own positions, so "now" for a flow is its
+container's position count, a 16-bit value that advances by one at each
+placement of the container.
+
+Placement pipeline
+------------------
+
+A placement starts at most every second cycle. The pipeline never stalls after
+the request is taken: ``map_req_ready`` is low when the grant FIFO could not
+hold every grant in flight. Stage numbers are clock edges after the request is
+taken at edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - P0
+     - request registered, position checked, ``map_req_ready`` low for the next cycle
+   * - P1
+     - calendar read of the active copy (swap applied first at slot 0)
+   * - P2
+     - group-state read of the container
+   * - P3
+     - window row, now and rotation registered and broadcast; pointer, count and rotation written back
+   * - P4
+     - bank SRAM read; in-flight table looked up by row
+   * - P5
+     - read data merged with the table, including an update applied at this edge
+   * - P6
+     - due, backlog and slack evaluated for 0, 1 and 2 wins not yet applied; candidate registered; examination write into the table
+   * - P7
+     - candidate station at the notch corner
+   * - P8
+     - tournament stage 1: lookahead select, first half of the two reductions
+   * - P9
+     - tournament stage 2: winner, grant and verdict registered
+   * - P10
+     - grant on ``map_grant_data``; verdict station
+   * - P11
+     - verdict applied in the bank's table and written through to its SRAM
+
+Request to grant is 10 cycles against the bound of 13. Bank read (P4) to
+verdict applied (P11) is 7 cycles against the bound of 9. Every placement,
+idle ones included, passes every stage and sends a verdict to every bank, so
+verdicts reach the banks in placement order.
+
+Timing of verdicts against reads: a read at P5 of placement *k* sees the
+verdict of placement *j* exactly when ``t(k) - t(j) >= 6``, where *t* is the
+cycle in which each request was taken. With requests two cycles apart, the two
+placements before *k* are therefore not yet seen by its bank.
+
+Group state and the front end
+-----------------------------
+
+The group-state word of container *c* holds its configuration, written by
+software, and its scan state, written by the scheduler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``base`` row
+   * - 15:8
+     - ``rows`` minus 1
+   * - 16
+     - ``enable``
+   * - 24:17
+     - scan ``pointer``
+   * - 40:25
+     - position ``count`` (now)
+   * - 44:41
+     - ``rotation``
+   * - 63:45
+     - spare, written as 0
+
+Each placement of an enabled container does the following with the word read at
+P2:
+
+- A pointer at or beyond ``rows`` is taken as 0, so a new row count takes effect
+  at the next placement.
+- The window row is ``base + pointer`` modulo 256, now is ``count``, and the
+  window starts at bank ``rotation``.
+- The pointer advances and wraps from ``rows - 1`` to 0. The rotation advances by
+  one, modulo ``NUM_BANKS``, each time the pointer wraps. The count advances by
+  one.
+- Pointer, count and rotation are written back at P3 with a write mask, so
+  software writes of the configuration bits never collide with them.
+
+A request whose calendar entry is invalid, whose container is disabled, or
+that arrives while the block is disabled, passes the pipeline without a bank
+read and ends as a grant of kind ``idle_disabled``. It does not advance any
+container.
+
+The position number of each request must be one more than the last (modulo
+2^16). The first request after core reset or after the block is enabled only
+sets the expected value. A break is counted in ``POS_BREAKS`` and the count
+restarts from the new value.
+
+Bank rules
+----------
+
+Every bank has a single-port SRAM of 256 words, an in-flight table of seven
+entries, and a queue of four enqueue words. Each entry holds a row, the newest
+word of that row, the count of placements that read it and whose verdict has
+not arrived, a dirty bit and an owner (scheduler or auxiliary).
+
+- Every placement with a window reads the bank's SRAM at P4. The table is
+  looked up by row at the same edge. On a hit the entry is taken; on a miss a
+  free entry is allocated and filled from the SRAM at P5. The entry then
+  belongs to the scheduler until its last verdict.
+- P5 merges the table's next value, so an update applied to the entry at the
+  merge edge is seen by that read. Forwarding takes one cycle.
+- The verdict of a placement is applied at P11 to the entry that placement
+  read, whether or not the bank won, and decrements its read count. When the
+  bank won, the new word is also written to the SRAM at the same edge, unless a
+  P4 read takes the port there. An entry left dirty is written back at the next
+  edge without a read.
+- The port serves, in order: the P4 read, the verdict's write-through, the
+  oldest dirty entry, an APB access, the head of the enqueue queue.
+- An enqueue or APB access that hits the table changes the entry and needs no
+  port. One that misses allocates an auxiliary entry and reads the SRAM. At most
+  two entries are auxiliary, so the scheduler always finds one of the five it
+  needs at a round trip of 7. A P4 read that hits an auxiliary entry makes it a
+  scheduler entry.
+- An entry is freed when it is clean and no verdict is pending on it.
+- Enqueue and APB changes wait for an edge at which the entry is neither being
+  filled, nor the target of a verdict, nor the target of an examination write.
+
+Hot bank. A bank whose enqueue queue is full, or whose APB access has waited 32
+cycles, offers no candidate until the queue has room or the access has
+completed. Its flows keep their due times and so keep their credit, while the
+missing wins free port edges for the waiting accesses.
+
+Credit rules
+------------
+
+Let ``d = due - now`` as a signed 24-bit difference in 1/256 positions and ``p``
+the period. An examination (P5 to P6) of an enabled flow with a valid period
+applies two rules and writes their result into the entry:
+
+- Entry rule: if ``empty`` is set and ``depth`` is not 0, ``empty`` is cleared,
+  and ``due`` is set to now unless ``0 <= d <= p``. Idle time therefore earns no
+  credit and a returning flow is not delayed.
+- Ahead rule: otherwise, if ``d > p``, ``due`` is set to now. Ordinary grants never
+  leave a due time more than one period ahead, so this value only appears after
+  a row left its container and came back, after a shorter period was written,
+  or after the difference wrapped.
+
+After these rules, ``e`` is the new difference. For ``m`` = 0, 1 and 2 the flow
+is due when ``e + m*p <= 0``, and its slack is ``e + m*p`` in whole positions
+(rounded down), 0 when due and saturated at 4,095. For ``n`` = 0, 1 and 2 the
+flow is backlogged when ``depth > n``. The candidate carries all six results,
+so the tournament can pick the set that matches the wins of this flow that the
+bank has not seen yet.
+
+A verdict that names the bank's flow as winner changes its word at P11:
+
+- Due grant: ``due := max(due, now - 2^14) + p`` (the maximum taken on the signed
+  difference), and one frame is taken. The lower bound keeps a backlogged flow
+  that was held back from wrapping its difference.
+- Excess grant: one frame is taken and ``due`` is kept.
+- Taking a frame from a depth of 0 leaves 0 and is counted (``DEPTH_UNDERFLOWS``).
+  A grant that leaves depth 0 sets ``empty``.
+
+A flow with a period below 1.0 is never a candidate, and each placement in
+which an enabled flow of that kind was examined is counted
+(``INVALID_PERIODS``). Disabled flows are never candidates and their words are
+never changed by the scheduler.
+
+Tournament
+----------
+
+Each candidate carries the bank's count (modulo 4) of verdicts applied at its
+merge edge. With the placement's own sequence number this gives the number
+``u`` (0 to 2) of earlier placements whose verdicts the bank has not seen. The
+tournament keeps the winner, bank, row and kind of the last two placements.
+For each candidate it counts the unseen wins of its flow (``n``) and the due
+ones among them (``m``), and takes ``due[m]``, ``slack[m]`` and ``backlog[n]``.
+This win lookahead makes every placement see every earlier one, so the result
+does not depend on request spacing, and one flow can win every placement. The
+``LOOKAHEAD_OFF`` control bit forces ``m = n = 0``. It exists to measure the
+bank round trip at the ports and is never set in service.
+
+Window order starts at the container's rotation and wraps over the
+``NUM_BANKS`` banks, that is a bank's rank is ``(bank - rotation) mod
+NUM_BANKS``. Among backlogged candidates, the first due one in window order wins
+a due grant. If none is due, the backlogged one with the most slack wins an
+excess grant, ties going to window order. Otherwise the position is idle fill.
+Disabled flows, invalid periods, disabled containers, invalid calendar entries
+and a disabled block never produce a candidate.
+
+Enqueue
+-------
+
+``egs_enq`` holds the port's words in a two-word skid buffer and sends each to
+its bank, one per cycle, against a credit of four queue places per bank. A
+bank's queue adds a word for a flow already queued to that entry (up to 255
+frames) and returns the credit at once. The bank applies the queue head at a
+free port edge. ``enq_ready`` is low only when the skid buffer is full, which
+happens when the bank of its head word has no credit, while the block is
+disabled or in reset, and while an APB flow access is pending.
+
+Clocks, resets and modes
+------------------------
+
+- ``clk`` and ``pclk`` are asynchronous. The bridge raises a request, which is
+  synchronized by two flops into ``clk``. The core performs the access once, on
+  the request's rising edge, and raises an acknowledge, synchronized back into
+  ``pclk``. The held address, write data and read data cross as qualified data.
+- Registers take a synchronous reset from a reset synchronizer per domain,
+  because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
+  reset comes straight from its port. "In reset" means the synchronized reset.
+- The core reset is stretched to at least 48 ``clk`` cycles so that the APB side
+  always sees it through its synchronizer. The bridge raises a request only
+  while that flag is clear, and ends a waiting access with ``apb_pslverr`` when
+  the flag rises. The core ignores a request that is already high when its reset
+  ends, until it falls.
+- Core reset alone flushes every pipeline, table and queue and drops requests in
+  flight. SRAM contents are kept but not trusted. The block comes out of reset
+  disabled: it answers requests with ``idle_disabled`` grants and holds
+  ``enq_ready`` low until software enables it, so depths are reloaded while the
+  buffer manager is quiet. An APB access to a core register ends with
+  ``apb_pslverr`` and no effect while the core is in reset.
+- APB reset alone ends any access in progress. An access that had reached the
+  core completes there once and its response is dropped. The scheduler keeps
+  running.
+- Full scan with 16 chains, none mixing clock domains and none ending on a
+  synchronizer's first stage. Clock gates are ASAP7 ICG cells with the test
+  enable on ``scan_en``. There are no multicycle paths inside ``clk``.
+- Mode ``func`` has ``scan_en`` and ``test_mode`` low. Mode ``shift`` has both high
+  and both clocks at 10 ns from the tester.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Design
+     - Bound
+     - Measured by
+   * - request to grant
+     - 10 cycles
+     - 13
+     - ``request_grant_cycles``, uncontended worst case
+   * - bank read to verdict applied
+     - 7 cycles
+     - 9
+     - ``bank_round_trip_cycles``
+   * - placements
+     - one per two cycles, 425 M/s
+     - 260 M/s needed
+     - ``cycles_per_kplacement``, at most 2,000
+
+The bank round trip is measured at the ports with ``LOOKAHEAD_OFF`` set. A single
+backlogged flow of a one-row container is due once and then not due. Two
+requests *s* cycles apart give a due grant and then an excess grant once the
+first verdict is seen by the second read, and two due grants before that. The
+smallest such *s* plus one is the round trip (6 + 1 = 7).
+
+Floorplan
+---------
+
+We size the outline from 52% utilization of the L-shaped core, counting standard
+cells and macros. The macros are 12,220 um2 (16 x 702, 2 x 351, 1 x 281). The
+line framer and the OSU mapper occupy the upper-right quarter of the bounding
+box, and the block wraps around their west and south sides. The die is a
+polygon, so rows and the grid stop at the notch edges. RTL freeze fixes the
+outline from the measured cell area.
+
+- Area is balanced over the three quadrants of the L. Six banks stand in the
+  north arm, six in the east arm and four in the corner quadrant along the west
+  and south edges. The calendar pair, the group-state macro, the front end and
+  the tournament sit at the notch corner next to the mapper pins. The enqueue
+  dispatch sits near the middle of the west edge and the APB bridge by the south
+  edge.
+- Each bank macro is unrotated or mirrored, so its M4 pins face a channel that
+  holds that bank's logic. A facing pair shares a channel of about 30 um.
+- The candidate buses leave the channels on M6 and M7 and run to the notch
+  corner through one station each. The verdict broadcast returns the same way.
+- Macros have a halo for pin access and taps, and sit flush with the core edge or
+  at least 14 um from it. Gaps too narrow for useful rows are blocked.
+- Power uses M1 and M2 rails, M5 straps across the rows and over the macros' M4
+  pins, M6 straps, sparse M7 straps outside the bus corridors to join M6 to M8,
+  and a mesh on M8 and M9 with the block's supply pins on M9. Signals stay on M1
+  to M7.
+- Static drop is held to 3% per rail, with 1.8 mW per 256x64, 1.0 mW per
+  256x32 and 1.2 mW for the 128x64 added to the macros. These powers are
+  assumed, because the SRAM models carry none, so the drop is an estimate.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Plan
+   * - Cells
+     - about 2,600 per bank (the table alone is about 530 flops), 6,400 for the rest
+   * - Clock
+     - 1,176 ps at SS 0.63 V 100 C with 5% OCV and 25 ps setup uncertainty; the SRAMs get a 10% derate because their views are typical only
+   * - Worst stages
+     - tournament stage 1, the bank merge (SRAM clock to output of 218 ps, 240 ps derated) and the bus runs of up to 200 um
+   * - Vt
+     - LVT by default, SLVT at most 28% of cells

@@ -1,0 +1,52 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BENCH_BUILD:-build/tb}
+mkdir -p "$build"
+
+# BUILD
+if ! verilator --binary --timing -j 4 -Wno-fatal --top-module nerja_egs_tb -f tb/nerja_egs_tb.f \
+    -Mdir "$build/obj" -o nerja_egs_tb > "$build/build.log" 2>&1; then
+  echo "testbench build failed, see $build/build.log"
+  exit 1
+fi
+
+# RUNS
+runs=(
+  "+test=workload"
+  "+test=latency"
+  "+test=hot_bank"
+  "+test=one_row"
+  "+test=credit"
+  "+test=rotation"
+  "+test=core_reset"
+  "+test=apb_reset"
+  "+test=races"
+  "+test=calendar"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+)
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  name=$(echo "${run//+/}" | tr ' =' ',=')
+  log="$build/${name//[=,]/_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/nerja_egs_tb" $run > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+  figures=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')
+  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    passed=$((passed + 1))
+    printf '%-24s PASS %6.2f s  %s\n' "$name" "$seconds" "$figures"
+  else
+    failed=$((failed + 1))
+    printf '%-24s FAIL %6.2f s  %s\n' "$name" "$seconds" "$(grep -m 1 'BENCH FAIL' "$log")"
+  fi
+done
+printf 'all runs %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,40 @@
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# MAP INTERFACE
+set map_inputs [get_ports {map_req_valid map_req_data* map_grant_ready}]
+set map_outputs [get_ports {map_req_ready map_grant_valid map_grant_data*}]
+set_input_delay {*}$outside -max 420 $map_inputs
+set_input_delay {*}$outside -min 0 $map_inputs
+set_output_delay {*}$outside -max 420 $map_outputs
+set_output_delay {*}$outside -min 0 $map_outputs
+
+# ENQUEUE INTERFACE
+set enq_inputs [get_ports {enq_valid enq_data*}]
+set enq_outputs [get_ports enq_ready]
+set_input_delay {*}$outside -max 590 $enq_inputs
+set_input_delay {*}$outside -min 0 $enq_inputs
+set_output_delay {*}$outside -max 590 $enq_outputs
+set_output_delay {*}$outside -min 0 $enq_outputs
+
+# APB INTERFACE
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 4500 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# SCAN INTERFACE
+# The tester takes a fifth of the clk period on each side of the scan ports.
+set scan_budget [expr {0.2 * [get_property [get_clocks clk] period]}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,5 @@
+set constraints_dir [file dirname [info script]]
+source $constraints_dir/clocks_shift.sdc
+source $constraints_dir/derates.sdc
+source $constraints_dir/interfaces.sdc
+source $constraints_dir/exceptions.sdc

@@ -1,0 +1,91 @@
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+foreach library [glob [file join $flow_root flow lib *.tcl]] {
+  source $library
+}
+
+# DESIGN AND INPUTS
+set design nerja_egs
+set platform_dir [env_or PLATFORM_DIR [file join [env_or FLOW_HOME /opt/orfs/flow] platforms asap7]]
+set netlist [env_or NETLIST [file join $flow_root build nerja_egs synth nerja_egs.v]]
+set sdc_file [env_or SDC_FILE [file join $flow_root constraints nerja_egs_func.sdc]]
+set layout_dir [env_or LAYOUT_DIR [file join $flow_root build nerja_egs]]
+set hook_dir [env_or HOOK_DIR ""]
+set threads [env_or THREADS 8]
+set_thread_count $threads
+
+# LIBRARIES
+set flavours [netlist_flavours $netlist]
+set corners {slow SS fast FF}
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+set bank_master fakeram_256x64
+set calendar_master fakeram7_256x32
+set group_state_master fakeregfile_128x64
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+set tap_master TAPCELL_ASAP7_75t_[lindex $flavours 0]
+set port_buffer BUFx2_ASAP7_75t_[lindex $flavours 0]
+set macro_power {fakeram_256x64 1.8e-3 fakeram7_256x32 1.0e-3 fakeregfile_128x64 1.2e-3}
+set supply_voltage 0.7
+set m8_resistance 8.4e-3   ;# ohm per square, from the extraction rules
+set m9_resistance 8.9e-3
+
+# OUTLINE
+# The notch is the upper right part of the bounding box, where the line
+# framer and the mapper sit.
+set die_width [env_or DIE_WIDTH 226.0]
+set die_height [env_or DIE_HEIGHT 226.0]
+set notch_width [env_or NOTCH_WIDTH 113.0]
+set notch_height [env_or NOTCH_HEIGHT 113.0]
+set core_margin 2.16       ;# a multiple of the row height and of the M4 pitch
+set site_width 0.054
+set row_height 0.27
+set macro_y_step 2.16      ;# keeps the macros' M4 pins on the M4 tracks
+
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [snap_down [expr {$die_width - $core_margin}] $site_width $core_left]
+set core_top [snap_down [expr {$die_height - $core_margin}] $row_height $core_bottom]
+set core_notch_x [snap_down [expr {$notch_x - $core_margin}] $site_width $core_left]
+set core_notch_y [snap_down [expr {$notch_y - $core_margin}] $row_height $core_bottom]
+
+# The outline is sized for this share of the L, standard cells and macros
+# together; a quadrant may exceed it by the margin.
+set planned_utilization 0.52
+set utilization_margin 0.08
+
+# MACROS
+set bank_width 16.72
+set bank_height 42.0
+set calendar_width 8.36
+set bank_channel 30.0      ;# logic of two facing banks at 60% density
+set calendar_channel 29.0  ;# front end and APB bridge
+set macro_halo 2.0
+set edge_keepout 14.0      ;# a macro is flush with the core edge or this far from it
+set narrow_gap 18.0        ;# gaps between macros under this are blocked
+set backing_gap 1.08       ;# four rows, blocked, between macros back to back
+set tap_distance 25.0      ;# within the kit's 30 um from cell to tap
+
+# PINS
+set pin_pitch 0.384        ;# eight M4 or M5 tracks
+set pin_depth 0.6
+set notch_pin_gap 0.096
+
+# ROUTING
+set signal_layers M1-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+
+# CLOCKS
+set macro_clock_pins {clk rclk wclk}
+set clock_buffers [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ [lindex $flavours 0]}]
+set clock_max_skew 25      ;# ps
+
+# PLACEMENT
+# The functional constraints hold scan_en low. The flow frees it, so that hold
+# repair covers the shift paths into the scan inputs too.
+set flow_free_ports {scan_en}
+set place_density 0.62
+set scan_chains 16
+set sync_patterns {*u_sync* *u_reset_sync* *_sync.*}
+set hold_margin 10         ;# ps, on top of the SDC's hold uncertainty

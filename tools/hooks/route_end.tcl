@@ -1,0 +1,2 @@
+# FAILING PATHS
+report_failing_paths -format tsv -max_count 100 -file [file join [stage_dir route] failing_paths.tsv]

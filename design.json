@@ -1,7 +1,6 @@
 {
   "top": "nerja_egs",
   "files": [
-    "rtl/egs_clock_gate.sv",
     "rtl/egs_sync.sv",
     "rtl/egs_reset_sync.sv",
     "rtl/egs_sram_256x64.sv",

@@ -50,15 +50,26 @@ module egs_apb_bridge (
 
     // HANDSHAKE
     logic access_phase;
-    logic waiting;
+    logic waiting;        // an APB access waits for the answer
     logic launch;
 
     assign access_phase = apb_psel & apb_penable & !apb_pready;
-    assign launch = access_phase & !waiting & !in_reset_synced & !ack_synced;
+    assign launch = access_phase & !prst & !waiting & !request & !ack_synced & !in_reset_synced;
 
+    // The APB reset leaves a raised request up until the core answers it, because a late
+    // answer would otherwise complete the next access in its place. Only the core reset
+    // clears it, and the core drops the request then anyway.
+    always_ff @(posedge pclk) begin
+        if (in_reset_synced || ack_synced) begin
+            request <= 1'b0;
+        end else if (launch) begin
+            request <= 1'b1;
+        end
+    end
+
+    // RESPONSE
     always_ff @(posedge pclk) begin
         if (prst) begin
-            request <= 1'b0;
             waiting <= 1'b0;
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
@@ -66,14 +77,16 @@ module egs_apb_bridge (
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
             if (waiting) begin
-                // A finished access wins over a reset flag seen in the same cycle.
-                if (ack_synced) begin
-                    request <= 1'b0;
+                // A master that leaves the access phase early was reset before this
+                // bridge saw it, so the answer is dropped. A finished access wins over a
+                // reset flag seen in the same cycle.
+                if (!access_phase) begin
+                    waiting <= 1'b0;
+                end else if (ack_synced) begin
                     waiting <= 1'b0;
                     apb_pready <= 1'b1;
                     apb_pslverr <= core_err;
                 end else if (in_reset_synced) begin
-                    request <= 1'b0;
                     waiting <= 1'b0;
                     apb_pready <= 1'b1;
                     apb_pslverr <= 1'b1;
@@ -82,7 +95,6 @@ module egs_apb_bridge (
                 apb_pready <= 1'b1;
                 apb_pslverr <= 1'b1;
             end else if (launch) begin
-                request <= 1'b1;
                 waiting <= 1'b1;
             end
         end
@@ -101,7 +113,7 @@ module egs_apb_bridge (
 
     // READ DATA
     always_ff @(posedge pclk) begin
-        if (waiting && ack_synced) begin
+        if (waiting && access_phase && ack_synced) begin
             apb_prdata <= core_rdata;
         end
     end

@@ -5,7 +5,6 @@ module egs_bank #(
 ) (
     input  logic        clk,
     input  logic        rst,
-    input  logic        scan_en,
 
     input  logic        win_valid,
     input  logic        win_read,
@@ -156,7 +155,6 @@ module egs_bank #(
     logic               p4_read;
     logic [ENTRIES-1:0] p4_select;
     logic [15:0]        p4_now;
-    logic               now_clock;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -172,15 +170,10 @@ module egs_bank #(
         end
     end
 
-    egs_clock_gate u_now_gate (
-        .clk     (clk),
-        .enable  (win_valid),
-        .scan_en (scan_en),
-        .gclk    (now_clock)
-    );
-
-    always_ff @(posedge now_clock) begin
-        p4_now <= win_now;
+    always_ff @(posedge clk) begin
+        if (win_valid) begin
+            p4_now <= win_now;
+        end
     end
 
     // RECORD FIFO
@@ -230,18 +223,12 @@ module egs_bank #(
     end
 
     for (genvar s = 0; s < RECORDS; s++) begin : g_record
-        logic    record_clock;
         record_t slot;
 
-        egs_clock_gate u_record_gate (
-            .clk     (clk),
-            .enable  (record_pop | record_load[s]),
-            .scan_en (scan_en),
-            .gclk    (record_clock)
-        );
-
-        always_ff @(posedge record_clock) begin
-            slot <= record_next[s];
+        always_ff @(posedge clk) begin
+            if (record_pop | record_load[s]) begin
+                slot <= record_next[s];
+            end
         end
 
         assign record[s] = slot;
@@ -313,16 +300,8 @@ module egs_bank #(
     assign backlog[2] = (eval_word.depth[13:2] != '0) | (&eval_word.depth[1:0]);
 
     // CANDIDATE
-    logic        cand_clock;
     logic        cand_valid;
     logic [43:0] cand_data;
-
-    egs_clock_gate u_cand_gate (
-        .clk     (clk),
-        .enable  (examine),
-        .scan_en (scan_en),
-        .gclk    (cand_clock)
-    );
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -334,8 +313,10 @@ module egs_bank #(
         end
     end
 
-    always_ff @(posedge cand_clock) begin
-        cand_data <= {vcount, slack_two, slack_one, slack_zero, backlog, due_flags};
+    always_ff @(posedge clk) begin
+        if (examine) begin
+            cand_data <= {vcount, slack_two, slack_one, slack_zero, backlog, due_flags};
+        end
     end
 
     assign cand = {cand_data, cand_valid};
@@ -492,20 +473,16 @@ module egs_bank #(
     end
 
     for (genvar s = 0; s < PLACES; s++) begin : g_place
-        logic       place_clock;
         logic [7:0] row;
         logic [7:0] count;
 
-        egs_clock_gate u_place_gate (
-            .clk     (clk),
-            .enable  (append_at[s] | merge_into[s]),
-            .scan_en (scan_en),
-            .gclk    (place_clock)
-        );
-
-        always_ff @(posedge place_clock) begin
-            row <= append_at[s] ? arrival_row : row;
-            count <= append_at[s] ? {3'b0, arrival_count} : merged_count[s][7:0];
+        always_ff @(posedge clk) begin
+            if (append_at[s]) begin
+                row <= arrival_row;
+                count <= {3'b0, arrival_count};
+            end else if (merge_into[s]) begin
+                count <= merged_count[s][7:0];
+            end
         end
 
         assign queue_row[s] = row;
@@ -530,7 +507,6 @@ module egs_bank #(
     logic       acc_open;
     logic       acc_perform;
     logic [5:0] acc_wait;
-    logic       rdata_clock;
 
     assign acc_pending = acc_active & !acc_served;
 
@@ -622,15 +598,10 @@ module egs_bank #(
         end
     end
 
-    egs_clock_gate u_rdata_gate (
-        .clk     (clk),
-        .enable  (acc_perform & !acc_write),
-        .scan_en (scan_en),
-        .gclk    (rdata_clock)
-    );
-
-    always_ff @(posedge rdata_clock) begin
-        acc_rdata <= access_word;
+    always_ff @(posedge clk) begin
+        if (acc_perform & !acc_write) begin
+            acc_rdata <= access_word;
+        end
     end
 
     // PORT SCHEDULE
@@ -766,20 +737,14 @@ module egs_bank #(
     // Fill, update bus and examined word never select the same entry at one edge,
     // so each word bit is a single AND-OR.
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-        logic       word_clock;
         flow_word_t word;
 
-        egs_clock_gate u_word_gate (
-            .clk     (clk),
-            .enable  (fill_select[i] | update_target[i] | exam_write[i]),
-            .scan_en (scan_en),
-            .gclk    (word_clock)
-        );
-
-        always_ff @(posedge word_clock) begin
-            word <= (sram_rdata & {64{fill_select[i]}}) |
-                    (update_word & {64{update_target[i]}}) |
-                    (exam_word & {64{exam_write[i]}});
+        always_ff @(posedge clk) begin
+            if (fill_select[i] | update_target[i] | exam_write[i]) begin
+                word <= (sram_rdata & {64{fill_select[i]}}) |
+                        (update_word & {64{update_target[i]}}) |
+                        (exam_word & {64{exam_write[i]}});
+            end
         end
 
         assign entry_word[i] = word;

@@ -4,7 +4,6 @@ module egs_tournament #(
 ) (
     input  logic                    clk,
     input  logic                    rst,
-    input  logic                    scan_en,
     input  logic                    lookahead_off,
 
     input  logic                    plc_valid,
@@ -176,6 +175,9 @@ module egs_tournament #(
     end
 
     // Most slack in pairs, ties to the lower rank
+    // Eligibility is compared apart from the slack and ahead of it. A station that has
+    // never held a valid candidate keeps unwritten data, which one wide compare would
+    // turn into an unknown winner in four-state simulation.
     logic [PAIRS-1:0] pair_eligible;
     logic [11:0]      pair_slack [PAIRS];
     logic [PAIRS-1:0] pair_late;
@@ -185,9 +187,10 @@ module egs_tournament #(
         localparam int LOWER = 2 * p;
 
         if (LOWER + 1 < NUM_BANKS) begin : g_two
-            wire [13:0] lower_key = {eligible[LOWER], slack[LOWER], !late[LOWER]};
-            wire [13:0] upper_key = {eligible[LOWER + 1], slack[LOWER + 1], !late[LOWER + 1]};
-            wire        upper = upper_key > lower_key;
+            wire [12:0] lower_rank = {slack[LOWER], !late[LOWER]};
+            wire [12:0] upper_rank = {slack[LOWER + 1], !late[LOWER + 1]};
+            wire        upper = (eligible[LOWER] != eligible[LOWER + 1]) ? eligible[LOWER + 1]
+                                                                          : upper_rank > lower_rank;
 
             logic        eligible_q;
             logic [11:0] slack_q;
@@ -240,18 +243,19 @@ module egs_tournament #(
     end
 
     // Every pair of pairs compared at once
-    logic [13:0]      pair_key [PAIRS];
+    logic [12:0]      pair_rank [PAIRS];
     logic [PAIRS-1:0] pair_ahead [PAIRS];
     logic [PAIRS-1:0] pair_best;
     logic [3:0]       slack_bank;
 
     always_comb begin
         for (int p = 0; p < PAIRS; p++) begin
-            pair_key[p] = {pair_eligible[p], pair_slack[p], !pair_late[p]};
+            pair_rank[p] = {pair_slack[p], !pair_late[p]};
         end
         for (int p = 0; p < PAIRS; p++) begin
             for (int q = 0; q < PAIRS; q++) begin
-                pair_ahead[p][q] = (p < q) && pair_key[p] >= pair_key[q];
+                pair_ahead[p][q] = (p < q) && ((pair_eligible[p] != pair_eligible[q]) ? pair_eligible[p]
+                                                                                      : pair_rank[p] >= pair_rank[q]);
             end
         end
         for (int p = 0; p < PAIRS; p++) begin
@@ -329,24 +333,17 @@ module egs_tournament #(
 
     // History moves at the P9 edge of every placement, which is the P7 edge of the next
     // one at the closest request spacing.
-    logic history_clk;
-
-    egs_clock_gate u_history_gate (
-        .clk     (clk),
-        .enable  (p8_valid || rst),
-        .scan_en (scan_en),
-        .gclk    (history_clk)
-    );
-
-    always_ff @(posedge history_clk) begin
-        history_due <= {history_due[0], due_grant};
-        history_bank[0] <= win_bank;
-        history_bank[1] <= history_bank[0];
-        history_row[0] <= p8_row;
-        history_row[1] <= history_row[0];
+    always_ff @(posedge clk) begin
+        if (p8_valid) begin
+            history_due <= {history_due[0], due_grant};
+            history_bank[0] <= win_bank;
+            history_bank[1] <= history_bank[0];
+            history_row[0] <= p8_row;
+            history_row[1] <= history_row[0];
+        end
         if (rst) begin
             history_won <= 2'd0;
-        end else begin
+        end else if (p8_valid) begin
             history_won <= {history_won[0], won};
         end
     end

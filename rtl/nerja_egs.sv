@@ -217,7 +217,6 @@ module nerja_egs #(
     ) u_bank_``b ( \
         .clk              (clk), \
         .rst              (rst), \
-        .scan_en          (scan_en), \
         .win_valid        (win_valid), \
         .win_read         (win_read), \
         .win_row          (win_row), \
@@ -245,7 +244,6 @@ module nerja_egs #(
     egs_station #(.WIDTH(44)) u_cand_station_``b ( \
         .clk       (clk), \
         .rst       (rst), \
-        .scan_en   (scan_en), \
         .in_valid  (bank_cand_``b[0]), \
         .in_data   (bank_cand_``b[44:1]), \
         .out_valid (cand_bus[45*(b)]), \
@@ -255,7 +253,6 @@ module nerja_egs #(
     egs_station #(.WIDTH(6)) u_verdict_station_``b ( \
         .clk       (clk), \
         .rst       (rst), \
-        .scan_en   (scan_en), \
         .in_valid  (verdict[0]), \
         .in_data   (verdict[6:1]), \
         .out_valid (bank_verdict_``b[0]), \
@@ -300,7 +297,6 @@ module nerja_egs #(
     egs_tournament #(.NUM_BANKS(NUM_BANKS)) u_tournament (
         .clk           (clk),
         .rst           (rst),
-        .scan_en       (scan_en),
         .lookahead_off (lookahead_off),
         .plc_valid     (plc_valid),
         .plc_read      (plc_read),

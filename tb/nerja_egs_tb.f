@@ -1,4 +1,3 @@
-rtl/egs_clock_gate.sv
 rtl/egs_sync.sv
 rtl/egs_reset_sync.sv
 rtl/egs_sram_256x64.sv
@@ -18,6 +17,5 @@ rtl/nerja_egs.sv
 macros/fakeram_256x64.v
 macros/fakeram7_256x32.v
 macros/fakeregfile_128x64.v
-tb/cells/ICGx2_ASAP7_75t_L.v
 model/egs_model_pkg.sv
 tb/nerja_egs_tb.sv

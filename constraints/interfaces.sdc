@@ -38,3 +38,8 @@ set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The scan enable is held by case analysis in each mode, but the layout flow
+# frees it so that hold repair covers the shift paths; it then needs a budget.
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -39,6 +39,25 @@ proc swap_scan_flops {scan_enable} {
     incr swapped
   }
   puts "scan: swapped $swapped flops"
+
+  # Clock gates come from synthesis with their test enable tied low; in shift
+  # mode they must pass the clock, so SE goes to scan_en as well.
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_pin [$inst findITerm SE]
+    set tie_net [$test_pin getNet]
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    if {$tie_net ne "NULL"} {
+      drop_unused_tie $tie_net
+    }
+    incr gates
+  }
+  puts "scan: $gates clock gates take scan_en"
+
   if {$left ne {}} {
     error "scan: no scan twin for [lsort -unique $left]"
   }

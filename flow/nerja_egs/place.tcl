@@ -21,6 +21,7 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement
 check_placement -verbose
+check_design
 
 # REPORTS
 estimate_parasitics -placement

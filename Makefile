@@ -1,0 +1,47 @@
+BUILD_DIR := build/nerja_egs
+SDC_FUNC := constraints/nerja_egs_func.sdc
+
+# DESIGN
+# The top and the RTL come from design.json, or from rtl/ while that file is missing.
+design_key = $(shell python3 -c 'import json; value = json.load(open("design.json")).get("$(1)") or ""; print(value if isinstance(value, str) else " ".join(value))' 2>/dev/null)
+DESIGN_TOP := $(or $(call design_key,top),nerja_egs)
+DESIGN_FILES := $(or $(call design_key,files),$(wildcard rtl/*.sv))
+DESIGN_INC := $(call design_key,inc)
+DESIGN_DEFINES := $(call design_key,defines)
+DESIGN_MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+DESIGN_CLOCKS := clk pclk
+
+.DEFAULT_GOAL := synth
+.PHONY: test ci clean
+
+include $(sort $(wildcard tools/*.mk))
+
+# CHECKS
+SIGNOFF_JOBS ?= 8
+
+test:
+	signoff run signoff/nerja_egs.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
+
+# The gate for every landing: sign-off of the sources, the flow through
+# placement, equivalence of the placed netlist, early sign-off of the placed
+# layout and the floorplan check. Every step runs; the last line counts them.
+CI_STEPS := test synth place equiv_placed early layout_check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== ci step $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== ci step $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+equiv_placed: $(BUILD_DIR)/place/$(DESIGN_TOP).odb
+	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD_DIR)/place/$(DESIGN_TOP).v
+
+early: $(BUILD_DIR)/place/$(DESIGN_TOP).odb
+	signoff run signoff/nerja_egs.toml --early $(BUILD_DIR)/place/$(DESIGN_TOP).def -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+clean:
+	rm -rf $(BUILD_DIR)

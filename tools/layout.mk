@@ -82,7 +82,9 @@ $(LAYOUT_DIR)/%/$(DESIGN_TOP).odb: $(LAYOUT_DIR)/%/inputs.sha256
 	status=$$?; \
 	echo "wall time $$(( $$(date +%s) - start )) s" >> $(@D)/$*.log; \
 	grep -h -e "^Error" -e "ERROR" -e "^wns_" -e "^tns_" -e "Percentage drop" -e "wall time" $(@D)/$*.log; \
-	if [ $$status -ne 0 ] || [ ! -f $@ ]; then rm -f $@; exit 1; fi
+	if [ $$status -ne 0 ] || [ ! -f $@ ]; then rm -f $@; exit 1; fi; \
+	if grep -E "WARNING STA-[0-9]+.*(not found|matched no|no objects)" $(@D)/$*.log; then \
+		echo "$*: a constraint names nothing"; rm -f $@; exit 1; fi
 	$(call layout_image,$(@D)/$(DESIGN_TOP).def,$(@D)/$(DESIGN_TOP).png)
 
 # The finish stage also merges the cells' and macros' layouts into the GDS.

@@ -16,13 +16,14 @@ flow_source $platform_dir/setRC.tcl
 
 # CELL CHOICE
 # Thin cells crowd the router. Only flops with a scan twin (SDFH, SDFL) are allowed,
-# because scan is swapped in after the floorplan. Scan flops and clock gates come in
-# only by that swap or by instantiation.
+# because scan is swapped in after the floorplan. Scan flops come in only by that
+# swap; clock gates only as the one gate cell named for clock gating below.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
-    SDF* ICG*
+    SDF*
 }
+set_dont_use [get_lib_cells -quiet {ICGx1_* ICGx2p67DC_* ICGx3_* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2_ASAP7_75t_SL}]
 
 # LAYOUT ESTIMATE
 # SLVT costs leakage, and its share of cells is bounded in the specification.
@@ -45,10 +46,10 @@ foreach define $env(DESIGN_DEFINES) {
 read_rtl -top $top {*}$options {*}$env(DESIGN_FILES)
 link_design
 
-# Clock gates that the RTL places stay, also those that a constant holds open.
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-puts "keeping [llength $clock_gates] instantiated clock gates"
-set_dont_touch $clock_gates
+# CLOCK GATING
+# Register enables of eight bits or more become ICG cells. Their test enable is
+# tied low here and taken to scan_en when the layout swaps in the scan flops.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 

@@ -27,28 +27,28 @@ module egs_enq #(
     localparam int DEPTH = 2;
 
     typedef struct packed {
+        logic [3:0] count;      // 0 stands for 16
         logic [7:0] row;
-        logic [4:0] count;
-        logic [3:0] bank;
+        logic [3:0] index;
     } enq_word_t;
 
+    function automatic logic [3:0] bank_of(input logic [7:0] row, input logic [3:0] index);
+        logic [8:0] sum;
+        sum = {1'b0, row} + {5'b0, index};
+        bank_of = 4'(int'(sum) % NUM_BANKS);
+    endfunction
+
     // INTAKE
-    logic [3:0] in_index;
-    logic [7:0] in_row;
-    logic [8:0] in_bank_sum;
+    // The word is stored as it arrives and decoded behind the skid registers, because
+    // the simulator can leave a net fed by enq_data alone at its time-zero value when the
+    // testbench drives the port through a virtual interface.
+    enq_word_t  in_word;
     logic       in_id_valid;
     logic       accept;
     logic       take;
-    enq_word_t  in_word;
 
-    assign in_index = enq_data[3:0];
-    assign in_row = enq_data[11:4];
-    assign in_id_valid = int'(in_index) < NUM_BANKS;
-    assign in_bank_sum = {1'b0, in_row} + {5'b0, in_index};
-
-    assign in_word.row = in_row;
-    assign in_word.count = (enq_data[15:12] == 4'd0) ? 5'd16 : {1'b0, enq_data[15:12]};
-    assign in_word.bank = 4'(int'(in_bank_sum) % NUM_BANKS);
+    assign in_word = enq_data;
+    assign in_id_valid = int'(in_word.index) < NUM_BANKS;
 
     assign accept = enq_valid & enq_ready;
     assign take = accept & in_id_valid;
@@ -61,9 +61,19 @@ module egs_enq #(
     enq_word_t    skid_next [DEPTH];
     logic         dispatch;
 
+    logic [3:0]   skid_bank [DEPTH];
+    logic [3:0]   skid_next_bank [DEPTH];
+
     logic [2:0]   credit [NUM_BANKS];
     logic [2:0]   credit_next [NUM_BANKS];
     logic [NUM_BANKS-1:0] has_credit;
+
+    always_comb begin
+        for (int k = 0; k < DEPTH; k++) begin
+            skid_bank[k] = bank_of(skid[k].row, skid[k].index);
+            skid_next_bank[k] = bank_of(skid_next[k].row, skid_next[k].index);
+        end
+    end
 
     always_comb begin
         for (int b = 0; b < NUM_BANKS; b++) begin
@@ -71,7 +81,7 @@ module egs_enq #(
         end
     end
 
-    assign dispatch = (fill != 2'd0) & has_credit[skid[0].bank];
+    assign dispatch = (fill != 2'd0) & has_credit[skid_bank[0]];
     assign fill_kept = fill - {1'b0, dispatch};
     assign fill_next = fill_kept + {1'b0, take};
 
@@ -103,7 +113,7 @@ module egs_enq #(
     always_comb begin
         for (int b = 0; b < NUM_BANKS; b++) begin
             credit_next[b] = credit[b]
-                           - {2'b0, dispatch && skid[0].bank == 4'(b)}
+                           - {2'b0, dispatch && skid_bank[0] == 4'(b)}
                            + {2'b0, credit_pop[b]}
                            + {2'b0, credit_merge[b]};
         end
@@ -128,8 +138,8 @@ module egs_enq #(
                 drained[b] <= 1'b1;
             end else begin
                 drained[b] <= credit_next[b] == 3'(CREDITS)
-                            && !(fill_next > 2'd0 && skid_next[0].bank == 4'(b))
-                            && !(fill_next > 2'd1 && skid_next[1].bank == 4'(b));
+                            && !(fill_next > 2'd0 && skid_next_bank[0] == 4'(b))
+                            && !(fill_next > 2'd1 && skid_next_bank[1] == 4'(b));
             end
         end
     end
@@ -141,7 +151,7 @@ module egs_enq #(
             invalid_enq <= 1'b0;
         end else begin
             for (int b = 0; b < NUM_BANKS; b++) begin
-                push[b] <= dispatch && skid[0].bank == 4'(b);
+                push[b] <= dispatch && skid_bank[0] == 4'(b);
             end
             invalid_enq <= accept & !in_id_valid;
         end
@@ -150,7 +160,7 @@ module egs_enq #(
     always_ff @(posedge clk) begin
         if (dispatch) begin
             push_row <= skid[0].row;
-            push_count <= skid[0].count;
+            push_count <= (skid[0].count == 4'd0) ? 5'd16 : {1'b0, skid[0].count};
         end
     end
 

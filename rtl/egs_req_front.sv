@@ -4,6 +4,7 @@ module egs_req_front #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_registered,
     input  logic        enable,
 
     input  logic        map_req_valid,
@@ -46,7 +47,9 @@ module egs_req_front #(
     logic        armed;
     logic        check;
 
-    assign map_req_ready = !rst && req_credit && !taken;
+    // The ready output is gated by the registered reset rather than by rst, whose
+    // test-mode bypass would make a combinational path from rst_n to the port.
+    assign map_req_ready = !rst_registered && req_credit && !taken;
     assign req_accept = map_req_valid && map_req_ready;
 
     wire enable_rise = enable && !enable_seen;

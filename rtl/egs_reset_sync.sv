@@ -5,7 +5,8 @@ module egs_reset_sync #(
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
-    output logic rst
+    output logic rst,
+    output logic rst_registered    // the synchronized reset, never bypassed
 );
 
     localparam int COUNT_WIDTH = (HOLD_CYCLES > 0) ? $clog2(HOLD_CYCLES + 1) : 1;
@@ -37,7 +38,23 @@ module egs_reset_sync #(
         end
     end
 
+    // BYPASS
     // Test mode takes the reset straight from the port so the tester controls it.
-    assign rst = test_mode ? !rst_n_in : rst_held;
+    // The bypass is a kept AND cell, so that holding test_mode low cuts the raw
+    // reset off structurally; a mux merged into later logic would let it reach
+    // every register in the netlist, and the crossing check would see that.
+    logic rst_asserted;
+    logic bypass;
+
+    assign rst_asserted = !rst_n_in;
+
+    AND2x2_ASAP7_75t_L u_bypass_gate (
+        .A (test_mode),
+        .B (rst_asserted),
+        .Y (bypass)
+    );
+
+    assign rst = bypass | (rst_held & !test_mode);
+    assign rst_registered = rst_held;
 
 endmodule

@@ -42,20 +42,23 @@ module nerja_egs #(
 
     // RESETS
     logic rst;
+    logic rst_registered;
     logic prst;
 
     egs_reset_sync #(.HOLD_CYCLES(48)) u_reset_sync_core (
-        .clk       (clk),
-        .rst_n_in  (rst_n),
-        .test_mode (test_mode),
-        .rst       (rst)
+        .clk            (clk),
+        .rst_n_in       (rst_n),
+        .test_mode      (test_mode),
+        .rst            (rst),
+        .rst_registered (rst_registered)
     );
 
     egs_reset_sync #(.HOLD_CYCLES(0)) u_reset_sync_apb (
-        .clk       (pclk),
-        .rst_n_in  (presetn),
-        .test_mode (test_mode),
-        .rst       (prst)
+        .clk            (pclk),
+        .rst_n_in       (presetn),
+        .test_mode      (test_mode),
+        .rst            (prst),
+        .rst_registered ()    // the APB side gates no output by it
     );
 
     // CONTROL
@@ -94,6 +97,7 @@ module nerja_egs #(
     egs_req_front #(.NUM_BANKS(NUM_BANKS)) u_front (
         .clk            (clk),
         .rst            (rst),
+        .rst_registered (rst_registered),
         .enable         (enable),
         .map_req_valid  (map_req_valid),
         .map_req_ready  (map_req_ready),

@@ -1,3 +1,4 @@
+tb/cells/AND2x2_ASAP7_75t_L.v
 rtl/egs_sync.sv
 rtl/egs_reset_sync.sv
 rtl/egs_sram_256x64.sv

@@ -15,6 +15,7 @@ DESIGN_CLOCKS := clk pclk
 .PHONY: test ci clean
 
 include $(sort $(wildcard tools/*.mk))
+include scripts/checks.mk
 
 # CHECKS
 SIGNOFF_JOBS ?= 8

@@ -23,7 +23,11 @@ proc draw_layout {} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
   }
-  save_image -resolution [expr {$height / 1000.0}] $png
+  set pixels 1000
+  if {[info exists ::env(LAYOUT_PIXELS)]} {
+    set pixels $::env(LAYOUT_PIXELS)
+  }
+  save_image -resolution [expr {$height / double($pixels)}] $png
   puts "image: $png"
 }
 

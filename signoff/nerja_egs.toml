@@ -44,3 +44,31 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the two byte-address bits are not decoded"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+to = ["u_reset_sync_core.u_sync.first_stage", "u_reset_sync_apb.u_sync.first_stage"]
+reason = "each raw reset enters its domain only through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_csr.core_ack", "u_reset_sync_core.rst_held"]
+reason = "the four-phase request and acknowledge of the APB bridge, and the core reset flag seen by the bridge, each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.core_write", "u_apb_bridge.core_addr", "u_apb_bridge.core_wdata"]
+reason = "held in pclk flops while the request is high; the core captures them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.core_rdata", "u_csr.core_err"]
+reason = "held by the core while the acknowledge is high; the bridge captures them only after the synchronized acknowledge rises"

@@ -11,7 +11,8 @@ file mkdir [stage_dir cts]
 set_wire_rc -clock -layer M5
 set detached [detach_macro_clocks $macro_clock_pins]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -sink_clustering_size $clock_leaf_sinks \
+  -sink_clustering_max_diameter $clock_leaf_diameter
 attach_macro_clocks $detached
 set_propagated_clock [all_clocks]
 

@@ -7,6 +7,10 @@ read_verilog $netlist
 link_design $design
 read_constraints
 run_hook floorplan_start
+
+# The reset bypass cells keep the raw resets off every register while
+# test_mode is held low, so repair must neither remove nor restructure them.
+set_dont_touch [get_cells -quiet *u_bypass_gate]
 file mkdir [stage_dir floorplan]
 
 # OUTLINE

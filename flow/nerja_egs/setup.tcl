@@ -80,6 +80,11 @@ set supply_layers {M8 M9}
 set macro_clock_pins {clk rclk wclk}
 set clock_buffers [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ [lindex $flavours 0]}]
 set clock_max_skew 25      ;# ps
+# Leaves of 64 sinks left 15 register clock pins at 73 ps of slew at the
+# typical corner, over the 60 ps that sign-off allows; smaller, tighter
+# clusters keep every leaf's slew well inside it.
+set clock_leaf_sinks 24
+set clock_leaf_diameter 40 ;# um
 
 # PLACEMENT
 # The functional constraints hold scan_en low. The flow frees it, so that hold

@@ -46,6 +46,10 @@ foreach define $env(DESIGN_DEFINES) {
 read_rtl -top $top {*}$options {*}$env(DESIGN_FILES)
 link_design
 
+# The reset bypass cells that the RTL places stay as they are, so that case
+# analysis on test_mode cuts the raw resets off structurally.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AND2x2_ASAP7_75t_L"]
+
 # CLOCK GATING
 # Register enables of eight bits or more become ICG cells. Their test enable is
 # tied low here and taken to scan_en when the layout swaps in the scan flops.

@@ -1,0 +1,46 @@
+# ROUTED LAYOUT CHECKS
+BUILD_DIR ?= build/nerja_egs
+DESIGN_TOP ?= nerja_egs
+SDC_FUNC ?= constraints/nerja_egs_func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECK_THREADS ?= 4
+ROUTED_DEF ?= $(BUILD_DIR)/finish/$(DESIGN_TOP).def
+ROUTED_NETLIST ?= $(BUILD_DIR)/finish/$(DESIGN_TOP).v
+
+routed_check_settings = PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_DEF=$(abspath $(ROUTED_DEF)) \
+	ROUTED_NETLIST=$(abspath $(ROUTED_NETLIST)) SDC_FILE=$(abspath $(SDC_FUNC)) THREADS=$(CHECK_THREADS)
+
+.PHONY: bus_plan bus_plan_doc clock_report
+
+# BUS PLAN
+BUS_PLAN_DIR ?= $(CHECKS_DIR)/bus_plan
+BUS_PLAN_DOC ?= doc/bus_plan.rst
+
+$(BUS_PLAN_DIR)/bus_plan.csv: $(ROUTED_DEF) $(ROUTED_NETLIST) $(wildcard constraints/*.sdc) scripts/bus_plan.tcl
+	@mkdir -p $(@D)
+	env $(routed_check_settings) REPORT_DIR=$(abspath $(@D)) \
+		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/bus_plan.tcl > $(@D)/bus_plan.log 2>&1 \
+		|| { grep -e FAIL -e Error $(@D)/bus_plan.log | head -20; rm -f $@; exit 1; }
+
+bus_plan: $(BUS_PLAN_DIR)/bus_plan.csv
+	python3 scripts/check_bus_plan.py --csv $< --doc $(BUS_PLAN_DOC)
+
+bus_plan_doc: $(BUS_PLAN_DIR)/bus_plan.csv
+	python3 scripts/check_bus_plan.py --csv $< --doc $(BUS_PLAN_DOC) --write
+
+# CLOCK SKEW
+# The report runs every time, so that a bound given on the command line is applied.
+CLOCK_REPORT_DIR ?= $(CHECKS_DIR)/clock
+CLOCK_SKEW_BOUND_PS ?=
+
+clock_report: $(ROUTED_DEF) $(ROUTED_NETLIST)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@rm -f $(CLOCK_REPORT_DIR)/clock_report.txt
+	env $(routed_check_settings) REPORT_DIR=$(abspath $(CLOCK_REPORT_DIR)) CLOCK_SKEW_BOUND_PS=$(CLOCK_SKEW_BOUND_PS) \
+		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
+		> $(CLOCK_REPORT_DIR)/clock_report.log 2>&1; status=$$?; \
+	if [ -f $(CLOCK_REPORT_DIR)/clock_report.txt ]; then cat $(CLOCK_REPORT_DIR)/clock_report.txt; fi; \
+	grep -h -e "^Error" -e "^clock report" $(CLOCK_REPORT_DIR)/clock_report.log; \
+	exit $$status

@@ -12,7 +12,7 @@ DESIGN_MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 DESIGN_CLOCKS := clk pclk
 
 .DEFAULT_GOAL := synth
-.PHONY: test ci clean
+.PHONY: test ci signoff clean
 
 include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
@@ -37,6 +37,23 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The whole sign-off: every level rebuilt to GDS, the command in full, then the
+# checks beside it. Every step runs; the last line counts them.
+SIGNOFF_STEPS := finish signoff_run scan_check xcheck vt_check bus_plan clock_report layout_check
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== signoff step $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== signoff step $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff_run: $(BUILD_DIR)/finish/$(DESIGN_TOP).gds
+	signoff run signoff/nerja_egs.toml -j 4 --out build/signoff/nerja_egs
 
 equiv_placed: $(BUILD_DIR)/place/$(DESIGN_TOP).odb
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD_DIR)/place/$(DESIGN_TOP).v

@@ -213,8 +213,8 @@ core has performed it.
      - [7:0] base, [15:8] rows minus 1, [16] enable
    * - 0x0600 + 4c
      - ``GROUP_STATE[c]``
-     - RO
-     - [7:0] pointer, [11:8] rotation, [31:16] position count
+     - RW
+     - [7:0] pointer, [11:8] rotation, [31:16] position count; written only while the container is disabled
    * - 0x1000 + 4s
      - ``CAL0[s]``
      - RW
@@ -250,7 +250,10 @@ meet on one flow word.
 - A write that sets ``enable`` from 0 to 1 also sets ``empty``.
 
 Container word. The scheduler's update and an APB write of ``GROUP_CFG`` write
-disjoint bits, so neither is lost. A new configuration takes effect at the next
+disjoint bits, so neither is lost. No reset clears the group state, so software
+writes ``GROUP_STATE`` of every container it uses before it enables the
+container. The scheduler never places a disabled container, so such a write
+meets no update. A new configuration takes effect at the next
 placement of that container whose group-state read follows the write. The
 order between a write and a placement in flight is free.
 

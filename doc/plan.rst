@@ -17,8 +17,8 @@ in the Nerja-EGS design review.
 Units and memories
 ------------------
 
-Every unit is one module in one file. SRAMs, clock gates and synchronizers sit
-behind wrappers.
+Every unit is one module in one file. SRAMs and synchronizers sit behind
+wrappers. Clock gates are inserted by synthesis (see Clocks, resets and modes).
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ behind wrappers.
      - APB3 slave on ``pclk`` with a four-phase handshake to ``clk``, registers and table access
      -
    * - wrappers
-     - ``egs_sram_256x64``, ``egs_sram_256x32``, ``egs_regfile_128x64``, ``egs_clock_gate``, ``egs_sync``, ``egs_reset_sync``
+     - ``egs_sram_256x64``, ``egs_sram_256x32``, ``egs_regfile_128x64``, ``egs_sync``, ``egs_reset_sync``
      -
 
 Flows, banks and containers
@@ -191,7 +191,9 @@ P2:
   one, modulo ``NUM_BANKS``, each time the pointer wraps. The count advances by
   one.
 - Pointer, count and rotation are written back at P3 with a write mask, so
-  software writes of the configuration bits never collide with them.
+  software writes of the configuration bits never collide with them. Software
+  sets the scan state of a container while it is disabled, because no reset
+  clears the register file.
 
 A request whose calendar entry is invalid, whose container is disabled, or
 that arrives while the block is disabled, passes the pipeline without a bank
@@ -332,8 +334,14 @@ Clocks, resets and modes
   core completes there once and its response is dropped. The scheduler keeps
   running.
 - Full scan with 16 chains, none mixing clock domains and none ending on a
-  synchronizer's first stage. Clock gates are ASAP7 ICG cells with the test
-  enable on ``scan_en``. There are no multicycle paths inside ``clk``.
+  synchronizer's first stage. There are no multicycle paths inside ``clk``.
+- Clock gates are ASAP7 ICG cells (``ICGx2``) that synthesis puts on every
+  register enable of eight bits or more. The layout flow ties their test enable
+  to ``scan_en`` when it swaps in the scan flops. The RTL writes plain enables
+  and instantiates no gate: in zero-delay simulation a register behind an
+  RTL gate can take a value that a free-running register updated at the same
+  edge, and a coverage-instrumented simulation of an earlier version lost
+  enqueue words that the plain simulation kept.
 - Mode ``func`` has ``scan_en`` and ``test_mode`` low. Mode ``shift`` has both high
   and both clocks at 10 ns from the tester.
 
@@ -373,19 +381,29 @@ We size the outline from 52% utilization of the L-shaped core, counting standard
 cells and macros. The macros are 12,220 um2 (16 x 702, 2 x 351, 1 x 281). The
 line framer and the OSU mapper occupy the upper-right quarter of the bounding
 box, and the block wraps around their west and south sides. The die is a
-polygon, so rows and the grid stop at the notch edges. RTL freeze fixes the
-outline from the measured cell area.
+polygon, so rows and the grid stop at the notch edges.
+
+The synthesized netlist holds 12,364 um2 of standard cells beside 11,971 um2 of
+macros (Liberty areas), 24,335 um2 in all. At 52% that asks for an L core of
+46,800 um2. A square die of 254 um with a notch of 127 um and a core margin
+of 2.16 um gives 46,755 um2, so the outline is 254 x 254 um (64,516 um2 of
+bounding box, 48,387 um2 of L). Scan flops, the clock tree and hold repair
+add about 8 points after synthesis: the placed L reads 58% and the routed L
+60%.
 
 - Area is balanced over the three quadrants of the L. Six banks stand in the
   north arm, six in the east arm and four in the corner quadrant along the west
-  and south edges. The calendar pair, the group-state macro, the front end and
-  the tournament sit at the notch corner next to the mapper pins. The enqueue
-  dispatch sits near the middle of the west edge and the APB bridge by the south
-  edge.
+  and south edges. The calendar pair and the group-state macro stand in the
+  corner quadrant's south channel, whose logic is the front end's; the front
+  end and the tournament are placed toward the notch corner and the mapper
+  pins. The enqueue dispatch sits near the middle of the west edge and the APB
+  bridge by the south edge.
 - Each bank macro is unrotated or mirrored, so its M4 pins face a channel that
   holds that bank's logic. A facing pair shares a channel of about 30 um.
-- The candidate buses leave the channels on M6 and M7 and run to the notch
-  corner through one station each. The verdict broadcast returns the same way.
+- The candidate buses run to the tournament through one station each, and the
+  verdict broadcast returns the same way. The placer puts each station where
+  its two hops balance, and the router chooses the layers. The Nerja-EGS bus
+  plan gives each hop's station, layers, length and routed slack.
 - Macros have a halo for pin access and taps, and sit flush with the core edge or
   at least 14 um from it. Gaps too narrow for useful rows are blocked.
 - Power uses M1 and M2 rails, M5 straps across the rows and over the macros' M4
@@ -405,7 +423,7 @@ Budgets
    * - Budget
      - Plan
    * - Cells
-     - about 2,600 per bank (the table alone is about 530 flops), 6,400 for the rest
+     - measured at about 4,700 per bank (879 flops, each with the inverter that a QN-only scan flop needs), about 79,000 in all
    * - Clock
      - 1,176 ps at SS 0.63 V 100 C with 5% OCV and 25 ps setup uncertainty; the SRAMs get a 10% derate because their views are typical only
    * - Worst stages

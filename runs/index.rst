@@ -1,0 +1,61 @@
+Runs
+====
+
+One line per run that decided something. Slacks are the flow's own at the
+slow corner (SS, 5% OCV, 25 ps setup uncertainty) unless the stage is
+``signoff``. Area is standard cells plus macros, in um2. Commits are those of
+the RTL and flow that the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01 first synthesis, 16 banks
+     - before 4b529ed
+     - synthesis
+     - (estimate only)
+     -
+     -
+     -
+     -
+     - 25,169
+     - r01_first_synthesis
+   * - r02 trial outline 226 um
+     - before 4b529ed
+     - finish
+     - +1.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 27,445
+     - r02_trial_outline
+   * - r03 placement at 254 um
+     - 8f9b442
+     - place
+     - +68.7
+     - 0
+     - -14.7 (before the tree)
+     - 
+     -
+     - 26,773
+     - r03_placement_254
+   * - r04 mutation baseline
+     - e2831a7
+     - sign-off, function group
+     -
+     -
+     -
+     -
+     -
+     -
+     - r04_mutation_baseline

@@ -969,7 +969,44 @@ class nerja_bench;
       fail($sformatf("an enqueue waited more than %0d cycles", HOT_ENQUEUE_BOUND));
     if (apb_flow_cycles_max > HOT_APB_BOUND)
       fail($sformatf("a flow access took %0d pclk cycles, above %0d", apb_flow_cycles_max, HOT_APB_BOUND));
+
+    // Every bank hot in turn
+    // The flow of a row that nothing else touches is read while back-to-back placements hold four table
+    // entries, so the access needs an auxiliary entry beside them. Spacing of 2, 2 and 3 cycles and then of
+    // random 2 or 3 cycles makes verdicts meet bank reads, while the enqueue stream changes entries between
+    // examination and verdict, which keeps the table close to full.
+    foreach (hot_flows[i]) flow_write(hot_flows[i], 64'd0, 64'd1 << 58);
+    apb_flow_cycles_max = 0;
+    enqueue_stall_max = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bit [11:0] turn_flows [$];
+      bit [11:0] outside_flow;
+      outside_flow = flow_at(113, bank);
+      flow_write(outside_flow, make_flow_word(24'(bank * 4099), 20'(300 * 256), 50 + bank, 1'b0));
+      for (int offset = 0; offset < 8; offset++) begin
+        turn_flows.push_back(flow_at(80 + offset, bank));
+        flow_write(turn_flows[offset], make_flow_word(due_at(10, 0), 20'(8 * 256), 200, 1'b1));
+      end
+      hot_banks = 16'(1 << bank);
+      request_cycle(1, 1, 300);
+      for (int i = 0; i < 300; i++) request(1, (i % 3 == 2) ? 3 : 2);
+      for (int i = 0; i < 300; i++) request(1, random_range(2, 3));
+      wait_cycles(40);
+      flow_check(outside_flow);
+      stream_flows = turn_flows;
+      stream_interval = 3;
+      wait_requests_taken();
+      wait_quiet();
+      foreach (turn_flows[i]) flow_check(turn_flows[i]);
+      foreach (turn_flows[i]) flow_write(turn_flows[i], 64'd0, 64'd1 << 58);
+    end
     hot_banks = 16'd0;
+    note($sformatf("every bank in turn: longest enq_ready wait %0d cycles, longest flow access %0d pclk cycles",
+                   enqueue_stall_max, apb_flow_cycles_max));
+    if (enqueue_stall_max > HOT_ENQUEUE_BOUND)
+      fail($sformatf("an enqueue waited %0d cycles with every bank hot in turn", enqueue_stall_max));
+    if (apb_flow_cycles_max > HOT_APB_BOUND)
+      fail($sformatf("a flow access took %0d pclk cycles with every bank hot in turn", apb_flow_cycles_max));
     group_check(10);
     counters_check();
   endtask
@@ -1654,6 +1691,42 @@ class nerja_bench;
     wait_requests_taken();
     wait_quiet();
     hot_banks = 16'd0;
+
+    // Disable racing the verdicts in flight, in every bank
+    // A flow of period 1.0 wins every placement of the one-row container. With requests three cycles apart,
+    // two to four verdicts are in flight at the edge where the write lands, and none of them may change the
+    // disabled word. The write sets enable, due and spare but not depth, so only the depth depends on that
+    // edge.
+    flow_write(race_flow, 64'd0);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bit [11:0] flow;
+      bit [63:0] parked;
+      bit [63:0] mask;
+      int grants;
+      flow = flow_at(230, bank);
+      flow_write(flow, make_flow_word(due_at(80, 0), 20'(256), 500, 1'b1));
+      parked = make_flow_word(due_at(80, 50), 20'd0, 0, 1'b0, 1'b0, 1'b0, 3'(bank));
+      mask = 64'hE400_0000_00FF_FFFF;
+      flow_registers(flow, parked, mask);
+      placement_log.delete();
+      hot_banks = 16'(1 << bank);
+      request_cycle(1, 1, 80, 3);
+      wait_cycles(30);
+      reg_write(ADDR_FLOW_CMD, FLOW_CMD_WRITE);
+      wait_quiet();
+      hot_banks = 16'd0;
+      grants = count_grants(flow, KIND_DUE);
+      if (grants == 0 || count_kind(KIND_IDLE) == 0)
+        fail($sformatf("disable in bank %0d landed outside the placements (%0d due grants)", bank, grants));
+      flow_read(flow, word);
+      if ((word & mask) != parked || word[43:24] != 20'(256))
+        fail($sformatf("flow 0x%03h disabled under traffic holds %s, written %s", flow, flow_text(word),
+                       flow_text(parked)));
+      if (flow_depth(word) < 500 - grants || flow_depth(word) > 504 - grants)
+        fail($sformatf("flow 0x%03h disabled under traffic: depth %0d after %0d grants", flow, flow_depth(word), grants));
+      model.flow_word[flow] = word;
+    end
+
     flow_check(queued_flow);
     for (int offset = 0; offset < 8; offset++) flow_check(flow_at(232 + offset, 9));
     for (int group = 80; group <= 81; group++) group_check(group);

@@ -70,29 +70,29 @@ Measured bus plan
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit 25c039e.
+commit e67ac36.
 
 .. table:: Candidate buses
 
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
    Bank  Station                            x (um)  y (um)  Layers  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``               46.2    183.4   M1-M7   74.7                  277.1                       948.4          396.4
-   1     ``u_cand_station_1``               41.5    151.1   M2-M6   15.8                  166.2                       974.1          346.5
-   2     ``u_cand_station_2``               79.3    169.9   M2-M7   62.8                  117.9                       971.7          314.6
-   3     ``u_cand_station_3``               72.5    133.7   M2-M4   14.4                  53.6                        984.1          284.4
-   4     ``u_cand_station_4``               84.1    137.2   M1-M5   29.4                  44.4                        973.1          264.2
-   5     ``u_cand_station_5``               83.7    159.9   M1-M6   44.7                  109.0                       969.1          318.8
-   6     ``u_cand_station_6``               207.2   60.1    M1-M6   54.5                  304.0                       939.7          434.4
-   7     ``u_cand_station_7``               192.1   104.1   M1-M5   48.0                  219.6                       941.8          391.1
-   8     ``u_cand_station_8``               119.1   88.1    M1-M5   20.2                  79.3                        930.3          277.7
-   9     ``u_cand_station_9``               173.6   101.0   M1-M6   58.7                  151.1                       950.4          323.1
-   10    ``u_cand_station_10``              127.0   55.1    M1-M7   84.3                  142.0                       939.4          349.5
-   11    ``u_cand_station_11``              138.1   113.1   M1-M5   17.5                  77.9                        975.0          294.5
-   12    ``gen_bank_12.u_cand_station_12``  44.2    67.6    M1-M6   62.4                  186.2                       914.1          414.0
-   13    ``gen_bank_13.u_cand_station_13``  43.6    103.1   M1-M6   13.8                  128.0                       976.3          343.4
-   14    ``gen_bank_14.u_cand_station_14``  84.6    68.3    M2-M5   32.9                  93.5                        986.1          374.5
-   15    ``gen_bank_15.u_cand_station_15``  72.9    113.0   M1-M6   14.6                  30.5                        957.5          318.2
+   0     ``u_cand_station_0``               45.1    190.0   M1-M6   75.2                  250.8                       936.2          377.7
+   1     ``u_cand_station_1``               51.7    159.0   M1-M5   26.0                  162.6                       969.5          336.3
+   2     ``u_cand_station_2``               86.5    199.1   M1-M7   7.6                   238.0                       971.5          454.7
+   3     ``u_cand_station_3``               69.6    136.3   M1-M4   8.4                   48.7                        979.3          356.1
+   4     ``u_cand_station_4``               92.2    131.5   M2-M7   47.1                  47.2                        978.6          305.5
+   5     ``u_cand_station_5``               104.3   131.2   M1-M5   14.9                  41.1                        968.9          331.1
+   6     ``u_cand_station_6``               202.7   91.8    M1-M6   54.5                  178.4                       912.2          398.1
+   7     ``u_cand_station_7``               196.5   105.2   M1-M4   12.4                  145.0                       980.4          373.9
+   8     ``u_cand_station_8``               116.8   66.1    M2-M7   42.0                  130.9                       966.3          362.3
+   9     ``u_cand_station_9``               171.7   105.8   M1-M5   11.8                  77.3                        982.5          346.9
+   10    ``u_cand_station_10``              164.4   59.0    M1-M7   18.7                  190.2                       948.7          367.3
+   11    ``u_cand_station_11``              122.3   105.0   M1-M4   12.9                  28.0                        978.5          326.0
+   12    ``gen_bank_12.u_cand_station_12``  42.0    66.3    M1-M6   36.1                  220.6                       958.3          390.1
+   13    ``gen_bank_13.u_cand_station_13``  43.8    102.9   M1-M4   16.8                  120.9                       981.1          332.4
+   14    ``gen_bank_14.u_cand_station_14``  83.0    61.8    M2-M7   42.0                  141.7                       978.9          369.9
+   15    ``gen_bank_15.u_cand_station_15``  76.4    110.1   M1-M4   34.7                  33.1                        967.7          298.3
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
@@ -100,22 +100,22 @@ commit 25c039e.
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
    Bank  Station                               x (um)  y (um)  Layers  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``               66.4    156.0   M1-M7   79.6                        234.7                 946.9          437.9
-   1     ``u_verdict_station_1``               68.0    155.8   M1-M7   80.4                        196.6                 946.9          508.8
-   2     ``u_verdict_station_2``               79.3    156.3   M1-M7   75.1                        229.5                 919.1          485.2
-   3     ``u_verdict_station_3``               69.2    134.9   M1-M7   104.4                       185.4                 919.1          480.6
-   4     ``u_verdict_station_4``               96.7    127.5   M1-M7   86.2                        224.9                 919.1          514.9
-   5     ``u_verdict_station_5``               96.4    151.7   M1-M7   63.6                        174.5                 935.2          489.8
-   6     ``u_verdict_station_6``               140.0   98.0    M1-M7   220.4                       349.1                 930.6          490.6
-   7     ``u_verdict_station_7``               149.7   104.8   M1-M7   228.9                       173.4                 925.2          495.4
-   8     ``u_verdict_station_8``               115.5   86.8    M1-M7   173.4                       266.3                 936.4          554.9
-   9     ``u_verdict_station_9``               136.3   91.2    M1-M7   221.0                       366.3                 930.6          466.6
-   10    ``u_verdict_station_10``              124.1   87.5    M1-M7   184.6                       264.2                 918.9          504.6
-   11    ``u_verdict_station_11``              125.3   101.2   M1-M7   173.5                       189.0                 925.6          504.6
-   12    ``gen_bank_12.u_verdict_station_12``  69.4    74.3    M1-M7   159.3                       205.5                 925.6          437.6
-   13    ``gen_bank_13.u_verdict_station_13``  60.6    85.7    M1-M7   176.3                       184.8                 925.6          503.4
-   14    ``gen_bank_14.u_verdict_station_14``  80.2    74.5    M1-M7   166.7                       180.5                 925.6          534.9
-   15    ``gen_bank_15.u_verdict_station_15``  79.1    84.2    M1-M7   135.6                       186.0                 925.6          457.1
+   0     ``u_verdict_station_0``               64.5    146.2   M2-M7   101.5                       245.0                 947.4          463.9
+   1     ``u_verdict_station_1``               64.1    146.3   M1-M7   100.9                       184.7                 949.6          499.6
+   2     ``u_verdict_station_2``               71.9    146.1   M2-M7   94.4                        244.6                 949.6          494.1
+   3     ``u_verdict_station_3``               67.5    130.1   M2-M7   70.9                        184.3                 946.8          457.5
+   4     ``u_verdict_station_4``               78.0    132.6   M2-M7   87.7                        221.6                 934.0          482.8
+   5     ``u_verdict_station_5``               99.6    130.3   M2-M7   62.0                        203.1                 934.0          533.1
+   6     ``u_verdict_station_6``               172.9   108.4   M1-M7   123.5                       286.1                 926.9          535.6
+   7     ``u_verdict_station_7``               173.6   109.6   M2-M7   126.2                       187.9                 926.9          543.6
+   8     ``u_verdict_station_8``               113.3   73.6    M1-M7   106.0                       250.4                 926.9          508.9
+   9     ``u_verdict_station_9``               162.4   82.2    M2-M7   140.0                       141.2                 926.9          505.3
+   10    ``u_verdict_station_10``              162.5   80.9    M2-M7   138.1                       231.8                 926.9          423.2
+   11    ``u_verdict_station_11``              125.3   109.7   M2-M7   73.0                        169.5                 920.7          514.4
+   12    ``gen_bank_12.u_verdict_station_12``  75.7    69.4    M1-M7   133.4                       196.6                 920.7          424.1
+   13    ``gen_bank_13.u_verdict_station_13``  64.9    116.7   M2-M7   100.2                       179.9                 920.7          514.9
+   14    ``gen_bank_14.u_verdict_station_14``  89.0    70.2    M2-M7   90.5                        189.7                 925.3          448.5
+   15    ``gen_bank_15.u_verdict_station_15``  85.9    97.5    M2-M7   81.8                        159.1                 925.3          440.0
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
@@ -123,7 +123,7 @@ commit 25c039e.
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   365.3             13    439.9             0     M1-M7
+   374.6             7     432.4             1     M1-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan

@@ -2082,57 +2082,25 @@ module nerja_egs_tb;
   nerja_egs_ports ports (.clk(clk), .pclk(pclk));
   logic [15:0] scan_out;
 
-  // The inputs reach the design through plain variables of this module. Driven
-  // straight from the interface that the bench class writes, a gate fed by
-  // inputs alone was computed once at time zero and never again in the
-  // gate-level simulation (apb_psel & apb_penable, so every APB access hung).
-  logic        rst_n;
-  logic        map_req_valid;
-  logic [23:0] map_req_data;
-  logic        map_grant_ready;
-  logic        enq_valid;
-  logic [15:0] enq_data;
-  logic        presetn;
-  logic        apb_psel;
-  logic        apb_penable;
-  logic        apb_pwrite;
-  logic [15:0] apb_paddr;
-  logic [31:0] apb_pwdata;
-
-  always_comb begin
-    rst_n = ports.rst_n;
-    map_req_valid = ports.map_req_valid;
-    map_req_data = ports.map_req_data;
-    map_grant_ready = ports.map_grant_ready;
-    enq_valid = ports.enq_valid;
-    enq_data = ports.enq_data;
-    presetn = ports.presetn;
-    apb_psel = ports.apb_psel;
-    apb_penable = ports.apb_penable;
-    apb_pwrite = ports.apb_pwrite;
-    apb_paddr = ports.apb_paddr;
-    apb_pwdata = ports.apb_pwdata;
-  end
-
   nerja_egs dut (
     .clk(clk),
-    .rst_n(rst_n),
-    .map_req_valid(map_req_valid),
+    .rst_n(ports.rst_n),
+    .map_req_valid(ports.map_req_valid),
     .map_req_ready(ports.map_req_ready),
-    .map_req_data(map_req_data),
+    .map_req_data(ports.map_req_data),
     .map_grant_valid(ports.map_grant_valid),
-    .map_grant_ready(map_grant_ready),
+    .map_grant_ready(ports.map_grant_ready),
     .map_grant_data(ports.map_grant_data),
-    .enq_valid(enq_valid),
+    .enq_valid(ports.enq_valid),
     .enq_ready(ports.enq_ready),
-    .enq_data(enq_data),
+    .enq_data(ports.enq_data),
     .pclk(pclk),
-    .presetn(presetn),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
+    .presetn(ports.presetn),
+    .apb_psel(ports.apb_psel),
+    .apb_penable(ports.apb_penable),
+    .apb_pwrite(ports.apb_pwrite),
+    .apb_paddr(ports.apb_paddr),
+    .apb_pwdata(ports.apb_pwdata),
     .apb_prdata(ports.apb_prdata),
     .apb_pready(ports.apb_pready),
     .apb_pslverr(ports.apb_pslverr),

@@ -21,7 +21,7 @@ include scripts/checks.mk
 SIGNOFF_JOBS ?= 8
 
 test:
-	signoff run signoff/nerja_egs.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
+	signoff run signoff/nerja_egs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
 
 # The gate for every landing: sign-off of the sources, the flow through
 # placement, equivalence of the placed netlist, early sign-off of the placed

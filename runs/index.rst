@@ -59,3 +59,43 @@ the RTL and flow that the run used.
      -
      -
      - r04_mutation_baseline
+   * - r05 first route
+     - 25c039e
+     - finish (GDS)
+     - +8.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 27,796
+     - r05_route_254
+   * - r06 first full sign-off
+     - 25c039e
+     - sign-off
+     - slack passes
+     - 0
+     - slack passes
+     - 0
+     - 0 (router)
+     - 27,796
+     - r06_first_signoff
+   * - r05b route after fixes
+     - c722fd5
+     - finish (GDS)
+     - +29.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     -
+     - r05_route_254
+   * - r07 second full sign-off
+     - c722fd5
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - r07_second_signoff

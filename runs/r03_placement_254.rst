@@ -62,3 +62,17 @@ the grid (the grid check passes).
 Not judged here: the calendar pair and the group-state macro stand in the
 corner quadrant's south channel rather than at the notch corner as the plan
 first drew them; their paths to the front end met timing at placement.
+
+The flow's gate checks were each seen to stop a stage: the first placements
+stopped on 16,522 and then 2 unconstrained endpoints (above), and the case in
+tests/cases/sdc_bad (a budget on a port the block lacks) stops the floorplan
+stage with "a constraint names nothing":
+
+.. code-block:: text
+
+   make floorplan LAYOUT_DIR=build/badsdc LAYOUT_SDC=tests/cases/sdc_bad/nerja_egs_func.sdc
+   [WARNING STA-0366] port 'map_req_urgent' not found. ...
+   floorplan: a constraint names nothing
+
+The macro and supply checks have not yet met a bad layout; they passed on
+every placement so far.

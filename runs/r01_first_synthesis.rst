@@ -22,7 +22,7 @@ Decision. We keep 16 banks. The count lies within 6% of the locked planned
 size of 96,000 and well inside its 1.5 times bound, the block keeps its
 4,096 flows and 19 macros, and 12 banks would remove a quarter of the flows
 for a count that is still far above 48,000 (each bank is about 4,700
-cells, so 12 banks come to roughly 71,000). The specification's budgets were
+cells, so 12 banks would come to roughly 60,000 with the current RTL). The specification's budgets were
 corrected to the measured figures. The number is pending in the closing
 notes as a question to the owner of the sheet, because the sheet's 48,000
 and the lock's 96,000 disagree.

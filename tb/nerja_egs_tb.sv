@@ -2082,25 +2082,65 @@ module nerja_egs_tb;
   nerja_egs_ports ports (.clk(clk), .pclk(pclk));
   logic [15:0] scan_out;
 
+  // INPUT DRIVERS
+  // The bench class writes the inputs through its virtual interface, and this
+  // process copies them into plain variables of the module, which alone drive
+  // the design. Verilator 5.046 evaluates logic fed only by members that a class
+  // writes through a virtual interface at time zero and never again; a
+  // continuous copy (always_comb) is merged into that logic and meets the same
+  // fault, so the copy is a process that waits on the members' events.
+  logic        rst_n_pin;
+  logic        map_req_valid_pin;
+  logic [23:0] map_req_data_pin;
+  logic        map_grant_ready_pin;
+  logic        enq_valid_pin;
+  logic [15:0] enq_data_pin;
+  logic        presetn_pin;
+  logic        apb_psel_pin;
+  logic        apb_penable_pin;
+  logic        apb_pwrite_pin;
+  logic [15:0] apb_paddr_pin;
+  logic [31:0] apb_pwdata_pin;
+
+  initial begin
+    forever begin
+      rst_n_pin = ports.rst_n;
+      map_req_valid_pin = ports.map_req_valid;
+      map_req_data_pin = ports.map_req_data;
+      map_grant_ready_pin = ports.map_grant_ready;
+      enq_valid_pin = ports.enq_valid;
+      enq_data_pin = ports.enq_data;
+      presetn_pin = ports.presetn;
+      apb_psel_pin = ports.apb_psel;
+      apb_penable_pin = ports.apb_penable;
+      apb_pwrite_pin = ports.apb_pwrite;
+      apb_paddr_pin = ports.apb_paddr;
+      apb_pwdata_pin = ports.apb_pwdata;
+      @(ports.rst_n or ports.map_req_valid or ports.map_req_data or ports.map_grant_ready
+        or ports.enq_valid or ports.enq_data or ports.presetn or ports.apb_psel
+        or ports.apb_penable or ports.apb_pwrite or ports.apb_paddr or ports.apb_pwdata);
+    end
+  end
+
   nerja_egs dut (
     .clk(clk),
-    .rst_n(ports.rst_n),
-    .map_req_valid(ports.map_req_valid),
+    .rst_n(rst_n_pin),
+    .map_req_valid(map_req_valid_pin),
     .map_req_ready(ports.map_req_ready),
-    .map_req_data(ports.map_req_data),
+    .map_req_data(map_req_data_pin),
     .map_grant_valid(ports.map_grant_valid),
-    .map_grant_ready(ports.map_grant_ready),
+    .map_grant_ready(map_grant_ready_pin),
     .map_grant_data(ports.map_grant_data),
-    .enq_valid(ports.enq_valid),
+    .enq_valid(enq_valid_pin),
     .enq_ready(ports.enq_ready),
-    .enq_data(ports.enq_data),
+    .enq_data(enq_data_pin),
     .pclk(pclk),
-    .presetn(ports.presetn),
-    .apb_psel(ports.apb_psel),
-    .apb_penable(ports.apb_penable),
-    .apb_pwrite(ports.apb_pwrite),
-    .apb_paddr(ports.apb_paddr),
-    .apb_pwdata(ports.apb_pwdata),
+    .presetn(presetn_pin),
+    .apb_psel(apb_psel_pin),
+    .apb_penable(apb_penable_pin),
+    .apb_pwrite(apb_pwrite_pin),
+    .apb_paddr(apb_paddr_pin),
+    .apb_pwdata(apb_pwdata_pin),
     .apb_prdata(ports.apb_prdata),
     .apb_pready(ports.apb_pready),
     .apb_pslverr(ports.apb_pslverr),

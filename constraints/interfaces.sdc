@@ -1,5 +1,9 @@
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing model is written without drivers, because the top level
+# times the block with its own (the views stage sets ideal_port_drivers).
+if {![info exists ::ideal_port_drivers]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers once the tree is built.

@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# One corner a session: with both loaded, the fast timing model took the slow
+# corner's clock-to-output and would hide hold misses at the top level.
+set view [env_or VIEW slow]
+set ::clock_tree_built 1
+set views_dir [stage_dir views]
+file mkdir $views_dir
+
+if {$view eq "abstract"} {
+  # ABSTRACT, NETLIST AND CONSTRAINTS
+  set corners [list slow [dict get $corners slow]]
+  load_stage finish
+  set_propagated_clock [all_clocks]
+  write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
+  write_verilog [file join $views_dir $design.v]
+  write_sdc -no_timestamp [file join $views_dir $design.sdc]
+} else {
+  # The top level brings its own drivers, so the timing model is written with
+  # ideal input transitions; the constraints then skip their driving cells.
+  set corners [list $view [dict get $corners $view]]
+  set ::ideal_port_drivers 1
+  load_stage finish
+  set_propagated_clock [all_clocks]
+
+  # PARASITICS
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef [file join $views_dir $design.$view.spef]
+  read_budgets
+
+  # TIMING MODEL
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  write_timing_model -corner $view -library_name ${design}_$view [file join $views_dir $design.$view.lib]
+}

@@ -116,3 +116,27 @@ layout_images:
 layout_check: $(LAYOUT_DIR)/place/$(DESIGN_TOP).odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/place/$(DESIGN_TOP).def \
 		--settings $(LAYOUT_FLOW)/setup.tcl $(addprefix --lef ,$(layout_lefs))
+
+# HAND-OFF VIEWS
+# Abstract, netlist and constraints in one session, then a timing model and
+# SPEF for each corner in a session of its own. The GDS is linked beside them.
+LAYOUT_VIEWS := abstract slow fast
+views_inputs := $(LAYOUT_DIR)/finish/$(DESIGN_TOP).odb $(LAYOUT_DIR)/finish/$(DESIGN_TOP).gds \
+	$(LAYOUT_FLOW)/views.tcl $(layout_common)
+
+.PHONY: views
+
+views: $(LAYOUT_DIR)/views/done
+
+$(LAYOUT_DIR)/views/done: $(views_inputs)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	@for view in $(LAYOUT_VIEWS); do \
+		echo "$(LAYOUT_TOOL) $(LAYOUT_FLOW)/views.tcl VIEW=$$view > $(@D)/$$view.log"; \
+		env $(layout_settings) THREADS=$(THREADS) VIEW=$$view \
+		$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(LAYOUT_FLOW)/views.tcl > $(@D)/$$view.log 2>&1 || \
+			{ tail -5 $(@D)/$$view.log; exit 1; }; \
+		grep -h -e "^Error" -e "worst slack" $(@D)/$$view.log; \
+	done
+	ln -f $(LAYOUT_DIR)/finish/$(DESIGN_TOP).gds $(@D)/$(DESIGN_TOP).gds
+	cd $(@D) && ls $(DESIGN_TOP).* > done

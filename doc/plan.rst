@@ -383,13 +383,14 @@ line framer and the OSU mapper occupy the upper-right quarter of the bounding
 box, and the block wraps around their west and south sides. The die is a
 polygon, so rows and the grid stop at the notch edges.
 
-The synthesized netlist holds 12,364 um2 of standard cells beside 11,971 um2 of
-macros (Liberty areas), 24,335 um2 in all. At 52% that asks for an L core of
-46,800 um2. A square die of 254 um with a notch of 127 um and a core margin
-of 2.16 um gives 46,755 um2, so the outline is 254 x 254 um (64,516 um2 of
-bounding box, 48,387 um2 of L). Scan flops, the clock tree and hold repair
-add about 8 points after synthesis: the placed L reads 58% and the routed L
-60%.
+The synthesized netlist of the frozen RTL holds 12,426 um2 of standard cells
+beside 11,971 um2 of macros (Liberty areas), 24,397 um2 in all. At 52% that
+asks for an L core of 46,917 um2. A square die of 256 um with a notch of
+128 um and a core margin of 2.16 um gives a core L of 46,944 um2 (the notch
+keeps its full size inside the core), so the outline is 256 x 256 um
+(65,536 um2 of bounding box, 49,152 um2 of L) and the synthesized utilization
+is 52.0%. Scan flops, the clock tree and hold repair add about 8 points after
+synthesis.
 
 - Area is balanced over the three quadrants of the L. Six banks stand in the
   north arm, six in the east arm and four in the corner quadrant along the west

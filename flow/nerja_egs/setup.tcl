@@ -31,10 +31,10 @@ set m9_resistance 8.9e-3
 # OUTLINE
 # The notch is the upper right part of the bounding box, where the line
 # framer and the mapper sit.
-set die_width [env_or DIE_WIDTH 254.0]
-set die_height [env_or DIE_HEIGHT 254.0]
-set notch_width [env_or NOTCH_WIDTH 127.0]
-set notch_height [env_or NOTCH_HEIGHT 127.0]
+set die_width [env_or DIE_WIDTH 256.0]
+set die_height [env_or DIE_HEIGHT 256.0]
+set notch_width [env_or NOTCH_WIDTH 128.0]
+set notch_height [env_or NOTCH_HEIGHT 128.0]
 set core_margin 2.16       ;# a multiple of the row height and of the M4 pitch
 set site_width 0.054
 set row_height 0.27
@@ -94,3 +94,4 @@ set place_density 0.62
 set scan_chains 16
 set sync_patterns {*u_sync* *u_reset_sync* *_sync.*}
 set hold_margin 10         ;# ps, on top of the SDC's hold uncertainty
+set route_setup_margin 20 ;# ps, for the change from global routing to extraction

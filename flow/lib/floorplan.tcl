@@ -3,9 +3,79 @@
 proc place_macro_snapped {inst x y orient} {
   set x [snap_down $x $::site_width $::core_left]
   set y [snap_down $y $::macro_y_step]
+  set x [align_pins_to_tracks $inst $x $orient]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   puts [format "macro %-28s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+# A macro's pin column is moved west onto the M5 tracks, so that vias onto
+# its pins sit on their centres. Macros flush with a core edge keep their
+# place.
+proc align_pins_to_tracks {inst x orient} {
+  set master [$inst getMaster]
+  set width [um [$master getWidth]]
+  foreach edge [list $::core_left $::core_right $::core_notch_x] {
+    if {abs($x - $edge) < $::site_width || abs($x + $width - $edge) < $::site_width} {
+      return $x
+    }
+  }
+  set pin_x {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      break
+    }
+  }
+  if {[string match *Y* $orient] || $orient eq "R180"} {
+    set pin_x [expr {$width - $pin_x}]
+  }
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set offset [expr {fmod($x + $pin_x - [um $origin], [um $step])}]
+  return [expr {round(($x - $offset) * 1000.0) / 1000.0}]
+}
+
+# Blocks M5 over the lowest pin of each macro that stands on the core's south
+# edge, from the die edge to just above the pin, on the macro's pin side,
+# except where a port needs that M5.
+proc guard_corner_pins {height reach} {
+  set block [ord::get_db_block]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set guarded 0
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock] || abs([um [[$inst getBBox] yMin]] - $::core_bottom) > 0.001} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    set top [expr {$::core_bottom + $height}]
+    if {[string match *Y* [$inst getOrient]]} {
+      set guard [list [expr {$x1 - 0.1}] 0.0 [expr {$x1 + $reach}] $top]
+    } else {
+      set guard [list [expr {$x0 - $reach}] 0.0 [expr {$x0 + 0.1}] $top]
+    }
+    lassign $guard g0 h0 g1 h1
+    set port {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set pin [$bpin getBBox]
+        if {[um [$pin xMin]] < $g1 && [um [$pin xMax]] > $g0 && [um [$pin yMin]] < $h1} {
+          set port [$bterm getName]
+        }
+      }
+    }
+    if {$port ne ""} {
+      puts "no corner guard at [$inst getName]: the port $port needs M5 there"
+      continue
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    odb::dbObstruction_create $block $m5 {*}[lmap value $guard {expr {round($value * $dbu)}}]
+    incr guarded
+  }
+  puts "guarded the corner pins of $guarded macros"
 }
 
 proc macro_boxes {} {

@@ -98,6 +98,14 @@ for {set index 0} {$index < [llength $scan_ins]} {incr index} {
   place_pin_row [list [lindex $scan_ins $index] [lindex $scan_outs $index]] south $x 1
 }
 
+# CORNER PINS
+# A macro's lowest pin ends 24 nm from the VSS bar in its corner, closer than
+# a V4's M4 enclosure allows. At the south edge the router reached the group
+# state's corner pin from below through a V4, so M5 is blocked over those
+# corners and the pins are taken on M4 from the channel. Ports are placed
+# first, since no guard may cover one.
+guard_corner_pins $corner_guard_height $corner_guard_reach
+
 # SCAN FLOPS
 swap_scan_flops scan_en
 

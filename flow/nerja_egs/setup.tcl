@@ -64,6 +64,8 @@ set macro_halo 2.0
 set edge_keepout 14.0      ;# a macro is flush with the core edge or this far from it
 set narrow_gap 18.0        ;# gaps between macros under this are blocked
 set backing_gap 1.08       ;# four rows, blocked, between macros back to back
+set corner_guard_height 0.3 ;# um above the core edge, over the lowest pin
+set corner_guard_reach 0.3 ;# um out from the pin edge into the channel
 set tap_distance 25.0      ;# within the kit's 30 um from cell to tap
 
 # PINS

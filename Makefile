@@ -40,7 +40,7 @@ ci:
 
 # The whole sign-off: every level rebuilt to GDS, the command in full, then the
 # checks beside it. Every step runs; the last line counts them.
-SIGNOFF_STEPS := finish signoff_run scan_check xcheck vt_check bus_plan clock_report layout_check
+SIGNOFF_STEPS := finish views signoff_run scan_check xcheck vt_check bus_plan clock_report layout_check
 
 signoff:
 	@passed=0; failed=0; \
@@ -53,7 +53,7 @@ signoff:
 	[ $$failed -eq 0 ]
 
 signoff_run: $(BUILD_DIR)/finish/$(DESIGN_TOP).gds
-	signoff run signoff/nerja_egs.toml -j 4 --out build/signoff/nerja_egs
+	signoff run signoff/nerja_egs.toml -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs
 
 equiv_placed: $(BUILD_DIR)/place/$(DESIGN_TOP).odb
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD_DIR)/place/$(DESIGN_TOP).v

@@ -70,29 +70,29 @@ Measured bus plan
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit e67ac36.
+commit 7f9db95.
 
 .. table:: Candidate buses
 
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
    Bank  Station                            x (um)  y (um)  Layers  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``               45.1    190.0   M1-M6   75.2                  250.8                       936.2          377.7
-   1     ``u_cand_station_1``               51.7    159.0   M1-M5   26.0                  162.6                       969.5          336.3
-   2     ``u_cand_station_2``               86.5    199.1   M1-M7   7.6                   238.0                       971.5          454.7
-   3     ``u_cand_station_3``               69.6    136.3   M1-M4   8.4                   48.7                        979.3          356.1
-   4     ``u_cand_station_4``               92.2    131.5   M2-M7   47.1                  47.2                        978.6          305.5
-   5     ``u_cand_station_5``               104.3   131.2   M1-M5   14.9                  41.1                        968.9          331.1
-   6     ``u_cand_station_6``               202.7   91.8    M1-M6   54.5                  178.4                       912.2          398.1
-   7     ``u_cand_station_7``               196.5   105.2   M1-M4   12.4                  145.0                       980.4          373.9
-   8     ``u_cand_station_8``               116.8   66.1    M2-M7   42.0                  130.9                       966.3          362.3
-   9     ``u_cand_station_9``               171.7   105.8   M1-M5   11.8                  77.3                        982.5          346.9
-   10    ``u_cand_station_10``              164.4   59.0    M1-M7   18.7                  190.2                       948.7          367.3
-   11    ``u_cand_station_11``              122.3   105.0   M1-M4   12.9                  28.0                        978.5          326.0
-   12    ``gen_bank_12.u_cand_station_12``  42.0    66.3    M1-M6   36.1                  220.6                       958.3          390.1
-   13    ``gen_bank_13.u_cand_station_13``  43.8    102.9   M1-M4   16.8                  120.9                       981.1          332.4
-   14    ``gen_bank_14.u_cand_station_14``  83.0    61.8    M2-M7   42.0                  141.7                       978.9          369.9
-   15    ``gen_bank_15.u_cand_station_15``  76.4    110.1   M1-M4   34.7                  33.1                        967.7          298.3
+   0     ``u_cand_station_0``               44.8    188.5   M1-M7   24.2                  257.9                       955.4          352.5
+   1     ``u_cand_station_1``               50.2    157.6   M2-M6   16.4                  162.2                       973.3          296.3
+   2     ``u_cand_station_2``               76.4    150.5   M1-M7   66.3                  85.9                        976.4          369.7
+   3     ``u_cand_station_3``               70.1    138.5   M2-M5   8.3                   60.9                        984.8          347.5
+   4     ``u_cand_station_4``               94.1    137.4   M1-M5   17.6                  53.4                        970.6          282.9
+   5     ``u_cand_station_5``               106.0   137.2   M1-M5   11.7                  72.6                        977.5          280.6
+   6     ``u_cand_station_6``               213.1   82.7    M1-M5   25.8                  257.6                       927.0          327.3
+   7     ``u_cand_station_7``               202.6   101.1   M1-M6   12.6                  201.6                       974.8          327.2
+   8     ``u_cand_station_8``               122.3   58.6    M2-M7   47.3                  187.4                       975.4          302.6
+   9     ``u_cand_station_9``               164.9   68.7    M2-M6   43.7                  222.6                       919.1          338.8
+   10    ``u_cand_station_10``              159.2   102.0   M2-M4   18.9                  171.4                       970.8          317.6
+   11    ``u_cand_station_11``              134.8   109.7   M1-M4   12.4                  78.4                        971.8          311.8
+   12    ``gen_bank_12.u_cand_station_12``  44.8    66.2    M1-M6   15.1                  232.6                       985.1          350.6
+   13    ``gen_bank_13.u_cand_station_13``  49.9    98.2    M1-M4   21.0                  120.3                       977.1          299.5
+   14    ``gen_bank_14.u_cand_station_14``  90.5    52.2    M2-M7   47.1                  174.6                       974.2          330.6
+   15    ``gen_bank_15.u_cand_station_15``  85.4    107.2   M1-M5   33.1                  30.2                        967.6          283.6
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
@@ -100,22 +100,22 @@ commit e67ac36.
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
    Bank  Station                               x (um)  y (um)  Layers  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``               64.5    146.2   M2-M7   101.5                       245.0                 947.4          463.9
-   1     ``u_verdict_station_1``               64.1    146.3   M1-M7   100.9                       184.7                 949.6          499.6
-   2     ``u_verdict_station_2``               71.9    146.1   M2-M7   94.4                        244.6                 949.6          494.1
-   3     ``u_verdict_station_3``               67.5    130.1   M2-M7   70.9                        184.3                 946.8          457.5
-   4     ``u_verdict_station_4``               78.0    132.6   M2-M7   87.7                        221.6                 934.0          482.8
-   5     ``u_verdict_station_5``               99.6    130.3   M2-M7   62.0                        203.1                 934.0          533.1
-   6     ``u_verdict_station_6``               172.9   108.4   M1-M7   123.5                       286.1                 926.9          535.6
-   7     ``u_verdict_station_7``               173.6   109.6   M2-M7   126.2                       187.9                 926.9          543.6
-   8     ``u_verdict_station_8``               113.3   73.6    M1-M7   106.0                       250.4                 926.9          508.9
-   9     ``u_verdict_station_9``               162.4   82.2    M2-M7   140.0                       141.2                 926.9          505.3
-   10    ``u_verdict_station_10``              162.5   80.9    M2-M7   138.1                       231.8                 926.9          423.2
-   11    ``u_verdict_station_11``              125.3   109.7   M2-M7   73.0                        169.5                 920.7          514.4
-   12    ``gen_bank_12.u_verdict_station_12``  75.7    69.4    M1-M7   133.4                       196.6                 920.7          424.1
-   13    ``gen_bank_13.u_verdict_station_13``  64.9    116.7   M2-M7   100.2                       179.9                 920.7          514.9
-   14    ``gen_bank_14.u_verdict_station_14``  89.0    70.2    M2-M7   90.5                        189.7                 925.3          448.5
-   15    ``gen_bank_15.u_verdict_station_15``  85.9    97.5    M2-M7   81.8                        159.1                 925.3          440.0
+   0     ``u_verdict_station_0``               63.2    144.2   M1-M7   104.9                       267.0                 908.8          548.3
+   1     ``u_verdict_station_1``               64.5    144.3   M1-M7   104.9                       182.8                 906.2          544.7
+   2     ``u_verdict_station_2``               74.7    143.7   M1-M7   108.0                       256.6                 908.8          426.0
+   3     ``u_verdict_station_3``               66.7    130.0   M1-M7   81.7                        227.8                 905.1          374.3
+   4     ``u_verdict_station_4``               85.6    139.6   M1-M7   122.1                       220.9                 909.4          503.8
+   5     ``u_verdict_station_5``               101.2   138.6   M1-M7   138.1                       244.1                 918.2          540.0
+   6     ``u_verdict_station_6``               161.4   110.3   M2-M7   189.1                       305.2                 929.0          469.2
+   7     ``u_verdict_station_7``               164.4   111.5   M2-M7   191.8                       245.8                 929.0          541.9
+   8     ``u_verdict_station_8``               123.5   59.5    M2-M7   128.2                       212.4                 931.6          481.7
+   9     ``u_verdict_station_9``               134.2   59.0    M2-M7   139.0                       203.4                 912.8          507.5
+   10    ``u_verdict_station_10``              154.0   111.3   M2-M7   163.7                       204.9                 933.9          502.1
+   11    ``u_verdict_station_11``              117.3   110.4   M2-M7   75.2                        182.0                 914.8          443.2
+   12    ``gen_bank_12.u_verdict_station_12``  72.4    57.4    M1-M7   171.0                       179.5                 909.1          427.3
+   13    ``gen_bank_13.u_verdict_station_13``  65.8    111.0   M1-M7   95.5                        194.5                 906.7          464.1
+   14    ``gen_bank_14.u_verdict_station_14``  82.3    58.0    M1-M7   163.7                       188.3                 915.2          458.3
+   15    ``gen_bank_15.u_verdict_station_15``  81.5    82.4    M1-M7   139.9                       150.5                 915.5          463.3
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
@@ -123,7 +123,7 @@ commit e67ac36.
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   374.6             7     432.4             1     M1-M7
+   402.9             12    416.0             5     M1-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan

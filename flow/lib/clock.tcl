@@ -59,14 +59,23 @@ proc drives_registers {net} {
   return 0
 }
 
+# Each macro gets a leaf buffer of its own, a copy of the nearest register
+# leaf's buffer on that leaf's input net, so that it is clocked at the same
+# depth as those registers. Hung straight on a register leaf, the macros'
+# clock pins and wires slowed the leaf's edge to 123 ps at the typical corner.
 proc attach_macro_clocks {detached} {
   set block [ord::get_db_block]
+  set pins_of {}
   foreach entry $detached {
     lassign $entry inst_name pin net_name
+    dict lappend pins_of $inst_name [list $pin $net_name]
+  }
+  set index 0
+  dict for {inst_name pins} $pins_of {
     set inst [$block findInst $inst_name]
+    lassign [lindex $pins 0] pin net_name
     set root [$block findNet $net_name]
-    set iterm [$inst findITerm $pin]
-    lassign [$iterm getAvgXY] found x y
+    lassign [[$inst findITerm $pin] getAvgXY] found x y
     set best ""
     set best_distance 1e30
     foreach net [repeater_subtree $root] {
@@ -82,12 +91,50 @@ proc attach_macro_clocks {detached} {
       if {$distance < $best_distance} {
         set best $net
         set best_distance $distance
+        set best_xy [list $dx $dy]
       }
     }
     if {$best eq ""} {
-      set best $root
+      error "no register leaf of $net_name for $inst_name"
     }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, driver %.1f um away" $inst_name $pin [$best getName] [um $best_distance]]
+
+    # LEAF BUFFER
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set input_net ""
+    foreach iterm [$leaf_buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach entry $pins {
+      lassign $entry pin net_name
+      [$inst findITerm $pin] connect $net
+    }
+
+    # The buffer starts between the leaf buffer and the macro pin, outside
+    # the macro, and the legalizer finds its row.
+    lassign $best_xy dx dy
+    set bx [expr {($x + $dx) / 2}]
+    set box [$inst getBBox]
+    set clearance [expr {2 * $::macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    if {$bx > [$box xMin] - $clearance && $bx < [$box xMax] + $clearance} {
+      set bx [expr {$dx < $x ? [$box xMin] - $clearance : [$box xMax] + $clearance}]
+    }
+    $buffer setLocation [expr {int($bx)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s (%s) on clkbuf_macro_%d, a copy of %s on %s, %.1f um from the leaf buffer" \
+      $inst_name [join [lmap entry $pins {lindex $entry 0}] " "] $index [$leaf_buffer getName] \
+      [$input_net getName] [um $best_distance]]
+    incr index
   }
 }

@@ -59,7 +59,7 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 detailed_route -output_drc [file join [stage_dir eco] drc.rpt] \
-  -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] end] -verbose 0
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] end] -verbose 0
 global_connect
 run_hook eco_end
 save_stage eco

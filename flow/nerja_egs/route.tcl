@@ -27,7 +27,7 @@ global_route -congestion_report_file [file join [stage_dir route] congestion.rpt
 
 # DETAILED ROUTE
 detailed_route -output_drc [file join [stage_dir route] drc.rpt] \
-  -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] end] \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] end] \
   -droute_end_iter 64 -verbose 0
 check_antennas -report_file [file join [stage_dir route] antenna.rpt]
 

@@ -74,7 +74,9 @@ set pin_depth 0.6
 set notch_pin_gap 0.096
 
 # ROUTING
-set signal_layers M1-M7
+# M1 is left to the cells' pins: router wires on M1 over a cell's contact
+# changed the M1 width there (V0.M1.AUX.3 in the deck).
+set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
 

@@ -70,29 +70,29 @@ Measured bus plan
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit 7f9db95.
+commit 2df0461.
 
 .. table:: Candidate buses
 
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
    Bank  Station                            x (um)  y (um)  Layers  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``               44.8    188.5   M1-M7   24.2                  257.9                       955.4          352.5
-   1     ``u_cand_station_1``               50.2    157.6   M2-M6   16.4                  162.2                       973.3          296.3
-   2     ``u_cand_station_2``               76.4    150.5   M1-M7   66.3                  85.9                        976.4          369.7
-   3     ``u_cand_station_3``               70.1    138.5   M2-M5   8.3                   60.9                        984.8          347.5
-   4     ``u_cand_station_4``               94.1    137.4   M1-M5   17.6                  53.4                        970.6          282.9
-   5     ``u_cand_station_5``               106.0   137.2   M1-M5   11.7                  72.6                        977.5          280.6
-   6     ``u_cand_station_6``               213.1   82.7    M1-M5   25.8                  257.6                       927.0          327.3
-   7     ``u_cand_station_7``               202.6   101.1   M1-M6   12.6                  201.6                       974.8          327.2
-   8     ``u_cand_station_8``               122.3   58.6    M2-M7   47.3                  187.4                       975.4          302.6
-   9     ``u_cand_station_9``               164.9   68.7    M2-M6   43.7                  222.6                       919.1          338.8
-   10    ``u_cand_station_10``              159.2   102.0   M2-M4   18.9                  171.4                       970.8          317.6
-   11    ``u_cand_station_11``              134.8   109.7   M1-M4   12.4                  78.4                        971.8          311.8
-   12    ``gen_bank_12.u_cand_station_12``  44.8    66.2    M1-M6   15.1                  232.6                       985.1          350.6
-   13    ``gen_bank_13.u_cand_station_13``  49.9    98.2    M1-M4   21.0                  120.3                       977.1          299.5
-   14    ``gen_bank_14.u_cand_station_14``  90.5    52.2    M2-M7   47.1                  174.6                       974.2          330.6
-   15    ``gen_bank_15.u_cand_station_15``  85.4    107.2   M1-M5   33.1                  30.2                        967.6          283.6
+   0     ``u_cand_station_0``               44.5    187.5   M2-M7   25.4                  226.1                       974.6          342.5
+   1     ``u_cand_station_1``               50.6    158.6   M2-M5   26.1                  136.8                       970.4          327.5
+   2     ``u_cand_station_2``               75.9    150.5   M2-M7   65.3                  79.9                        974.5          341.8
+   3     ``u_cand_station_3``               70.1    137.5   M2-M4   14.1                  43.0                        975.4          321.3
+   4     ``u_cand_station_4``               94.4    136.6   M2-M5   21.1                  56.4                        976.1          304.7
+   5     ``u_cand_station_5``               107.0   136.4   M2-M5   14.9                  49.6                        968.4          308.7
+   6     ``u_cand_station_6``               211.4   84.1    M2-M6   51.8                  185.1                       942.6          332.2
+   7     ``u_cand_station_7``               201.5   102.1   M2-M6   11.2                  202.2                       980.0          330.9
+   8     ``u_cand_station_8``               122.1   57.7    M2-M7   43.2                  171.1                       958.1          349.2
+   9     ``u_cand_station_9``               163.9   70.1    M2-M7   89.7                  184.2                       914.6          361.7
+   10    ``u_cand_station_10``              159.3   106.7   M2-M5   18.8                  72.0                        962.2          298.2
+   11    ``u_cand_station_11``              134.8   109.8   M2-M5   16.1                  45.1                        971.0          292.2
+   12    ``gen_bank_12.u_cand_station_12``  43.6    64.0    M2-M7   22.2                  227.4                       969.1          363.8
+   13    ``gen_bank_13.u_cand_station_13``  49.7    99.5    M2-M4   20.3                  98.6                        931.1          335.5
+   14    ``gen_bank_14.u_cand_station_14``  90.7    50.5    M2-M7   48.3                  188.0                       978.5          335.9
+   15    ``gen_bank_15.u_cand_station_15``  85.6    108.5   M2-M5   32.8                  48.2                        957.2          291.9
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
@@ -100,22 +100,22 @@ commit 7f9db95.
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
    Bank  Station                               x (um)  y (um)  Layers  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``               63.2    144.2   M1-M7   104.9                       267.0                 908.8          548.3
-   1     ``u_verdict_station_1``               64.5    144.3   M1-M7   104.9                       182.8                 906.2          544.7
-   2     ``u_verdict_station_2``               74.7    143.7   M1-M7   108.0                       256.6                 908.8          426.0
-   3     ``u_verdict_station_3``               66.7    130.0   M1-M7   81.7                        227.8                 905.1          374.3
-   4     ``u_verdict_station_4``               85.6    139.6   M1-M7   122.1                       220.9                 909.4          503.8
-   5     ``u_verdict_station_5``               101.2   138.6   M1-M7   138.1                       244.1                 918.2          540.0
-   6     ``u_verdict_station_6``               161.4   110.3   M2-M7   189.1                       305.2                 929.0          469.2
-   7     ``u_verdict_station_7``               164.4   111.5   M2-M7   191.8                       245.8                 929.0          541.9
-   8     ``u_verdict_station_8``               123.5   59.5    M2-M7   128.2                       212.4                 931.6          481.7
-   9     ``u_verdict_station_9``               134.2   59.0    M2-M7   139.0                       203.4                 912.8          507.5
-   10    ``u_verdict_station_10``              154.0   111.3   M2-M7   163.7                       204.9                 933.9          502.1
-   11    ``u_verdict_station_11``              117.3   110.4   M2-M7   75.2                        182.0                 914.8          443.2
-   12    ``gen_bank_12.u_verdict_station_12``  72.4    57.4    M1-M7   171.0                       179.5                 909.1          427.3
-   13    ``gen_bank_13.u_verdict_station_13``  65.8    111.0   M1-M7   95.5                        194.5                 906.7          464.1
-   14    ``gen_bank_14.u_verdict_station_14``  82.3    58.0    M1-M7   163.7                       188.3                 915.2          458.3
-   15    ``gen_bank_15.u_verdict_station_15``  81.5    82.4    M1-M7   139.9                       150.5                 915.5          463.3
+   0     ``u_verdict_station_0``               63.8    144.3   M2-M7   107.0                       267.7                 930.1          528.4
+   1     ``u_verdict_station_1``               64.8    144.1   M2-M7   108.2                       187.2                 930.1          518.8
+   2     ``u_verdict_station_2``               73.0    142.5   M2-M7   87.0                        266.8                 930.1          532.4
+   3     ``u_verdict_station_3``               67.0    129.9   M2-M7   82.4                        179.9                 961.3          430.2
+   4     ``u_verdict_station_4``               85.7    139.0   M2-M7   72.0                        239.9                 936.3          526.5
+   5     ``u_verdict_station_5``               101.3   138.7   M2-M7   81.7                        226.3                 936.3          556.3
+   6     ``u_verdict_station_6``               162.6   109.6   M2-M7   177.1                       269.4                 928.1          511.1
+   7     ``u_verdict_station_7``               166.2   111.8   M2-M7   188.1                       236.0                 928.1          530.3
+   8     ``u_verdict_station_8``               121.7   59.6    M2-M7   122.0                       259.6                 928.1          566.5
+   9     ``u_verdict_station_9``               132.2   60.3    M2-M7   145.5                       211.0                 928.1          503.9
+   10    ``u_verdict_station_10``              155.6   110.2   M2-M7   156.4                       187.0                 928.1          538.2
+   11    ``u_verdict_station_11``              125.6   111.2   M2-M7   79.7                        143.9                 928.1          434.0
+   12    ``gen_bank_12.u_verdict_station_12``  77.1    58.4    M2-M7   143.4                       194.2                 930.0          489.1
+   13    ``gen_bank_13.u_verdict_station_13``  66.4    109.6   M2-M7   91.3                        156.2                 930.0          439.8
+   14    ``gen_bank_14.u_verdict_station_14``  82.8    58.3    M2-M7   143.1                       208.2                 930.0          480.6
+   15    ``gen_bank_15.u_verdict_station_15``  80.8    82.9    M2-M7   156.3                       149.5                 930.0          446.7
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
@@ -123,7 +123,7 @@ commit 7f9db95.
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   402.9             12    416.0             5     M1-M7
+   371.3             12    413.7             6     M2-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan

@@ -406,11 +406,20 @@ synthesis.
   its two hops balance, and the router chooses the layers. The Nerja-EGS bus
   plan gives each hop's station, layers, length and routed slack.
 - Macros have a halo for pin access and taps, and sit flush with the core edge or
-  at least 14 um from it. Gaps too narrow for useful rows are blocked.
+  at least 14 um from it. Gaps too narrow for useful rows are blocked. A macro
+  that is not flush with a core edge stands with its pin column on the M5
+  tracks. Each macro's lowest pin ends 24 nm from the VSS bar in its corner,
+  so at the south edge M5 is blocked over that corner and the pin is reached
+  on M4 from the channel.
 - Power uses M1 and M2 rails, M5 straps across the rows and over the macros' M4
   pins, M6 straps, sparse M7 straps outside the bus corridors to join M6 to M8,
-  and a mesh on M8 and M9 with the block's supply pins on M9. Signals stay on M1
-  to M7.
+  and a mesh on M8 and M9 with the block's supply pins on M9. Signals route on
+  M2 to M7 and clocks on M4 to M7. M1 is left to the cells' pins, because router
+  wire on M1 over a cell's contact breaks the deck's V0 width rule.
+- The clock tree is built for the registers alone. Each SRAM then gets a leaf
+  buffer of its own, a copy of the nearest register leaf's buffer on the same
+  input net, so that it is clocked at the depth of the registers around it
+  without loading their leaf.
 - Static drop is held to 3% per rail, with 1.8 mW per 256x64, 1.0 mW per
   256x32 and 1.2 mW for the 128x64 added to the macros. These powers are
   assumed, because the SRAM models carry none, so the drop is an estimate.

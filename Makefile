@@ -40,7 +40,7 @@ ci:
 
 # The whole sign-off: every level rebuilt to GDS, the command in full, then the
 # checks beside it. Every step runs; the last line counts them.
-SIGNOFF_STEPS := finish views signoff_run scan_check xcheck vt_check bus_plan clock_report layout_check
+SIGNOFF_STEPS := finish views signoff_run scan_check xcheck vt_check bus_plan clock_report pin_order layout_check
 
 signoff:
 	@passed=0; failed=0; \

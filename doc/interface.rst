@@ -276,3 +276,283 @@ Registers and resets.
   request and enqueue in the first ``clk`` cycle after core reset are handled as
   in any other cycle: the request is answered with ``idle_disabled`` and the
   enqueue waits for enable.
+
+Pin order
+---------
+
+The mapper's ports sit on the two notch edges, grants and the clock on the
+notch's west edge and requests on its south edge, each group in bit order
+starting at the notch corner. Enqueue ports are on the west edge, and APB,
+test and scan ports on the south edge. Every pin is 24 nm wide and 0.6 um
+deep, on M4 on the vertical edges and on M5 on the horizontal ones. The
+tables give each run of ports with the positions of its first and last pin
+along the edge, in um from the die's origin. They are generated from the
+routed layout by ``make pin_doc`` and checked by ``make pin_order``.
+
+.. begin generated pin order
+
+Notch west edge
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - From (um)
+     - To (um)
+   * - ``clk``
+     - M4
+     - 128.988
+     - 128.988
+   * - ``rst_n``
+     - M4
+     - 129.996
+     - 129.996
+   * - ``map_grant_valid``
+     - M4
+     - 131.964
+     - 131.964
+   * - ``map_grant_ready``
+     - M4
+     - 132.348
+     - 132.348
+   * - ``map_grant_data[0]`` to ``[19]``
+     - M4
+     - 132.732
+     - 140.028
+
+Notch south edge
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - From (um)
+     - To (um)
+   * - ``map_req_valid``
+     - M5
+     - 129.996
+     - 129.996
+   * - ``map_req_ready``
+     - M5
+     - 130.380
+     - 130.380
+   * - ``map_req_data[0]`` to ``[23]``
+     - M5
+     - 130.764
+     - 139.596
+
+West edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - From (um)
+     - To (um)
+   * - ``enq_valid``
+     - M4
+     - 124.476
+     - 124.476
+   * - ``enq_ready``
+     - M4
+     - 124.860
+     - 124.860
+   * - ``enq_data[0]`` to ``[15]``
+     - M4
+     - 125.244
+     - 131.004
+
+South edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - From (um)
+     - To (um)
+   * - ``scan_in[0]``
+     - M5
+     - 8.796
+     - 8.796
+   * - ``scan_out[0]``
+     - M5
+     - 9.180
+     - 9.180
+   * - ``scan_in[1]``
+     - M5
+     - 22.140
+     - 22.140
+   * - ``scan_out[1]``
+     - M5
+     - 22.524
+     - 22.524
+   * - ``scan_in[2]``
+     - M5
+     - 35.484
+     - 35.484
+   * - ``scan_out[2]``
+     - M5
+     - 35.868
+     - 35.868
+   * - ``scan_in[3]``
+     - M5
+     - 48.828
+     - 48.828
+   * - ``scan_out[3]``
+     - M5
+     - 49.212
+     - 49.212
+   * - ``scan_in[4]``
+     - M5
+     - 62.172
+     - 62.172
+   * - ``scan_out[4]``
+     - M5
+     - 62.556
+     - 62.556
+   * - ``scan_in[5]``
+     - M5
+     - 75.516
+     - 75.516
+   * - ``scan_out[5]``
+     - M5
+     - 75.900
+     - 75.900
+   * - ``scan_in[6]``
+     - M5
+     - 88.860
+     - 88.860
+   * - ``scan_out[6]``
+     - M5
+     - 89.244
+     - 89.244
+   * - ``scan_in[7]``
+     - M5
+     - 102.204
+     - 102.204
+   * - ``scan_out[7]``
+     - M5
+     - 102.588
+     - 102.588
+   * - ``pclk``
+     - M5
+     - 107.196
+     - 107.196
+   * - ``presetn``
+     - M5
+     - 107.580
+     - 107.580
+   * - ``apb_psel``
+     - M5
+     - 107.964
+     - 107.964
+   * - ``apb_penable``
+     - M5
+     - 108.348
+     - 108.348
+   * - ``apb_pwrite``
+     - M5
+     - 108.732
+     - 108.732
+   * - ``apb_paddr[0]`` to ``[15]``
+     - M5
+     - 109.116
+     - 114.876
+   * - ``apb_pwdata[0]`` to ``[31]``
+     - M5
+     - 115.260
+     - 127.164
+   * - ``apb_prdata[0]`` to ``[31]``
+     - M5
+     - 127.548
+     - 139.452
+   * - ``apb_pready``
+     - M5
+     - 139.836
+     - 139.836
+   * - ``apb_pslverr``
+     - M5
+     - 140.220
+     - 140.220
+   * - ``scan_en``
+     - M5
+     - 140.604
+     - 140.604
+   * - ``test_mode``
+     - M5
+     - 140.988
+     - 140.988
+   * - ``scan_in[8]``
+     - M5
+     - 153.708
+     - 153.708
+   * - ``scan_out[8]``
+     - M5
+     - 154.092
+     - 154.092
+   * - ``scan_in[9]``
+     - M5
+     - 167.052
+     - 167.052
+   * - ``scan_out[9]``
+     - M5
+     - 167.436
+     - 167.436
+   * - ``scan_in[10]``
+     - M5
+     - 180.396
+     - 180.396
+   * - ``scan_out[10]``
+     - M5
+     - 180.780
+     - 180.780
+   * - ``scan_in[11]``
+     - M5
+     - 193.740
+     - 193.740
+   * - ``scan_out[11]``
+     - M5
+     - 194.124
+     - 194.124
+   * - ``scan_in[12]``
+     - M5
+     - 207.084
+     - 207.084
+   * - ``scan_out[12]``
+     - M5
+     - 207.468
+     - 207.468
+   * - ``scan_in[13]``
+     - M5
+     - 220.428
+     - 220.428
+   * - ``scan_out[13]``
+     - M5
+     - 220.812
+     - 220.812
+   * - ``scan_in[14]``
+     - M5
+     - 233.772
+     - 233.772
+   * - ``scan_out[14]``
+     - M5
+     - 234.156
+     - 234.156
+   * - ``scan_in[15]``
+     - M5
+     - 247.116
+     - 247.116
+   * - ``scan_out[15]``
+     - M5
+     - 247.500
+     - 247.500
+
+.. end generated pin order

@@ -44,3 +44,15 @@ clock_report: $(ROUTED_DEF) $(ROUTED_NETLIST)
 	if [ -f $(CLOCK_REPORT_DIR)/clock_report.txt ]; then cat $(CLOCK_REPORT_DIR)/clock_report.txt; fi; \
 	grep -h -e "^Error" -e "^clock report" $(CLOCK_REPORT_DIR)/clock_report.log; \
 	exit $$status
+
+# PIN ORDER
+# The port tables of the interface specification, from the routed DEF.
+PIN_DOC ?= doc/interface.rst
+
+.PHONY: pin_order pin_doc
+
+pin_order: $(ROUTED_DEF)
+	python3 scripts/pin_table.py --def $< --doc $(PIN_DOC)
+
+pin_doc: $(ROUTED_DEF)
+	python3 scripts/pin_table.py --def $< --doc $(PIN_DOC) --write

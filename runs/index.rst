@@ -99,3 +99,33 @@ the RTL and flow that the run used.
      -
      -
      - r07_second_signoff
+   * - r08 outline 256 um
+     - 2304a52
+     - finish (GDS)
+     - +13.2
+     - 0
+     - +9.2
+     - 19 gcells, 1 track each
+     - 2 (router)
+     - 27,668
+     - r08_outline_256
+   * - r09 third full sign-off
+     - e724d14
+     - sign-off
+     - +43.6
+     - 0
+     - +8.7
+     - not recorded
+     - 2 markers (V0.M1.AUX.3)
+     - 27,758
+     - r09_third_signoff
+   * - r10 fourth full sign-off, SIGNOFF PASS
+     - 2df0461
+     - sign-off
+     - +58.6
+     - 0
+     - +4.3
+     - 19 gcells, 1 track each
+     - 0 beyond stock rules
+     - 27,556
+     - r10_fourth_signoff

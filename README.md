@@ -14,58 +14,95 @@ mapper.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout (r05, commit c722fd5): 254 x 254 um with the 127 um notch
+The routed layout (r10, commit 2df0461): 256 x 256 um with the 128 um notch
 at the upper right, six banks in the north arm, six in the east arm, four in
 the corner quadrant, mapper pins on the notch edges.
 
 ## Status
 
-**Not signed off.** The block reaches a routed GDS, the testbench passes all
-twelve runs and measures both latencies within their bounds, and the open
-items stand in `signoff/pending`. Layout figures come from commit `c722fd5`
-and bench figures from commit `3fd22f7`; each names the run that made it
-(records in `runs/`).
+**Signed off: `signoff run` gives SIGNOFF PASS** (r10, commit `2df0461`,
+28 checks passed, none open), and the checks beside the command pass on the
+same layout: scan shift, four-state X, SLVT share, bus plan, clock report,
+pin order and floorplan. The testbench measures both latencies within their
+bounds. `signoff/pending` is empty. Layout, sign-off and bench figures come
+from commit `2df0461` (r10); the records are in `runs/`. The sheet's targets are met as the table shows. Figures on
+paths through the SRAMs, and the power and IR drop, are estimates, because
+the SRAM views are typical only and their powers are the specification's
+assumed values.
 
-| Target (SS 0.63 V 100 C, 5% OCV) | Limit | Measured | Run |
+### RTL freeze
+
+The RTL is frozen at commit `5d2141a`, the last change to `rtl/`. Its
+synthesis measures 24,397 um2 (12,426 um2 of standard cells and 11,971 um2 of
+macros), and 52% of that fixes the outline: a bounding box of 256 x 256 um
+(65,536 um2) with a notch of 128 x 128 um at the upper right, whose core L is
+46,944 um2 and holds the synthesized area at 52.0% (r08). Any later RTL
+change needs a reason from a report, a review or a failing test, given in its
+commit message.
+
+### Targets
+
+Figures come from the sign-off run r10 on commit `2df0461`, or from the
+named check run on the same layout.
+
+| Target (SS 0.63 V 100 C, 5% OCV) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 850 MHz (1.1765 ns) | sign-off slack passes in both modes at SS and FF (36 of 36 items, r06); flow after routing +29.6 ps setup, +4.0 ps hold | r06, r05 |
-| APB clock, scan shift | 100 MHz | constrained; sdc, constrained and exceptions pass | r06 |
-| Uncertainty | 25 ps setup, 8 ps hold | in the constraints; sdc passes | r06 |
-| Port budgets | map 420 ps, enq 590 ps, APB 4.5 ns | from the mean clock arrival; sdc passes | r06 |
-| Request to grant | at most 13 cycles | 10 | bench `latency` |
-| Bank round trip | at most 9 cycles | 7 | bench `latency` |
-| Placements | at most 2,000 cycles per 1,000 | 2,000 | bench `workload` |
-| Utilization at RTL freeze | 52% of the L | 52.0% by synthesized area; 58% placed, 60% routed | r03, r05 |
-| SLVT share | at most 28% of cells | 6.1% of the routed netlist | `make vt_check` |
-| Static IR drop | 3% per rail | not yet judged by sign-off (power run open); flow estimate 1.7% on VDD | r03 |
-| Modes | func and shift | both timed; crossings pass in func | r06, r07 |
+| Core clock | 850 MHz (1.1765 ns) | sign-off slack passes in both modes at SS and FF (36 of 36 items): worst setup +58.6 ps, worst hold +4.3 ps; the flow after routing +50.7 ps setup, +3.3 ps hold | r10 |
+| APB clock, scan shift | 100 MHz | timed in both modes; sdc, constrained and exceptions pass | r10 |
+| Uncertainty | 25 ps setup, 8 ps hold | in the constraints; sdc passes | r10 |
+| Port budgets | map 420 ps, enq 590 ps, APB 4.5 ns | from the mean clock arrival; sdc passes | r10 |
+| Request to grant | at most 13 cycles | 10 | bench `latency`, goals pass |
+| Bank round trip | at most 9 cycles | 7 | bench `latency`, goals pass |
+| Placements | at most 2,000 cycles per 1,000 | 2,000 | bench `workload`, goals pass |
+| Utilization at RTL freeze | 52% of the L | 52.0% by synthesized area; 58.7% routed | r08, r10 |
+| SLVT share | at most 28% of cells | 2.9% of the routed netlist | `make vt_check` |
+| Static IR drop | 3% per rail | 1.50% on VDD, 2.23% on VSS (static, fed from the M9 supply pins, at the workload's power) | r10 |
+| Power | (reported) | 88.7 mW at TT on the workload run, 80.3 mW of it in the macros (estimate) | r10 |
+| Modes | func and shift | both timed at SS and FF; crossings pass | r10 |
 | Scan | 16 chains, full scan | 16 chains (16,213 flops, 91 to 1,075 a chain) shift end to end | `make scan_check` |
 | Control outputs after reset | never unknown (four-state) | none unknown in 115,621 samples | `make xcheck` |
-| Bus plan | stations, layers, routed stage slack per bank bus | all 16 banks; worst stage slack +298 ps (candidate), +423 ps (verdict), +432 ps (window) | `make bus_plan` |
-| Cells | 96,000 planned (lock), 48,000 (sheet) | 78,745 synthesized | r01 |
+| Clock skew | 5% of the period at the registers | clk 49.6 ps over 16,122 registers, SRAMs 7.5 ps from the register mean; pclk 5.4 ps | `make clock_report` |
+| Bus plan | stations, layers, routed stage slack per bank bus | all 16 banks; worst stage slack +291.9 ps, window broadcast +413.7 ps | `make bus_plan` |
+| Cells | 96,000 planned (lock), 48,000 (sheet) | 79,653 synthesized | r10 |
 
 ## Building and testing
 
 The test command is `make ci`. It runs, in order: sign-off of the sources
-(`make test`: lock, design, bench, coverage and mutants), synthesis, the flow through
-placement (which stops on an unconstrained endpoint, a constraint that names
-nothing, an illegal macro or an unconnected supply), equivalence of the placed
-netlist with the RTL, early sign-off of the placed layout, and the floorplan
-check. It ends with a line `ci: N passed, M failed`.
+(`make test`: lock, design, bench, coverage and mutants), synthesis, the flow
+through placement (which stops on an unconstrained endpoint, a constraint that
+names nothing, an illegal macro or an unconnected supply), equivalence of the
+placed netlist with the RTL, early sign-off of the placed layout, and the
+floorplan check. It ends with a line `ci: N passed, M failed`.
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis into `build/nerja_egs/synth/` |
 | `make floorplan`, `place`, `cts`, `route`, `finish` | each layout stage from the last saved database into `build/nerja_egs/<stage>/` |
+| `make views` | the hand-off views in `build/nerja_egs/views/`: GDS, LEF abstract, netlist, SDC, and a Liberty timing model and SPEF for each corner |
+| `make eco ECO_EDITS=...` | an ECO round on the routed database with a script of edits |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make test` | sign-off of lock, design, bench, coverage and mutants |
 | `make ci` | the landing gate above |
+| `make signoff` | the flow to GDS, the views, the whole `signoff run` and the checks beside it |
 | `bash tb/run.sh` | the twelve testbench runs in Verilator |
 
 The project needs the machine's `signoff` command, which is the sign-off, and
 the four tools named in `tools/README.rst`, with OpenROAD, Yosys, Verilator and
 KLayout for the rest. Everything that names those tools lives in `tools/`.
 `build/` is a working folder and is never committed.
+
+## Hand-off
+
+`make views` writes the files that go to the top-level owner. The timing
+models are written one corner a session, from constraints without port
+drivers, because the top level drives the ports itself. Against a zero
+minimum input delay and ideal input edges, the worst hold slack in the models'
+own session is -6.3 ps (slow) and -0.3 ps (fast), on `scan_in[2]` into a
+candidate station's scan input, so the top level's scan path must bring those
+picoseconds. The timing models leave out exceptions with `-through` or `-to`,
+as the layout tool warns, so they may be tighter than the block. The mapper
+pin order along the notch edges is given in the Nerja-EGS interface
+specification, and the bus plan in `doc/bus_plan.rst`.
 
 ## Documents
 
@@ -74,31 +111,35 @@ KLayout for the rest. Everything that names those tools lives in `tools/`.
 - `doc/interface.rst`: ports, registers, and the outcome wherever requests meet
   on one resource.
 - `doc/design_review.rst`: the review table.
-- `runs/`: the run table and one record per run that decided something.
+- `doc/bus_plan.rst`: stations, layers and routed slack of every bank bus.
+- `runs/`: the run table, one record per run that decided something, and
+  `runs/signoff.csv`, the figures of the last recorded sign-off run.
 - `tb/README.rst`: the testbench runs and the findings they cover.
 
 ## Closed and open
 
-Closed by the second full sign-off run (r07) or by the checks beside it:
-lock, design, size, structure, bench, coverage, crossings, equiv, rtl, lvs,
-placement, grid, electrical, parasitics, corners and slack (setup and hold in
-both modes at SS and FF), and the scan, X, SLVT and bus-plan checks. The
-mutation check passes on its own run (27 of 30 and 18 of 20, commit 3fd22f7).
+Closed by the fourth full sign-off run (r10, SIGNOFF PASS): lock, design,
+size, structure, bench, coverage, mutants, gatesim, crossings, equiv, rtl,
+lvs, placement, macros, grid, routing, drc, electrical, parasitics, corners,
+slack, clocks, sdc, constrained, exceptions, power, ir and goals. The checks
+beside it pass (`make signoff` runs them all). The mutation check caught 27 of
+30 mutants over all modules and 18 of 20 in control logic; `tb/README.rst`
+explains each survivor.
 
-Open, each with its figure in `signoff/pending`:
+Still open or only partly judged:
 
-- Gate-level simulation hangs at the first APB access on both netlists; the
-  simulator computes one input-only gate once at time zero (r07). Power and
-  IR drop need that run, so the static drop is only the flow's estimate
-  (1.7% on VDD).
-- The clock slew limit (60 ps at TT) failed on 15 pins in r06; the tree was
-  rebuilt with smaller leaves and is not yet judged. DRC had not been reached
-  by the second run.
+- DRC is judged on the command's sample of 136 of the die's 676 windows, and
+  80,454 markers there lie in the 15 rules that stock ASAP7 blocks break too.
+  The full die has not been run through the deck.
+- SRAM timing, power and IR drop rest on typical-only SRAM views and on the
+  specification's assumed SRAM powers, so they are estimates. The activity
+  for power comes from a gate-level run without cell delays, so glitch power
+  is left out.
 - The cell count: the sheet plans about 48,000 cells and the locked limits
-  96,000; 16 banks synthesize to about 79,000 (r01). We kept 16 banks.
-- RTL freeze is not declared: the gate-level fault above may still need an RTL
-  change. The outline of 254 x 254 um with a 127 um notch (64,516 um2 of
-  bounding box) is sized from the synthesized area and is the candidate for
-  the freeze.
-- Hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet, and no ECO
-  has been needed.
+  96,000; 16 banks synthesize to 79,653 cells (r01, r10). We kept 16 banks.
+- In the hand-off timing models, hold on the scan inputs reads -6.3 ps (slow)
+  against ideal input edges and a zero minimum input delay (see Hand-off).
+- No ECO round has been needed, so the ECO stage (`make eco`) has not been
+  exercised on this layout.
+- Verilator 5.046 evaluates netlist logic fed only by class-written interface
+  members once at time zero; the bench works round it (`tb/README.rst`).

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# One corner a session: with both loaded, the fast timing model took the slow
-# corner's clock-to-output and would hide hold misses at the top level.
+# One corner a session: with both loaded, a fast timing model can take the
+# slow corner's clock-to-output and hide hold misses at the top level.
 set view [env_or VIEW slow]
 set ::clock_tree_built 1
 set views_dir [stage_dir views]

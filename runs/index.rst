@@ -129,3 +129,13 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 27,556
      - r10_fourth_signoff
+   * - r11 ECO round on a copy
+     - 2df0461
+     - eco (routed)
+     - +86.0
+     - 0
+     - +3.3
+     - 
+     - 0 (router)
+     - 27,587
+     - r11_eco_round

@@ -139,7 +139,8 @@ Still open or only partly judged:
   96,000; 16 banks synthesize to 79,653 cells (r01, r10). We kept 16 banks.
 - In the hand-off timing models, hold on the scan inputs reads -6.3 ps (slow)
   against ideal input edges and a zero minimum input delay (see Hand-off).
-- No ECO round has been needed, so the ECO stage (`make eco`) has not been
-  exercised on this layout.
+- No ECO round has been needed. The ECO stage (`make eco`) was run once on a
+  copy of the routed layout with a setup repair as its edit (r11: 0 router
+  violations, setup +86.0 ps), but that result has not been signed off.
 - Verilator 5.046 evaluates netlist logic fed only by class-written interface
   members once at time zero; the bench works round it (`tb/README.rst`).

@@ -99,6 +99,8 @@ module egs_bank #(
     logic               free_any;
     logic [2:0]         aux_total;
     logic               aux_room;
+    logic [2:0]         dirty_total;
+    logic               dirty_room;
     logic [ENTRIES-1:0] held;
     logic [ENTRIES-1:0] oldest;         // next dirty entry to write back
 
@@ -133,6 +135,20 @@ module egs_bank #(
     end
 
     assign aux_room = aux_total < 3'd2;
+
+    // Dirty count
+    // An enqueue or APB change may not make a clean entry dirty while two entries
+    // wait for write-back. Enqueue hits need no port, so a stream of them could
+    // otherwise keep entries dirty faster than the free port edges write them back
+    // and leave a placement without a free entry.
+    always_comb begin
+        dirty_total = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            dirty_total = dirty_total + {2'b0, entry_dirty[i]};
+        end
+    end
+
+    assign dirty_room = dirty_total < 3'd2;
 
     // P4 LOOKUP
     logic               placement_read;
@@ -558,7 +574,7 @@ module egs_bank #(
             exam_target[i] = examine & p4_select[i];
             takeover[i] = (entry_reads[i] == '0) & !entry_aux[i] & !entry_dirty[i];
             may_change[i] = !fill_select[i] & !exam_target[i] & !oldest[i] &
-                            (!takeover[i] | aux_room);
+                            (!takeover[i] | aux_room) & (entry_dirty[i] | dirty_room);
         end
     end
 

@@ -228,9 +228,15 @@ not arrived, a dirty bit and an owner (scheduler or auxiliary).
   oldest dirty entry, an APB access, the head of the enqueue queue.
 - An enqueue or APB access that hits the table changes the entry and needs no
   port. One that misses allocates an auxiliary entry and reads the SRAM. At most
-  two entries are auxiliary, so the scheduler always finds one of the five it
-  needs at a round trip of 7. A P4 read that hits an auxiliary entry makes it a
+  two entries are auxiliary. A P4 read that hits an auxiliary entry makes it a
   scheduler entry.
+- An enqueue or APB change may not make a clean entry dirty while two entries
+  are dirty; it waits in the queue, which fills and makes the bank hot. Without
+  this rule, enqueue hits every third cycle on the rows of a bank that wins
+  most placements kept entries dirty faster than the free port edges wrote them
+  back, and the table ran out with four dirty entries and three awaiting
+  verdicts. With at most two auxiliary and two dirty entries, the scheduler
+  finds one of the five it needs at a round trip of 7.
 - An entry is freed when it is clean and no verdict is pending on it.
 - Enqueue and APB changes wait for an edge at which the entry is neither being
   filled, nor the target of a verdict, nor the target of an examination write.

@@ -1885,6 +1885,84 @@ class nerja_bench;
     counters_check();
   endtask
 
+  // Rows 40 to 47 of container 50 are also the single rows of containers 60 to 67, so a shadow request
+  // re-reads the row that container 50 placed three requests before. Spacing of 2, 2 and 3 cycles brings
+  // that read to the edge at which the first read's verdict arrives. Only bank 0 has flows in these rows,
+  // and an enqueue stream to them keeps up to four of its entries dirty, so the seventh entry is taken and
+  // re-read.
+  task test_entries();
+    bit [11:0] row_flows [$];
+    bit [11:0] outside_flow;
+    bit [11:0] low_flow;
+    int pointer;
+    int shadows;
+    int shadow_wins;
+    start_block();
+    setup_group(50, 40, 8);
+    for (int offset = 0; offset < 8; offset++) setup_group(60 + offset, 40 + offset, 1);
+    clear_rows(40, 8);
+    outside_flow = flow_at(113, 0);
+    low_flow = flow_at(0, 0);
+    flow_write(outside_flow, make_flow_word(24'd4099, 20'(300 * 256), 50, 1'b0));
+    // A write-back for which the age order selects no entry writes a zero word to row 0, so row 0 holds a
+    // known flow.
+    flow_write(low_flow, make_flow_word(24'h5A_5A5A, 20'(77 * 256), 1234, 1'b0));
+    for (int offset = 0; offset < 8; offset++) begin
+      row_flows.push_back(flow_at(40 + offset, 0));
+      flow_write(row_flows[offset], make_flow_word(due_at(50, 0), 20'(8 * 256), 2000, 1'b1));
+      map_slot(10 + offset, 60 + offset);
+    end
+    map_slot(1, 50);
+    config_check();
+    enable_block();
+    hot_banks = 16'd1;
+
+    // Shadow reads under a full table
+    pointer = int'(model.group_word[50][24:17]);
+    if (pointer >= 8) pointer = 0;
+    shadows = 0;
+    placement_log.delete();
+    for (int round = 0; round < 2000; round++) begin
+      int first;
+      first = pointer;
+      request(1, random_range(2, 3));
+      request(1, 2);
+      request(1, 2);
+      pointer = (pointer + 3) % 8;
+      if (random_range(0, 99) < 40) begin
+        request(10 + first, 3);
+        shadows++;
+      end
+    end
+    wait_cycles(40);
+    flow_check(outside_flow);
+    // An enqueue every third cycle with seed 3 once ran bank 0 out of free entries, before enqueue changes
+    // waited for the dirty entries to drain; +enqueue_interval=3 repeats that traffic.
+    stream_flows = row_flows;
+    stream_interval = 4;
+    void'($value$plusargs("enqueue_interval=%d", stream_interval));
+    wait_requests_taken();
+    wait_quiet();
+    hot_banks = 16'd0;
+    shadow_wins = 0;
+    foreach (placement_log[i])
+      if (placement_log[i].slot >= 8'd10 && placement_log[i].grant.kind <= KIND_EXCESS) shadow_wins++;
+    note($sformatf("%0d placements, %0d shadow reads, %0d won", placement_log.size(), shadows, shadow_wins));
+    if (shadow_wins == 0) fail("no shadow read was won");
+
+    // Rows read back
+    rows_check(40, 8);
+    flow_check(low_flow);
+    flow_check(outside_flow);
+    placement_log.delete();
+    request_cycle(1, 1, 16, 8);
+    for (int offset = 0; offset < 8; offset++) request(10 + offset, 8);
+    wait_quiet();
+    foreach (row_flows[i]) flow_check(row_flows[i]);
+    group_check(50);
+    counters_check();
+  endtask
+
   // Random flows within the booking rule
   task fill_random(int group);
     int rows;
@@ -2053,6 +2131,7 @@ class nerja_bench;
       "apb_reset": test_apb_reset();
       "races": test_races();
       "calendar": test_calendar();
+      "entries": test_entries();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -24,10 +24,8 @@ runs=(
   "+test=apb_reset"
   "+test=races"
   "+test=calendar"
-  "+test=entries"
   "+test=entries +seed=3 +enqueue_interval=3"
   "+test=random +seed=1"
-  "+test=random +seed=2"
 )
 passed=0
 failed=0

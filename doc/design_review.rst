@@ -24,8 +24,8 @@ Serious findings
    * - R1
      - Back-to-back requests and one bank winning every placement with a different flow: an entry held to write-back at P11 plus 2 leaves the fifth read without an entry, and its update is lost.
      - high
-     - Write-through at the verdict's own edge unless a read takes the port. Port order: read, write-through, dirty write-back, APB, enqueue. Seven entries, at most two auxiliary, so the scheduler always finds one of its five.
-     - ``hot_bank``; the bank's free-entry assertion
+     - Write-through at the verdict's own edge unless a read takes the port. Port order: read, write-through, dirty write-back, APB, enqueue. Seven entries, at most two auxiliary, and, since the ``entries`` run found enqueue hits every third cycle keeping four entries dirty, at most two dirty entries made by enqueue or APB changes, so the scheduler always finds one of its five.
+     - ``hot_bank``, ``entries``; the bank's free-entry assertion
    * - R2
      - Every backlogged flow in one bank at 260 M frames/s: the bank has no free port edges, and one enqueue FIFO stalls every bank.
      - high

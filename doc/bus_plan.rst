@@ -70,29 +70,29 @@ Measured bus plan
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit 2df0461.
+commit b01fd71.
 
 .. table:: Candidate buses
 
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
    Bank  Station                            x (um)  y (um)  Layers  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``               44.5    187.5   M2-M7   25.4                  226.1                       974.6          342.5
-   1     ``u_cand_station_1``               50.6    158.6   M2-M5   26.1                  136.8                       970.4          327.5
-   2     ``u_cand_station_2``               75.9    150.5   M2-M7   65.3                  79.9                        974.5          341.8
-   3     ``u_cand_station_3``               70.1    137.5   M2-M4   14.1                  43.0                        975.4          321.3
-   4     ``u_cand_station_4``               94.4    136.6   M2-M5   21.1                  56.4                        976.1          304.7
-   5     ``u_cand_station_5``               107.0   136.4   M2-M5   14.9                  49.6                        968.4          308.7
-   6     ``u_cand_station_6``               211.4   84.1    M2-M6   51.8                  185.1                       942.6          332.2
-   7     ``u_cand_station_7``               201.5   102.1   M2-M6   11.2                  202.2                       980.0          330.9
-   8     ``u_cand_station_8``               122.1   57.7    M2-M7   43.2                  171.1                       958.1          349.2
-   9     ``u_cand_station_9``               163.9   70.1    M2-M7   89.7                  184.2                       914.6          361.7
-   10    ``u_cand_station_10``              159.3   106.7   M2-M5   18.8                  72.0                        962.2          298.2
-   11    ``u_cand_station_11``              134.8   109.8   M2-M5   16.1                  45.1                        971.0          292.2
-   12    ``gen_bank_12.u_cand_station_12``  43.6    64.0    M2-M7   22.2                  227.4                       969.1          363.8
-   13    ``gen_bank_13.u_cand_station_13``  49.7    99.5    M2-M4   20.3                  98.6                        931.1          335.5
-   14    ``gen_bank_14.u_cand_station_14``  90.7    50.5    M2-M7   48.3                  188.0                       978.5          335.9
-   15    ``gen_bank_15.u_cand_station_15``  85.6    108.5   M2-M5   32.8                  48.2                        957.2          291.9
+   0     ``u_cand_station_0``               44.9    188.0   M2-M7   23.5                  217.1                       970.2          343.3
+   1     ``u_cand_station_1``               49.0    160.0   M2-M7   10.5                  145.7                       971.2          304.7
+   2     ``u_cand_station_2``               86.1    160.2   M2-M5   39.7                  65.6                        978.6          307.0
+   3     ``u_cand_station_3``               71.0    132.6   M2-M4   12.4                  34.2                        983.2          321.8
+   4     ``u_cand_station_4``               91.7    156.5   M2-M5   19.0                  74.5                        985.0          309.2
+   5     ``u_cand_station_5``               98.4    123.0   M2-M4   22.4                  45.1                        975.4          296.6
+   6     ``u_cand_station_6``               219.2   71.8    M2-M7   49.9                  355.0                       944.4          375.3
+   7     ``u_cand_station_7``               194.5   104.3   M2-M7   13.2                  230.7                       975.8          307.8
+   8     ``u_cand_station_8``               118.8   79.4    M2-M5   19.4                  76.0                        986.5          322.4
+   9     ``u_cand_station_9``               167.0   71.6    M2-M7   45.4                  220.6                       965.6          368.8
+   10    ``u_cand_station_10``              124.0   108.0   M2-M7   90.2                  26.9                        969.8          258.8
+   11    ``u_cand_station_11``              143.4   110.3   M2-M5   16.5                  49.8                        968.0          269.9
+   12    ``gen_bank_12.u_cand_station_12``  45.1    59.3    M2-M7   18.6                  214.6                       936.7          349.9
+   13    ``gen_bank_13.u_cand_station_13``  47.3    98.9    M2-M5   17.6                  122.8                       946.8          302.6
+   14    ``gen_bank_14.u_cand_station_14``  88.9    62.1    M2-M7   70.8                  109.0                       935.5          332.0
+   15    ``gen_bank_15.u_cand_station_15``  84.9    105.7   M2-M4   11.6                  22.1                        981.3          286.2
    ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
@@ -100,22 +100,22 @@ commit 2df0461.
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
    Bank  Station                               x (um)  y (um)  Layers  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``               63.8    144.3   M2-M7   107.0                       267.7                 930.1          528.4
-   1     ``u_verdict_station_1``               64.8    144.1   M2-M7   108.2                       187.2                 930.1          518.8
-   2     ``u_verdict_station_2``               73.0    142.5   M2-M7   87.0                        266.8                 930.1          532.4
-   3     ``u_verdict_station_3``               67.0    129.9   M2-M7   82.4                        179.9                 961.3          430.2
-   4     ``u_verdict_station_4``               85.7    139.0   M2-M7   72.0                        239.9                 936.3          526.5
-   5     ``u_verdict_station_5``               101.3   138.7   M2-M7   81.7                        226.3                 936.3          556.3
-   6     ``u_verdict_station_6``               162.6   109.6   M2-M7   177.1                       269.4                 928.1          511.1
-   7     ``u_verdict_station_7``               166.2   111.8   M2-M7   188.1                       236.0                 928.1          530.3
-   8     ``u_verdict_station_8``               121.7   59.6    M2-M7   122.0                       259.6                 928.1          566.5
-   9     ``u_verdict_station_9``               132.2   60.3    M2-M7   145.5                       211.0                 928.1          503.9
-   10    ``u_verdict_station_10``              155.6   110.2   M2-M7   156.4                       187.0                 928.1          538.2
-   11    ``u_verdict_station_11``              125.6   111.2   M2-M7   79.7                        143.9                 928.1          434.0
-   12    ``gen_bank_12.u_verdict_station_12``  77.1    58.4    M2-M7   143.4                       194.2                 930.0          489.1
-   13    ``gen_bank_13.u_verdict_station_13``  66.4    109.6   M2-M7   91.3                        156.2                 930.0          439.8
-   14    ``gen_bank_14.u_verdict_station_14``  82.8    58.3    M2-M7   143.1                       208.2                 930.0          480.6
-   15    ``gen_bank_15.u_verdict_station_15``  80.8    82.9    M2-M7   156.3                       149.5                 930.0          446.7
+   0     ``u_verdict_station_0``               54.3    158.7   M2-M7   237.1                       232.8                 933.7          438.9
+   1     ``u_verdict_station_1``               54.6    156.1   M2-M7   226.6                       167.2                 932.2          517.9
+   2     ``u_verdict_station_2``               81.4    155.8   M2-M7   258.5                       231.7                 925.2          462.9
+   3     ``u_verdict_station_3``               53.6    117.3   M2-M7   191.4                       163.0                 925.2          527.7
+   4     ``u_verdict_station_4``               88.7    155.6   M2-M7   266.0                       227.2                 921.1          508.3
+   5     ``u_verdict_station_5``               98.1    141.3   M2-M7   124.9                       197.1                 921.1          505.8
+   6     ``u_verdict_station_6``               152.0   103.1   M2-M7   215.0                       327.5                 920.7          453.1
+   7     ``u_verdict_station_7``               180.0   104.2   M2-M7   210.0                       171.7                 920.7          494.9
+   8     ``u_verdict_station_8``               118.1   106.6   M2-M7   164.3                       287.5                 920.7          545.9
+   9     ``u_verdict_station_9``               176.1   94.5    M2-M7   256.4                       271.4                 920.7          486.6
+   10    ``u_verdict_station_10``              128.6   107.1   M2-M7   173.1                       282.7                 920.7          534.4
+   11    ``u_verdict_station_11``              144.1   107.2   M2-M7   173.1                       117.4                 920.7          457.6
+   12    ``gen_bank_12.u_verdict_station_12``  51.8    89.4    M2-M7   282.6                       275.1                 924.7          497.4
+   13    ``gen_bank_13.u_verdict_station_13``  52.3    106.1   M2-M7   196.6                       170.3                 923.7          424.9
+   14    ``gen_bank_14.u_verdict_station_14``  66.3    90.0    M2-M7   243.0                       244.1                 923.7          520.6
+   15    ``gen_bank_15.u_verdict_station_15``  65.0    97.5    M2-M7   189.5                       151.8                 923.7          478.1
    ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
@@ -123,7 +123,7 @@ commit 2df0461.
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   371.3             12    413.7             6     M2-M7
+   493.9             9     404.4             1     M2-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan

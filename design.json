@@ -42,8 +42,8 @@
       "+test=apb_reset",
       "+test=races",
       "+test=calendar",
-      "+test=entries +seed=3 +enqueue_interval=3",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,6 +26,7 @@ runs=(
   "+test=calendar"
   "+test=entries +seed=3 +enqueue_interval=3"
   "+test=random +seed=1"
+  "+test=random +seed=2"
 )
 passed=0
 failed=0

@@ -84,7 +84,7 @@ floorplan check. It ends with a line `ci: N passed, M failed`.
 | `make test` | sign-off of lock, design, bench, coverage and mutants |
 | `make ci` | the landing gate above |
 | `make signoff` | the flow to GDS, the views, the whole `signoff run` and the checks beside it |
-| `bash tb/run.sh` | the twelve testbench runs in Verilator |
+| `bash tb/run.sh` | the thirteen testbench runs in Verilator (the sign-off bench runs twelve of them) |
 
 The project needs the machine's `signoff` command, which is the sign-off, and
 the four tools named in `tools/README.rst`, with OpenROAD, Yosys, Verilator and

@@ -139,3 +139,13 @@ the RTL and flow that the run used.
      - 0 (router)
      - 27,587
      - r11_eco_round
+   * - r12 fifth sign-off, stopped at the mutation check
+     - cab99b3
+     - sign-off (partial)
+     - passes
+     - 0
+     - passes
+     - 
+     - 0 beyond stock rules
+     - 27,620
+     - r12_fifth_signoff

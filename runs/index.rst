@@ -149,3 +149,13 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 27,620
      - r12_fifth_signoff
+   * - r13 sixth full sign-off, mutation check open
+     - 0195e0f (RTL, layout), a414b35 (bench list)
+     - sign-off
+     - +47.9
+     - 0
+     - +5.5
+     - 
+     - 0 beyond stock rules
+     - 27,620
+     - r13_sixth_signoff

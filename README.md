@@ -14,56 +14,66 @@ mapper.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout (r10, commit 2df0461): 256 x 256 um with the 128 um notch
+The routed layout (r13, commit 0195e0f): 256 x 256 um with the 128 um notch
 at the upper right, six banks in the north arm, six in the east arm, four in
 the corner quadrant, mapper pins on the notch edges.
 
 ## Status
 
-**Signed off: `signoff run` gives SIGNOFF PASS** (r10, commit `2df0461`,
-28 checks passed, none open), and the checks beside the command pass on the
-same layout: scan shift, four-state X, SLVT share, bus plan, clock report,
-pin order and floorplan. The testbench measures both latencies within their
-bounds. `signoff/pending` is empty. Layout, sign-off and bench figures come
-from commit `2df0461` (r10); the records are in `runs/`. The sheet's targets are met as the table shows. Figures on
-paths through the SRAMs, and the power and IR drop, are estimates, because
-the SRAM views are typical only and their powers are the specification's
-assumed values.
+**Not signed off: one check is open.** The last whole `signoff run` (r13, on
+the RTL and layout of commit `0195e0f` and the bench of `a414b35`) passes
+every check except the mutation check, which catches 24 of 30 mutants
+against a bar of 85% and now stands in `signoff/pending`. Every other check passes, among them slack, clocks, gatesim, power, IR drop and DRC. The
+checks beside the command pass on the same layout: scan shift, four-state X,
+SLVT share, bus plan, clock report, pin order and floorplan. The testbench
+measures both latencies within their bounds.
+
+The run before the last RTL change (r10, commit `2df0461`) gave SIGNOFF PASS
+with 28 checks and none open. After it, a new bench run found that a bank
+could run out of in-flight table entries under a stream of enqueues every
+third cycle, and the RTL was changed to fix that (`0195e0f`). The fix keeps
+the bank's auxiliary and flush paths out of the bench's reach, so three bank
+mutants that r10 caught now survive. Figures on paths through the SRAMs, and
+the power and IR drop, are estimates, because the SRAM views are typical only
+and their powers are the specification's assumed values. The records are in
+`runs/`.
 
 ### RTL freeze
 
-The RTL is frozen at commit `5d2141a`, the last change to `rtl/`. Its
-synthesis measures 24,397 um2 (12,426 um2 of standard cells and 11,971 um2 of
-macros), and 52% of that fixes the outline: a bounding box of 256 x 256 um
-(65,536 um2) with a notch of 128 x 128 um at the upper right, whose core L is
-46,944 um2 and holds the synthesized area at 52.0% (r08). Any later RTL
-change needs a reason from a report, a review or a failing test, given in its
-commit message.
+The RTL was frozen at commit `5d2141a`. Its synthesis measured 24,397 um2
+(12,426 um2 of standard cells and 11,971 um2 of macros), and 52% of that
+fixed the outline: a bounding box of 256 x 256 um (65,536 um2) with a notch
+of 128 x 128 um at the upper right, whose core L is 46,944 um2 and held the
+synthesized area at 52.0% (r08). One change followed the freeze, for a
+failing test: commit `0195e0f` lets enqueue and APB changes make a clean
+table entry dirty only while fewer than two entries are dirty. Its synthesis
+measures 24,331 um2 (51.8% of the same core), and the outline stands.
 
 ### Targets
 
-Figures come from the sign-off run r10 on commit `2df0461`, or from the
-named check run on the same layout.
+Figures come from the sign-off run r13 (RTL and layout of commit `0195e0f`),
+or from the named check run on the same layout.
 
 | Target (SS 0.63 V 100 C, 5% OCV) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 850 MHz (1.1765 ns) | sign-off slack passes in both modes at SS and FF (36 of 36 items): worst setup +58.6 ps, worst hold +4.3 ps; the flow after routing +50.7 ps setup, +3.3 ps hold | r10 |
-| APB clock, scan shift | 100 MHz | timed in both modes; sdc, constrained and exceptions pass | r10 |
-| Uncertainty | 25 ps setup, 8 ps hold | in the constraints; sdc passes | r10 |
-| Port budgets | map 420 ps, enq 590 ps, APB 4.5 ns | from the mean clock arrival; sdc passes | r10 |
-| Request to grant | at most 13 cycles | 10 | bench `latency`, goals pass |
-| Bank round trip | at most 9 cycles | 7 | bench `latency`, goals pass |
-| Placements | at most 2,000 cycles per 1,000 | 2,000 | bench `workload`, goals pass |
-| Utilization at RTL freeze | 52% of the L | 52.0% by synthesized area; 58.7% routed | r08, r10 |
-| SLVT share | at most 28% of cells | 2.9% of the routed netlist | `make vt_check` |
-| Static IR drop | 3% per rail | 1.50% on VDD, 2.23% on VSS (static, fed from the M9 supply pins, at the workload's power) | r10 |
-| Power | (reported) | 88.7 mW at TT on the workload run, 80.3 mW of it in the macros (estimate) | r10 |
-| Modes | func and shift | both timed at SS and FF; crossings pass | r10 |
+| Core clock | 850 MHz (1.1765 ns) | sign-off slack passes in both modes at SS and FF (36 of 36 items): worst setup +47.9 ps, worst hold +5.5 ps; the flow after routing +36.0 ps setup, +5.3 ps hold | r13 |
+| APB clock, scan shift | 100 MHz | timed in both modes; sdc passes | r13 |
+| Uncertainty | 25 ps setup, 8 ps hold | in the constraints; sdc passes | r13 |
+| Port budgets | map 420 ps, enq 590 ps, APB 4.5 ns | from the mean clock arrival; sdc passes | r13 |
+| Request to grant | at most 13 cycles | 10 | bench `latency` |
+| Bank round trip | at most 9 cycles | 7 | bench `latency` |
+| Placements | at most 2,000 cycles per 1,000 | 2,000 | bench `workload` |
+| Utilization at RTL freeze | 52% of the L | 52.0% by synthesized area at the freeze, 51.8% after the one later change; 58.8% routed | r08, r12 |
+| SLVT share | at most 28% of cells | 4.7% of the routed netlist | `make vt_check` |
+| Static IR drop | 3% per rail | 1.50% on VDD, 2.23% on VSS (static, fed from the M9 supply pins, at the workload's power) | r13 |
+| Power | (reported) | 89.0 mW at TT on the workload run, 80.3 mW of it in the macros (estimate) | r13 |
+| Modes | func and shift | both timed at SS and FF; crossings pass | r13 |
 | Scan | 16 chains, full scan | 16 chains (16,213 flops, 91 to 1,075 a chain) shift end to end | `make scan_check` |
 | Control outputs after reset | never unknown (four-state) | none unknown in 115,621 samples | `make xcheck` |
-| Clock skew | 5% of the period at the registers | clk 49.6 ps over 16,122 registers, SRAMs 7.5 ps from the register mean; pclk 5.4 ps | `make clock_report` |
-| Bus plan | stations, layers, routed stage slack per bank bus | all 16 banks; worst stage slack +291.9 ps, window broadcast +413.7 ps | `make bus_plan` |
-| Cells | 96,000 planned (lock), 48,000 (sheet) | 79,653 synthesized | r10 |
+| Clock skew | 5% of the period at the registers | clk 32.3 ps over 16,122 registers, SRAMs 23.7 ps after the register mean; pclk 15.8 ps | `make clock_report` |
+| Bus plan | stations, layers, routed stage slack per bank bus | all 16 banks; worst stage slack +258.8 ps, window broadcast +404.4 ps | `make bus_plan` |
+| Mutation check | 85% of 30, 70% of 20 in control logic | 80% (24 of 30), open | r13 |
+| Cells | 96,000 planned (lock), 48,000 (sheet) | 78,618 synthesized | r12 |
 
 ## Building and testing
 
@@ -118,29 +128,32 @@ specification, and the bus plan in `doc/bus_plan.rst`.
 
 ## Closed and open
 
-Closed by the fourth full sign-off run (r10, SIGNOFF PASS): lock, design,
-size, structure, bench, coverage, mutants, gatesim, crossings, equiv, rtl,
-lvs, placement, macros, grid, routing, drc, electrical, parasitics, corners,
-slack, clocks, sdc, constrained, exceptions, power, ir and goals. The checks
-beside it pass (`make signoff` runs them all). The mutation check caught 27 of
-30 mutants over all modules and 18 of 20 in control logic; `tb/README.rst`
-explains each survivor.
+Passed in the last whole run (r13): lock, design, size, structure, bench,
+coverage, gatesim, crossings, equiv, rtl, lvs, placement, macros, grid,
+routing, clocks (worst register clock slew 22.9 ps at TT), sdc,
+constrained, exceptions, goals, drc, electrical, parasitics, corners, slack, power and ir. The
+checks beside it pass (`make signoff` runs them all).
 
-Still open or only partly judged:
+Open or only partly judged:
 
-- DRC is judged on the command's sample of 136 of the die's 676 windows, and
-  80,454 markers there lie in the 15 rules that stock ASAP7 blocks break too.
-  The full die has not been run through the deck.
+- Mutation check: 24 of 30 mutants caught (80%, bar 85%), in
+  `signoff/pending`. Besides the five survivors that `tb/README.rst`
+  explains, three bank mutants survive since the dirty-entry fix: the
+  auxiliary term of `held`, the `entry_aux` release and the lost-verdict
+  flush. Runs that reach those paths under the new rule are not written yet.
+- DRC is judged on the command's sample of 136 of the die's 676 windows.
+  Two more samples (seeds 2 and 3) passed on the layout of r10; the full die
+  has not been run through the deck.
 - SRAM timing, power and IR drop rest on typical-only SRAM views and on the
   specification's assumed SRAM powers, so they are estimates. The activity
   for power comes from a gate-level run without cell delays, so glitch power
   is left out.
 - The cell count: the sheet plans about 48,000 cells and the locked limits
-  96,000; 16 banks synthesize to 79,653 cells (r01, r10). We kept 16 banks.
-- In the hand-off timing models, hold on the scan inputs reads -6.3 ps (slow)
+  96,000; 16 banks synthesize to 78,618 cells. We kept 16 banks.
+- In the hand-off timing models, hold on the scan inputs reads negative
   against ideal input edges and a zero minimum input delay (see Hand-off).
 - No ECO round has been needed. The ECO stage (`make eco`) was run once on a
-  copy of the routed layout with a setup repair as its edit (r11: 0 router
+  copy of the r10 layout with a setup repair as its edit (r11: 0 router
   violations, setup +86.0 ps), but that result has not been signed off.
 - Verilator 5.046 evaluates netlist logic fed only by class-written interface
   members once at time zero; the bench works round it (`tb/README.rst`).

@@ -107,9 +107,10 @@ KLayout for the rest. Everything that names those tools lives in `tools/`.
 models are written one corner a session, from constraints without port
 drivers, because the top level drives the ports itself. Against a zero
 minimum input delay and ideal input edges, the worst hold slack in the models'
-own session is -6.3 ps (slow) and -0.3 ps (fast), on `scan_in[2]` into a
-candidate station's scan input, so the top level's scan path must bring those
-picoseconds. The timing models leave out exceptions with `-through` or `-to`,
+own session on the layout of `0195e0f` is +3.1 ps (slow) and -0.8 ps (fast).
+That endpoint was not traced on this layout; on the layout of `2df0461` the
+worst (-6.3 ps, slow) was `scan_in[2]` into a candidate station's scan input,
+so the top level's input paths must bring those picoseconds. The timing models leave out exceptions with `-through` or `-to`,
 as the layout tool warns, so they may be tighter than the block. The mapper
 pin order along the notch edges is given in the Nerja-EGS interface
 specification, and the bus plan in `doc/bus_plan.rst`.
@@ -150,7 +151,7 @@ Open or only partly judged:
   is left out.
 - The cell count: the sheet plans about 48,000 cells and the locked limits
   96,000; 16 banks synthesize to 78,618 cells. We kept 16 banks.
-- In the hand-off timing models, hold on the scan inputs reads negative
+- In the hand-off timing models, hold reads -0.8 ps at the fast corner
   against ideal input edges and a zero minimum input delay (see Hand-off).
 - No ECO round has been needed. The ECO stage (`make eco`) was run once on a
   copy of the r10 layout with a setup repair as its edit (r11: 0 router

@@ -1,7 +1,7 @@
 package egs_model_pkg;
 
   // SIZES
-  localparam int NUM_BANKS = 16;
+  localparam int NUM_BANKS = 12;
   localparam int NUM_ROWS = 256;
   localparam int NUM_FLOWS = 4096;
   localparam int NUM_GROUPS = 128;

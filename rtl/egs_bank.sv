@@ -1,7 +1,7 @@
 // One flow bank with its word store, in-flight table, enqueue queue and credit update.
 module egs_bank #(
     parameter int BANK_INDEX = 0,
-    parameter int NUM_BANKS  = 16
+    parameter int NUM_BANKS  = 12
 ) (
     input  logic        clk,
     input  logic        rst,

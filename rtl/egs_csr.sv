@@ -1,6 +1,6 @@
 // Register file of the core, with calendar, container and flow word access.
 module egs_csr #(
-    parameter int NUM_BANKS = 16
+    parameter int NUM_BANKS = 12
 ) (
     input  logic                      clk,
     input  logic                      rst,

@@ -1,6 +1,6 @@
 // Enqueue skid buffer that dispatches words to the banks' queues against credits.
 module egs_enq #(
-    parameter int NUM_BANKS = 16
+    parameter int NUM_BANKS = 12
 ) (
     input  logic                 clk,
     input  logic                 rst,

@@ -1,6 +1,6 @@
 // Request intake, position check and the calendar and group-state steps of each placement.
 module egs_req_front #(
-    parameter int NUM_BANKS = 16
+    parameter int NUM_BANKS = 12
 ) (
     input  logic        clk,
     input  logic        rst,

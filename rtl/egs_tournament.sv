@@ -1,6 +1,6 @@
 // Win lookahead and two-stage choice of the grant among the window candidates.
 module egs_tournament #(
-    parameter int NUM_BANKS = 16
+    parameter int NUM_BANKS = 12
 ) (
     input  logic                    clk,
     input  logic                    rst,
@@ -116,7 +116,7 @@ module egs_tournament #(
 
         assign eligible[b] = word[0] && backlogged;
         assign due[b] = eligible[b] && due_then;
-        if (b == 15) begin : g_last
+        if (b == NUM_BANKS - 1) begin : g_last
             assign late[b] = 1'b0;
         end else begin : g_other
             assign late[b] = 4'(b) < p7_rot;

@@ -1,6 +1,6 @@
 // OSU egress scheduler of one 400G line.
 module nerja_egs #(
-    parameter int NUM_BANKS = 16
+    parameter int NUM_BANKS = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -31,10 +31,10 @@ set m9_resistance 8.9e-3
 # OUTLINE
 # The notch is the upper right part of the bounding box, where the line
 # framer and the mapper sit.
-set die_width [env_or DIE_WIDTH 256.0]
-set die_height [env_or DIE_HEIGHT 256.0]
-set notch_width [env_or NOTCH_WIDTH 128.0]
-set notch_height [env_or NOTCH_HEIGHT 128.0]
+set die_width [env_or DIE_WIDTH 224.2]
+set die_height [env_or DIE_HEIGHT 224.2]
+set notch_width [env_or NOTCH_WIDTH 112.1]
+set notch_height [env_or NOTCH_HEIGHT 112.1]
 set core_margin 2.16       ;# a multiple of the row height and of the M4 pitch
 set site_width 0.054
 set row_height 0.27
@@ -58,8 +58,9 @@ set utilization_margin 0.08
 set bank_width 16.72
 set bank_height 42.0
 set calendar_width 8.36
-set bank_channel 30.0      ;# logic of two facing banks at 60% density
-set calendar_channel 29.0  ;# front end and APB bridge
+set calendar_height 42.0
+set group_state_height 33.6
+set bank_channel 50.0      ;# logic of four banks, spilling out of the mouth
 set macro_halo 2.0
 set edge_keepout 14.0      ;# a macro is flush with the core edge or this far from it
 set narrow_gap 18.0        ;# gaps between macros under this are blocked
@@ -79,6 +80,7 @@ set notch_pin_gap 0.096
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
+source [file join [file dirname [info script]] bus_plan.tcl]
 
 # CLOCKS
 set macro_clock_pins {clk rclk wclk}

@@ -18,7 +18,7 @@ LAYOUT_STAGES := floorplan place cts route finish
 ECO_EDITS ?=
 FINISH_FROM ?= route
 
-layout_common := $(wildcard flow/lib/*.tcl) $(LAYOUT_FLOW)/setup.tcl $(wildcard constraints/*.sdc) \
+layout_common := $(wildcard flow/lib/*.tcl) $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/bus_plan.tcl $(wildcard constraints/*.sdc) \
 	$(wildcard $(LAYOUT_HOOKS)/*.tcl) tools/layout.mk
 layout_inputs.floorplan := $(LAYOUT_NETLIST) $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/pdn.tcl
 layout_inputs.place := $(LAYOUT_DIR)/floorplan/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/place.tcl

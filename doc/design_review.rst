@@ -6,7 +6,9 @@ and the plan. Each finding below is a concrete case worked through the plan,
 with the fix that the Nerja-EGS specification now carries and the bench run or
 flow run that covers it. A second reading of the plan added cases S1 to S4,
 which changed the bank and tournament rules (win lookahead, ahead rule, hot-bank
-withhold, enqueue before APB). The bench runs are named as in the testbench's
+withhold, enqueue before APB). The second round, at 12 banks, added cases B1
+to B5. Where a finding was made at 16 banks, its case is kept as found and the
+fix says how it stands at 12. The bench runs are named as in the testbench's
 run table.
 
 Serious findings
@@ -44,12 +46,12 @@ Serious findings
    * - R5
      - A container of 24 equal flows fully booked in rows of 16 and 8: each row gets half the positions, so the first row runs at 75%.
      - medium
-     - Rule in the specification: no row booked above 1/rows of its container. The reference model checks it in every configuration.
-     - ``rotation`` (the check fails on the 24-flow case)
+     - Rule in the specification: no row booked above 1/rows of its container. The reference model checks it in every configuration. At 12 banks a row holds 12 flows, and B1 gives the rule its 12-wide case.
+     - ``rotation`` (the check rejects the 13-flow case of B1)
    * - R6
      - Sixteen-row container with pointer and rotation both stepping per placement: row 3 always starts at bank 3.
      - medium
-     - The rotation steps once per pass of the scan pointer and wraps at ``NUM_BANKS``.
+     - The rotation steps once per pass of the scan pointer and wraps at ``NUM_BANKS``. At 12 banks the same case is a container of 12 rows, and the same fix covers it.
      - ``rotation``
    * - R7
      - The winner filter dropped a flow whose win had not reached its bank, which capped one flow at one win in three.
@@ -59,7 +61,7 @@ Serious findings
    * - R8
      - Four banks of 2,300 cells in a 20 x 84 um channel fill it to 89%, the unit budgets summed to 42,800, and the corner quadrant sat at 15% against 67% in each arm.
      - medium
-     - Six banks in each arm and four in the corner quadrant, channels sized from measured bank area at about 60% density, budgets that add up.
+     - Banks spread over the three quadrants by area (at 16 banks, six in each arm and four in the corner quadrant), channels sized from measured bank area at about 60% density, budgets that add up. The arrangement at 12 banks is the one in the specification (Floorplan).
      - trial placement, per-quadrant utilization in the run record
    * - R9
      - M6 and M8 are both horizontal, so without M7 straps the mesh reaches the lower grid only where straps happen to overlap.
@@ -123,7 +125,7 @@ Minor findings
      - ``core_reset``
    * - M3
      - At 16 banks every flow id is valid, so an invalid-id test applies only below 16.
-     - Invalid slots and periods are tested at every size; invalid ids only at fewer banks.
+     - Invalid slots and periods are tested at every size. At 12 banks the finding is moot, because ids with an index of 12 to 15 exist and are tested (B5).
      - ``calendar``, ``credit``
    * - M4
      - The binary point of the slack was open.
@@ -133,3 +135,41 @@ Minor findings
      - The station count read two ways.
      - One station on each candidate and verdict bus; a second one would lengthen the round trip to 9.
      - bus plan, ``latency``
+
+Second round (12 banks)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - 13 equal flows of one container, booked at 95% of its rate. A row holds 12 flows, so they take two rows (7 and 6), and the row of 7 asks for 51.2% of the positions against its share of 50%.
+     - medium
+     - Packing rule in the specification: *N* equal flows in *R* rows can be booked at most N / (R x ceil(N/R)) of the container's rate, 92.9% in this case. The reference model's configuration check rejects a container that breaks it.
+     - ``rotation`` (the check rejects 13 flows at 95% and accepts them at 92% in two rows)
+   * - B2
+     - A one-row container on adjacent calendar slots with one flow of period 1.0, worked through at 12 banks.
+     - high
+     - Already fixed by the win lookahead of S1, which gives the flow every position at any bank count.
+     - ``one_row``
+   * - B3
+     - A row is moved to another container while its flows stay enabled. Their due times are counted in the old container's positions, and a backlogged flow whose due time lies far behind the new container's now is raised only to now - 2^14, so it can take up to 2^14 positions of credit that it never earned.
+     - high
+     - Software disables the row's flows before it changes which container owns the row and enables them after the move. The enable sets ``empty``, so the first examination with frames sets the due time to the new container's now unless it lies within one period ahead.
+     - ``calendar`` (a row moved between containers)
+   * - B4
+     - A ``GROUP_STATE`` write with a rotation of 12 to 15 names a bank that does not exist, and the specification gave no outcome.
+     - low
+     - The write is accepted and reads back as written until the container's next placement. That placement takes the rotation as 0 and writes back a rotation in range with the pointer and count at P3.
+     - ``rotation`` (rotations 12 to 15 written through ``GROUP_STATE``)
+   * - B5
+     - A buffer manager numbers its flows 0 to 3,071. A quarter of them get an index of 12 to 15, so their enqueues are dropped, and rows 192 to 255 stay unused. The specification claimed that ordinary numbering spreads over the banks.
+     - high
+     - Ids with an index of 12 to 15 are invalid. Their enqueues are dropped and counted in ``INVALID_ENQUEUES``, and a ``FLOW_CMD`` access to one ends with ``apb_pslverr`` and no effect. The buffer manager must number flows as ``{row, index}`` with an index of 0 to 11.
+     - ``calendar`` (invalid-id enqueues and APB accesses)

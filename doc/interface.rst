@@ -2,7 +2,9 @@ Nerja-EGS interface specification
 =================================
 
 This is what the mapper, the buffer manager and software see of the block. The
-rules behind it are in the Nerja-EGS specification.
+rules behind it are in the Nerja-EGS specification. A flow id is
+``{row[7:0], index[3:0]}`` with an index of 0 to 11, which gives 3,072 flows in
+12 banks.
 
 Ports
 -----
@@ -130,8 +132,10 @@ Enqueue
 
 A word adds ``count`` frames to the flow's depth, which saturates at 16,383. A
 saturation sets the flow's ``overflow`` flag and is counted in
-``DEPTH_OVERFLOWS``. A word for an invalid flow id (index ``NUM_BANKS`` or more)
-is dropped and counted in ``INVALID_ENQUEUES``.
+``DEPTH_OVERFLOWS``. A word for an invalid flow id (index 12 to 15) is
+accepted, dropped and counted in ``INVALID_ENQUEUES``. The buffer manager
+numbers flows as ``{row, index}``, never as 0 to 3,071 (Nerja-EGS
+specification, Flows, banks and containers).
 
 ``enq_ready`` is low in reset, while the block is disabled, while an APB access
 to a flow word is pending, and while the skid buffer is full because the bank
@@ -190,11 +194,11 @@ core has performed it.
    * - 0x0040
      - ``FLOW_ID``
      - RW
-     - [11:0] flow id for ``FLOW_CMD``
+     - [11:0] flow id ``{row, index}`` for ``FLOW_CMD``
    * - 0x0044
      - ``FLOW_CMD``
      - WO
-     - 1: read the flow word, 2: masked write; the access completes when the bank has done it, and ends with ``apb_pslverr`` for an invalid id
+     - 1: read the flow word, 2: masked write; the access completes when the bank has done it, and ends with ``apb_pslverr`` and no effect for an invalid id (index 12 to 15)
    * - 0x0048, 0x004C
      - ``FLOW_WDATA_LO``, ``_HI``
      - RW
@@ -227,6 +231,11 @@ core has performed it.
 The counters count from 0 after core reset. The SRAMs are not cleared by any
 reset: software writes every calendar slot, container and flow word it uses.
 
+The ``GROUP_STATE`` rotation is 4 bits wide. A write of 12 to 15 is accepted
+without ``apb_pslverr`` and reads back as written until the container's next
+placement. That placement takes it as 0, so the window starts at bank 0, and
+writes back a rotation in range with the pointer and count.
+
 Where requests meet
 -------------------
 
@@ -255,7 +264,9 @@ writes ``GROUP_STATE`` of every container it uses before it enables the
 container. The scheduler never places a disabled container, so such a write
 meets no update. A new configuration takes effect at the next
 placement of that container whose group-state read follows the write. The
-order between a write and a placement in flight is free.
+order between a write and a placement in flight is free. A ``GROUP_CFG`` write
+that moves a row to another container is made while the row's flows are
+disabled (Nerja-EGS specification, Flows, banks and containers).
 
 Calendar.
 

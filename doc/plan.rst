@@ -3,16 +3,18 @@ Nerja-EGS specification
 
 Nerja-EGS is the OSU egress scheduler of one 400G line of the fine-grain OTN edge
 chip. The mapper asks for every payload position in turn. For each position we
-look up its ODUflex container in the level-1 calendar, read one 16-flow window of
-that container from sixteen flow banks, and run a tournament among the sixteen
+look up its ODUflex container in the level-1 calendar, read one 12-flow window of
+that container from twelve flow banks, and run a tournament among the twelve
 candidates. The winner goes back to the mapper as a grant and back to its bank
 as a credit update. The chip carries two copies of the block, one per line.
 
 The block is flat, on ASAP7, with a core clock of 850 MHz (``clk``, 1.1765 ns),
-an APB clock of 100 MHz (``pclk``) asynchronous to it, about 48,000 cells and 19
-SRAM macros. Ports, registers and the ordering rules at each shared resource are
-given in the Nerja-EGS interface specification. The review of this plan is kept
-in the Nerja-EGS design review.
+an APB clock of 100 MHz (``pclk``) asynchronous to it, 3,072 flows, about 60,000
+cells and 15 SRAM macros. Ports, registers and the ordering rules at each shared
+resource are given in the Nerja-EGS interface specification. The review of this
+plan is kept in the Nerja-EGS design review, and the conditions that the block
+puts on the buffer manager, software and the chip are collected in the
+Nerja-EGS integration notes.
 
 Units and memories
 ------------------
@@ -57,20 +59,52 @@ wrappers. Clock gates are inserted by synthesis (see Clocks, resets and modes).
      - ``egs_sram_256x64``, ``egs_sram_256x32``, ``egs_regfile_128x64``, ``egs_sync``, ``egs_reset_sync``
      -
 
+``NUM_BANKS`` is 12, so the block has 15 macros (12 x fakeram_256x64, 2 x
+fakeram7_256x32, 1 x fakeregfile_128x64). We set the bank count from the cell
+count. It may be 12 to 16, and we take the count whose synthesis comes nearest
+the planned 48,000 cells. Trial synthesis at 16 banks gave 78,618 cells with
+clock gates inferred (90,656 without), which is about 4,700 cells a bank and
+3,300 for the rest. Most of a bank is its in-flight table with its scan flops,
+and each of these flops needs an inverter because the ASAP7 scan flop has only
+an inverted output. Twelve banks are therefore nearest. Their first synthesis
+measured 59,790 cells (12,419 registers and 893 clock gates), 9,392 um2 of
+standard cells and 9,219 um2 of macros, and the planned size is now about
+60,000 cells. No function is cut and nothing is padded.
+
 Flows, banks and containers
 ---------------------------
 
 A flow id is ``{row[7:0], index[3:0]}``. Its bank is ``(index + row) mod
-NUM_BANKS`` and its word address in that bank is ``row``, so one row holds
-exactly one flow per bank and ordinary numbering spreads over the banks. Ids
-with an index of ``NUM_BANKS`` or more are invalid. ``NUM_BANKS`` is 16, which
-makes every id valid.
+NUM_BANKS`` and its word address in that bank is ``row``, so one row holds one
+flow per bank. Indexes 0 to 11 are valid, which gives 256 rows of 12 flows.
+Ids with an index of 12 to 15 are invalid. An enqueue for one is dropped and
+counted in ``INVALID_ENQUEUES``, and a ``FLOW_CMD`` access to one ends with
+``apb_pslverr`` and has no effect. The buffer manager must number flows as
+``{row, index}`` with an index of 0 to 11, never as 0 to 3,071. Numbered that
+way, a quarter of the flows would get an invalid index and rows 192 to 255
+would stay unused.
 
 A container owns rows ``base`` to ``base + rows - 1`` (modulo 256). A window is
-one of its rows, that is the flows of that row in all banks. Software places a
-container's flows so that no row is booked above ``1/rows`` of the container's
-rate, because each row gets one placement per pass of the scan pointer. The
-reference model checks this rule in every test configuration.
+one of its rows, that is the 12 flows of that row, one in each bank. Each row
+gets one placement per pass of the scan pointer, so software places a
+container's flows such that no row is booked above ``1/rows`` of the
+container's rate. The reference model checks this rule in every test
+configuration and rejects a container that breaks it. For *N* equal flows in
+*R* rows the fullest row holds ``ceil(N/R)`` of them, so the container can be
+booked at most ``N / (R * ceil(N/R))`` of its rate. For example, 13 equal flows
+need two rows (7 and 6) and can be booked at most 13/14 = 92.9%. At 95% the row
+of 7 asks for 51.2% of the positions against its share of 50%.
+
+A ``GROUP_CFG`` write that changes a container's base or row count can move
+rows from one container to another. Software disables a row's flows before it
+changes which container owns the row, and enables them after the move. The
+enable sets ``empty``, so the first examination with frames sets each due time
+to the new container's now unless it lies within one period ahead of now
+(Credit rules). A flow that stays enabled through the move keeps a due time
+counted in the old container's positions, and the ordinary credit rules then
+apply to it. A due time more than 2^14 positions behind is raised only to
+now - 2^14 at a due grant, so a backlogged flow can take up to 2^14 positions
+of credit that it never earned.
 
 The flow word is 64 bits.
 
@@ -185,15 +219,18 @@ P2:
 
 - A pointer at or beyond ``rows`` is taken as 0, so a new row count takes effect
   at the next placement.
+- A rotation of ``NUM_BANKS`` or more (12 to 15, which the 4-bit field can
+  hold) is taken as 0.
 - The window row is ``base + pointer`` modulo 256, now is ``count``, and the
   window starts at bank ``rotation``.
 - The pointer advances and wraps from ``rows - 1`` to 0. The rotation advances by
   one, modulo ``NUM_BANKS``, each time the pointer wraps. The count advances by
   one.
 - Pointer, count and rotation are written back at P3 with a write mask, so
-  software writes of the configuration bits never collide with them. Software
-  sets the scan state of a container while it is disabled, because no reset
-  clears the register file.
+  software writes of the configuration bits never collide with them. An
+  out-of-range pointer or rotation is thereby brought into range at the
+  container's next placement. Software sets the scan state of a container
+  while it is disabled, because no reset clears the register file.
 
 A request whose calendar entry is invalid, whose container is disabled, or
 that arrives while the block is disabled, passes the pipeline without a bank
@@ -258,8 +295,8 @@ applies two rules and writes their result into the entry:
   credit and a returning flow is not delayed.
 - Ahead rule: otherwise, if ``d > p``, ``due`` is set to now. Ordinary grants never
   leave a due time more than one period ahead, so this value only appears after
-  a row left its container and came back, after a shorter period was written,
-  or after the difference wrapped.
+  a row changed container while its flows were enabled, after a shorter period
+  was written, or after the difference wrapped.
 
 After these rules, ``e`` is the new difference. For ``m`` = 0, 1 and 2 the flow
 is due when ``e + m*p <= 0``, and its slack is ``e + m*p`` in whole positions

@@ -1,13 +1,60 @@
 Nerja-EGS bus plan
 ==================
 
-Each of the sixteen banks sends its candidate to the tournament and takes the
+Each of the twelve banks sends its candidate to the tournament and takes the
 verdict back over buses of its own. The candidate (``cand_valid`` and
 ``cand_data``, 45 bits) is registered in the bank at P6 and passes one
 candidate station at P7 on its way to ``u_tournament``. The verdict (``vrd``,
 7 bits) is registered in the tournament at P9, passes the bank's verdict
 station at P10 and is applied in the bank at P11. The window (``win_*`` of
 ``u_front``, registered at P3) is broadcast to every bank with no station.
+
+Groups and stations
+-------------------
+
+The banks stand in three groups of four, one for each quadrant of the L. A
+group's banks face one channel, whose mouth opens towards the notch corner,
+near which the tournament's registers are placed. The floorplan binds the
+candidate and verdict stations of a group, with the clock gates that clock
+them alone, to one region. The routing hook gives the bus nets the planned
+layer range for the repairs and both routers. The table below is written from
+the plan that the flow reads.
+
+.. begin generated bus groups
+
+This table is written by ``scripts/check_bus_plan.py --write`` from the plan
+that the floorplan and the routing hook apply.
+
+.. table:: Bus groups
+
+   ======  ============  =========  ==========  =========  ==========  ======
+   Group   Banks         West (um)  South (um)  East (um)  North (um)  Layers
+   ======  ============  =========  ==========  =========  ==========  ======
+   north   0, 1, 2, 3    78.0       119.0       98.0       129.0       M5-M7
+   corner  4, 5, 6, 7    66.0       90.0        86.0       100.0       M5-M7
+   east    8, 9, 10, 11  139.0      92.0        159.0      102.0       M5-M7
+   ======  ============  =========  ==========  =========  ==========  ======
+
+.. end generated bus groups
+
+A region lies between its group's channel mouth and the tournament. We place
+it nearer the tournament than halfway, because the stage after a candidate
+station also holds the tournament's first logic, while the stage before it
+runs register to register. Region coordinates are in the database frame, the
+same as the DEF.
+
+- The north region lies below the inner column of the north arm (banks 2 and
+  3), east of the channel mouth.
+- The corner region lies just north of the corner quadrant's inner column
+  (banks 6 and 7), east of the channel mouth and just west of the first
+  calendar copy.
+- The east region lies just north of the east arm's middle column (banks 8
+  and 9), beside the channel mouth, with the second calendar copy between it
+  and the tournament.
+
+The long runs go above the macros, which obstruct M1 to M4 only, and below M8
+and M9, which carry the supply mesh. The way into a pin may leave the range,
+because the cells' pins are on M1.
 
 Stations and latency
 --------------------
@@ -26,26 +73,27 @@ against the budgets:
   there would add a cycle to request to grant (11 of 13) and none to the round
   trip, and the measured slack shows that none is needed.
 
-We gave the placer no region for the stations and the router no layer rule
-for the buses. Every candidate station therefore sits close to its bank's
-candidate registers rather than at the notch corner, and the long run falls
-into the stage after the station, which is also the first stage of the
-tournament. That stage has the least slack of the bus stages, and it is still
-well positive. The verdict stations gather between the tournament, whose
-registers sit just west of the notch corner, and the banks' logic. Many of the
-bus nets stay below M6, where the router found room.
-
 Measurement
 -----------
 
 ``make bus_plan`` measures the routed DEF at the slow corner with parasitics
 extracted from the routed wires, the functional constraints and propagated
-clocks, and holds this document to the result.
+clocks. It holds the layout to the plan and this document to the result.
 
 - A station is found from the bank's candidate registers, or from the verdict
   registers, as the registers they reach outside the bank and the tournament.
   A verdict station belongs to the bank that its registers reach. The place is
   the mean of the centres of the station's registers.
+- A station is inside when the cell box of every register of its unit lies in
+  its group's region.
+- The bus nets are the nets that the bank's candidate registers and the
+  station's registers drive, followed through buffers and inverters. The
+  verdict nets from the tournament are shared by all banks, so a verdict bus
+  counts only their wire on the way to its own station.
+- A long run is the wire of a bus net more than 2 um from every pin of that
+  net. The router reaches a pin within its global routing cell (0.57 um), so
+  the margin leaves out every way into a pin. The share on the planned layers
+  is taken over the long-run length of the bus.
 - The slack in is the worst setup slack of the paths from the launching
   registers to the station's registers and clock gates. The slack out is that
   of the paths from the station's registers to the tournament's registers, or
@@ -55,13 +103,25 @@ clocks, and holds this document to the result.
   the routed tree. The longest endpoint is given. The figure therefore
   includes the wire inside the tournament's first stage and inside the bank's
   P11 logic.
-- Layers are those with wire on the bus's own nets, from the launching
-  register through buffers and inverters to the first gate, over both stages.
 
-The check fails when a bank lacks a station, when a stage's slack is negative,
-or when a row below differs from the measurement by more than 5 ps of slack,
-5% of length (0.05 um at least) or 1 um of place, or names another station or
-other layers. ``make bus_plan_doc`` rewrites the tables after a new layout.
+The check fails in any of these cases:
+
+- A bank of the layout is in no group, or a bank of the plan is missing.
+- A bank lacks a candidate or a verdict station, or a stage's slack is
+  negative.
+- A register of a station lies outside its group's region.
+- Less than 95% of a bus's long-run length is on the planned layers. That
+  leaves room for short detours where the planned layers are congested. The
+  16-bank layout, routed without the layer rule, ran 28% of its long runs
+  below M5, and one of its buses still reached 91.9%.
+- The groups table differs from the plan.
+- A row below differs from the measurement by more than 5 ps of slack, 5% of
+  length (0.05 um at least), 1 um of place or 1 point of a layer share, or
+  names another station, group or inside state.
+
+The check also fails when it cannot read the plan, the measurement or this
+document. ``make bus_plan_doc`` rewrites the tables after a new layout or a
+new plan.
 
 Measured bus plan
 -----------------
@@ -70,60 +130,52 @@ Measured bus plan
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit b01fd71.
+commit 062206b.
 
 .. table:: Candidate buses
 
-   ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
-   Bank  Station                            x (um)  y (um)  Layers  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
-   ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``               44.9    188.0   M2-M7   23.5                  217.1                       970.2          343.3
-   1     ``u_cand_station_1``               49.0    160.0   M2-M7   10.5                  145.7                       971.2          304.7
-   2     ``u_cand_station_2``               86.1    160.2   M2-M5   39.7                  65.6                        978.6          307.0
-   3     ``u_cand_station_3``               71.0    132.6   M2-M4   12.4                  34.2                        983.2          321.8
-   4     ``u_cand_station_4``               91.7    156.5   M2-M5   19.0                  74.5                        985.0          309.2
-   5     ``u_cand_station_5``               98.4    123.0   M2-M4   22.4                  45.1                        975.4          296.6
-   6     ``u_cand_station_6``               219.2   71.8    M2-M7   49.9                  355.0                       944.4          375.3
-   7     ``u_cand_station_7``               194.5   104.3   M2-M7   13.2                  230.7                       975.8          307.8
-   8     ``u_cand_station_8``               118.8   79.4    M2-M5   19.4                  76.0                        986.5          322.4
-   9     ``u_cand_station_9``               167.0   71.6    M2-M7   45.4                  220.6                       965.6          368.8
-   10    ``u_cand_station_10``              124.0   108.0   M2-M7   90.2                  26.9                        969.8          258.8
-   11    ``u_cand_station_11``              143.4   110.3   M2-M5   16.5                  49.8                        968.0          269.9
-   12    ``gen_bank_12.u_cand_station_12``  45.1    59.3    M2-M7   18.6                  214.6                       936.7          349.9
-   13    ``gen_bank_13.u_cand_station_13``  47.3    98.9    M2-M5   17.6                  122.8                       946.8          302.6
-   14    ``gen_bank_14.u_cand_station_14``  88.9    62.1    M2-M7   70.8                  109.0                       935.5          332.0
-   15    ``gen_bank_15.u_cand_station_15``  84.9    105.7   M2-M4   11.6                  22.1                        981.3          286.2
-   ====  =================================  ======  ======  ======  ====================  ==========================  =============  ==============
+   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
+   Bank  Station                x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
+   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
+   0     ``u_cand_station_0``   81.8    126.9   north   yes     M5-M7    2283.0          M5 21.9, M6 52.5, M7 25.6  100.0        73.7                  80.5                        973.4          339.2
+   1     ``u_cand_station_1``   80.8    122.6   north   yes     M5-M7    854.8           M5 29.0, M6 53.6, M7 17.5  100.0        34.0                  51.1                        969.6          342.3
+   2     ``u_cand_station_2``   87.8    127.5   north   yes     M5-M7    1657.4          M5 29.2, M6 45.4, M7 25.4  100.0        61.6                  72.1                        968.1          327.6
+   3     ``u_cand_station_3``   96.2    125.8   north   yes     M5-M7    307.0           M5 44.7, M6 5.6, M7 49.7   100.0        47.3                  46.4                        979.0          278.7
+   4     ``u_cand_station_4``   68.7    97.6    corner  yes     M5-M7    1573.4          M5 23.8, M6 53.3, M7 22.8  100.0        56.4                  69.7                        963.7          288.5
+   5     ``u_cand_station_5``   68.9    92.9    corner  yes     M5-M7    3057.4          M5 28.1, M6 21.2, M7 50.8  100.0        85.2                  105.9                       970.1          336.0
+   6     ``u_cand_station_6``   72.9    93.2    corner  yes     M5-M7    929.5           M5 40.2, M6 28.5, M7 31.2  100.0        34.6                  106.0                       968.6          414.5
+   7     ``u_cand_station_7``   81.3    98.5    corner  yes     M5-M7    278.3           M5 45.1, M6 11.6, M7 43.3  100.0        31.3                  50.2                        983.1          414.0
+   8     ``u_cand_station_8``   142.7   94.1    east    yes     M5-M7    1631.3          M5 38.4, M6 19.3, M7 42.3  100.0        113.1                 81.6                        968.3          316.9
+   9     ``u_cand_station_9``   144.0   100.8   east    yes     M5-M7    615.8           M5 16.3, M6 66.3, M7 17.4  100.0        43.3                  52.6                        973.5          305.0
+   10    ``u_cand_station_10``  157.2   99.0    east    yes     M5-M7    1281.7          M5 33.4, M6 33.0, M7 33.6  100.0        51.8                  80.2                        969.3          362.3
+   11    ``u_cand_station_11``  155.9   94.0    east    yes     M5-M7    2278.9          M5 30.9, M6 15.8, M7 53.3  100.0        70.6                  101.0                       976.5          365.4
+   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
 
-   ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
-   Bank  Station                               x (um)  y (um)  Layers  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
-   ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``               54.3    158.7   M2-M7   237.1                       232.8                 933.7          438.9
-   1     ``u_verdict_station_1``               54.6    156.1   M2-M7   226.6                       167.2                 932.2          517.9
-   2     ``u_verdict_station_2``               81.4    155.8   M2-M7   258.5                       231.7                 925.2          462.9
-   3     ``u_verdict_station_3``               53.6    117.3   M2-M7   191.4                       163.0                 925.2          527.7
-   4     ``u_verdict_station_4``               88.7    155.6   M2-M7   266.0                       227.2                 921.1          508.3
-   5     ``u_verdict_station_5``               98.1    141.3   M2-M7   124.9                       197.1                 921.1          505.8
-   6     ``u_verdict_station_6``               152.0   103.1   M2-M7   215.0                       327.5                 920.7          453.1
-   7     ``u_verdict_station_7``               180.0   104.2   M2-M7   210.0                       171.7                 920.7          494.9
-   8     ``u_verdict_station_8``               118.1   106.6   M2-M7   164.3                       287.5                 920.7          545.9
-   9     ``u_verdict_station_9``               176.1   94.5    M2-M7   256.4                       271.4                 920.7          486.6
-   10    ``u_verdict_station_10``              128.6   107.1   M2-M7   173.1                       282.7                 920.7          534.4
-   11    ``u_verdict_station_11``              144.1   107.2   M2-M7   173.1                       117.4                 920.7          457.6
-   12    ``gen_bank_12.u_verdict_station_12``  51.8    89.4    M2-M7   282.6                       275.1                 924.7          497.4
-   13    ``gen_bank_13.u_verdict_station_13``  52.3    106.1   M2-M7   196.6                       170.3                 923.7          424.9
-   14    ``gen_bank_14.u_verdict_station_14``  66.3    90.0    M2-M7   243.0                       244.1                 923.7          520.6
-   15    ``gen_bank_15.u_verdict_station_15``  65.0    97.5    M2-M7   189.5                       151.8                 923.7          478.1
-   ====  ====================================  ======  ======  ======  ==========================  ====================  =============  ==============
+   ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
+   Bank  Station                   x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
+   ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
+   0     ``u_verdict_station_0``   86.7    119.7   north   yes     M5-M7    482.1           M5 15.3, M6 45.4, M7 39.3  100.0        113.6                       264.5                 958.5          524.6
+   1     ``u_verdict_station_1``   84.0    119.6   north   yes     M5-M7    313.6           M5 8.4, M6 54.5, M7 37.1   100.0        111.7                       184.4                 958.5          534.2
+   2     ``u_verdict_station_2``   89.4    119.8   north   yes     M5-M7    396.8           M5 12.2, M6 41.8, M7 46.0  100.0        117.4                       252.7                 957.0          521.8
+   3     ``u_verdict_station_3``   97.2    120.0   north   yes     M5-M7    321.0           M5 8.6, M6 39.4, M7 52.0   100.0        126.4                       186.7                 957.0          493.3
+   4     ``u_verdict_station_4``   78.1    93.2    corner  yes     M5-M7    285.0           M5 5.6, M6 68.5, M7 25.8   100.0        110.8                       151.8                 957.0          422.2
+   5     ``u_verdict_station_5``   78.1    91.9    corner  yes     M5-M7    353.9           M5 10.1, M6 47.2, M7 42.7  100.0        111.3                       251.1                 962.3          496.4
+   6     ``u_verdict_station_6``   78.0    91.8    corner  yes     M5-M7    328.6           M5 20.6, M6 47.8, M7 31.6  100.0        111.4                       196.5                 962.3          466.6
+   7     ``u_verdict_station_7``   79.3    97.5    corner  yes     M5-M7    279.3           M5 10.5, M6 64.8, M7 24.7  100.0        103.3                       275.0                 938.9          540.7
+   8     ``u_verdict_station_8``   145.4   93.7    east    yes     M5-M7    521.2           M5 3.5, M6 50.0, M7 46.5   100.0        52.4                        280.3                 938.9          576.6
+   9     ``u_verdict_station_9``   145.9   94.4    east    yes     M5-M7    328.3           M5 3.2, M6 82.0, M7 14.8   100.0        49.9                        258.9                 938.9          556.3
+   10    ``u_verdict_station_10``  149.7   92.7    east    yes     M5-M7    360.0           M5 8.8, M6 74.9, M7 16.3   100.0        56.7                        226.5                 958.2          479.7
+   11    ``u_verdict_station_11``  150.0   93.2    east    yes     M5-M7    546.2           M5 12.8, M6 59.1, M7 28.1  100.0        57.9                        249.7                 958.2          447.1
+   ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
 
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   493.9             9     404.4             1     M2-M7
+   533.5             9     426.0             5     M2-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan

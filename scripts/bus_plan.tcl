@@ -4,6 +4,7 @@ set def_file $::env(ROUTED_DEF)
 set netlist_file $::env(ROUTED_NETLIST)
 set sdc_file $::env(SDC_FILE)
 set out_dir $::env(REPORT_DIR)
+set plan_file $::env(BUS_PLAN)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 file mkdir $out_dir
@@ -36,6 +37,36 @@ foreach flavour $flavours {
 foreach macro $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
+
+# BUS PLAN
+# The plan is plain Tcl. Its regions are in database coordinates, in um.
+source $plan_file
+if {![info exists bus_groups] || ![info exists bus_layers]} {
+  error "$plan_file sets no bus_groups or no bus_layers"
+}
+set bank_group {}
+set group_region {}
+foreach {group plan} $bus_groups {
+  set region [dict get $plan region]
+  if {[llength $region] != 4} {
+    error "$plan_file: the region of $group is not x0 y0 x1 y1"
+  }
+  dict set group_region $group $region
+  foreach bank [dict get $plan banks] {
+    if {[dict exists $bank_group $bank]} {
+      error "$plan_file: bank $bank is in two groups"
+    }
+    dict set bank_group $bank $group
+  }
+}
+if {![regexp {^M(\d+)-M(\d+)$} $bus_layers -> low_level high_level]} {
+  error "$plan_file: bus_layers $bus_layers is not a range such as M5-M7"
+}
+
+# Wire more than this far from every pin of its net is a long run. The router
+# reaches a pin within its global routing cell (0.57 um), so the margin covers
+# every way into a pin with room to spare.
+set long_run_margin 2.0    ;# um
 
 # DESIGN AND PARASITICS
 read_def $def_file
@@ -71,7 +102,8 @@ proc layer_level {layer} {
 
 # The routed wire of a net as a graph of points per layer. DEF routes carry
 # no junctions, so points are joined by position, and a segment is split at
-# every point of the same layer that lies on it.
+# every point of the same layer that lies on it. Overlapping segments give an
+# edge once.
 proc wire_graph {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -152,13 +184,19 @@ proc wire_graph {net} {
     lassign $via x y level next_level
     lappend edges [list "$x $y $level" "$x $y $next_level" 0 0]
   }
+  set unique {}
+  foreach edge $edges {
+    lassign $edge a b
+    dict set unique [lsort [list $a $b]] $edge
+  }
+  set edges [dict values $unique]
   set neighbours {}
   foreach edge $edges {
     lassign $edge a b length level
     dict lappend neighbours $a [list $b $length $level]
     dict lappend neighbours $b [list $a $length $level]
   }
-  return [list [dict keys $points] $neighbours]
+  return [list [dict keys $points] $neighbours $edges]
 }
 
 # Graph nodes under a pin's shapes; the nearest node when none lies under them.
@@ -193,13 +231,14 @@ proc pin_nodes {iterm nodes} {
 }
 
 # {length layers} of the routed wire from a net's driver to each of its
-# loads, in microns, kept per net.
+# loads, in microns, kept per net with the edges of the net and the way back
+# from each load to the driver.
 proc net_runs {net} {
   set name [$net getName]
   if {[info exists ::net_runs($name)]} {
     return $::net_runs($name)
   }
-  lassign [wire_graph $net] nodes neighbours
+  lassign [wire_graph $net] nodes neighbours edges
   set driver ""
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -211,6 +250,7 @@ proc net_runs {net} {
   }
   set distance {}
   set layers {}
+  set previous {}
   set queue {}
   foreach node [pin_nodes $driver $nodes] {
     dict set distance $node 0
@@ -234,11 +274,13 @@ proc net_runs {net} {
           set used [lsort -integer -unique [concat $used $level]]
         }
         dict set layers $next $used
+        dict set previous $next [list $node $length $level]
         lappend queue $next
       }
     }
   }
   set runs {}
+  set ends {}
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver} {
       continue
@@ -253,8 +295,11 @@ proc net_runs {net} {
       error "the routed wire of $name does not join [[$iterm getInst] getName]"
     }
     dict set runs [iterm_name $iterm] [list [expr {[dict get $distance $best] / double($::dbu)}] [dict get $layers $best]]
+    dict set ends [iterm_name $iterm] $best
   }
   set ::net_runs($name) $runs
+  set ::net_edges($name) $edges
+  set ::net_ways($name) [list $previous $ends]
   return $runs
 }
 
@@ -292,6 +337,221 @@ proc path_run {path} {
     set driver ""
   }
   return [list $length $layers]
+}
+
+# LONG RUNS
+
+# Pin boxes of a net, widened by the long-run margin.
+proc pin_zones {net} {
+  set margin [expr {round($::long_run_margin * $::dbu)}]
+  set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+  lappend boxes {*}[lmap bterm [$net getBTerms] { $bterm getBBox }]
+  return [lmap box $boxes {
+    list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  }]
+}
+
+# The part of a straight edge that lies outside every zone, in dbu.
+proc outside_length {edge zones} {
+  lassign $edge a b length
+  lassign $a x0 y0
+  lassign $b x1 y1
+  set horizontal [expr {$y0 == $y1}]
+  if {$horizontal} {
+    lassign [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] $y0] low high across
+  } else {
+    lassign [list [expr {min($y0, $y1)}] [expr {max($y0, $y1)}] $x0] low high across
+  }
+  set spans {}
+  foreach zone $zones {
+    lassign $zone zx0 zy0 zx1 zy1
+    if {$horizontal && $across >= $zy0 && $across <= $zy1} {
+      lappend spans [list $zx0 $zx1]
+    } elseif {!$horizontal && $across >= $zx0 && $across <= $zx1} {
+      lappend spans [list $zy0 $zy1]
+    }
+  }
+  set covered 0
+  set reached $low
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span start end
+    set start [expr {max($start, $reached)}]
+    set end [expr {min($end, $high)}]
+    if {$end > $start} {
+      incr covered [expr {$end - $start}]
+      set reached $end
+    }
+  }
+  return [expr {$high - $low - $covered}]
+}
+
+# Edges of a net on the way from its driver to some of its loads.
+proc way_edges {net loads} {
+  lassign $::net_ways([$net getName]) previous ends
+  set found {}
+  foreach load $loads {
+    set node [dict get $ends [iterm_name $load]]
+    while {[dict exists $previous $node]} {
+      lassign [dict get $previous $node] back length level
+      dict set found [list $back $node] [list $back $node $length $level]
+      set node $back
+    }
+  }
+  return [dict values $found]
+}
+
+# {long all} wire per routing level in um, of whole nets and of the ways from
+# the driver to the given loads of shared nets.
+proc bus_wire {whole shared} {
+  set long {}
+  set all {}
+  set parts {}
+  foreach net $whole {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    net_runs $net
+    lappend parts $net $::net_edges([$net getName])
+  }
+  dict for {net loads} $shared {
+    net_runs $net
+    lappend parts $net [way_edges $net $loads]
+  }
+  foreach {net edges} $parts {
+    set zones [pin_zones $net]
+    foreach edge $edges {
+      lassign $edge a b length level
+      if {$length == 0} {
+        continue
+      }
+      dict incr all $level $length
+      dict incr long $level [outside_length $edge $zones]
+    }
+  }
+  set scale [expr {1.0 / $::dbu}]
+  return [list [dict map {level length} $long { expr {$length * $scale} }] \
+    [dict map {level length} $all { expr {$length * $scale} }]]
+}
+
+proc level_lengths {lengths} {
+  set text {}
+  foreach level [lsort -integer [dict keys $lengths]] {
+    lappend text [format M%d:%.1f $level [dict get $lengths $level]]
+  }
+  return [join $text " "]
+}
+
+proc planned_share {lengths} {
+  set total 0.0
+  set planned 0.0
+  dict for {level length} $lengths {
+    set total [expr {$total + $length}]
+    if {$level >= $::low_level && $level <= $::high_level} {
+      set planned [expr {$planned + $length}]
+    }
+  }
+  return [expr {$total > 0 ? [format "%.1f%%" [expr {100.0 * $planned / $total}]] : "none"}]
+}
+
+# STATION CELLS AND BUS NETS
+
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+proc db_insts {cells} {
+  return [lmap cell $cells { sta::sta_to_db_inst $cell }]
+}
+
+proc unit_insts {unit} {
+  return [db_insts [get_cells -quiet $unit.*]]
+}
+
+# Nets that some cells drive, followed through buffers and inverters.
+proc driven_nets {insts} {
+  set nets {}
+  set frontier {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $nets $net]} {
+        continue
+      }
+      dict set nets $net 1
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_repeater [[$load getMaster] getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $nets]
+}
+
+# Loads of a shared tree of nets on the way to some cells: net -> load pins.
+proc tree_loads {tree insts} {
+  set loads {}
+  set frontier {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $tree [$iterm getNet]]} {
+        lappend frontier $iterm
+      }
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach iterm $frontier {
+      set net [$iterm getNet]
+      if {[dict exists $loads $net] && $iterm in [dict get $loads $net]} {
+        continue
+      }
+      dict lappend loads $net $iterm
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [dict exists $tree [$input getNet]]} {
+          lappend next $input
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $loads
+}
+
+# {registers outside} of some cells against a region in um.
+proc region_count {insts region} {
+  lassign [lmap value $region { expr {round($value * $::dbu)} }] x0 y0 x1 y1
+  set registers 0
+  set outside 0
+  foreach inst $insts {
+    if {![is_register $inst]} {
+      continue
+    }
+    incr registers
+    set box [$inst getBBox]
+    if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+      incr outside
+    }
+  }
+  return [list $registers $outside]
 }
 
 # TIMING QUERIES
@@ -450,6 +710,18 @@ foreach bank $banks {
   note [format "bank %2d macro centre (%6.1f, %6.1f)" $bank {*}[station_place [dict get $bank_macros $bank]]]
 }
 note [format "tournament registers centre (%6.1f, %6.1f)" {*}[station_place [get_cells $tournament_prefix*]]]
+foreach {group region} $group_region {
+  set members [lmap {bank name} $bank_group { expr {$name eq $group ? $bank : [continue]} }]
+  note "plan group $group: banks [join $members { }], region $region"
+}
+foreach region [$block getRegions] {
+  set boxes [lmap box [$region getBoundaries] {
+    format "%.1f %.1f %.1f %.1f" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {$value / double($dbu)}
+    }]
+  }]
+  note "layout region [$region getName] ([$region getRegionType]): [join $boxes {, }]"
+}
 
 # VERDICT STATIONS
 # The verdict leaves the tournament once for all banks; a station belongs to
@@ -479,13 +751,38 @@ dict for {unit members} [reached_groups $verdict_ends] {
 }
 
 # CANDIDATE AND VERDICT BUSES
+set verdict_tree {}
+foreach net [driven_nets [db_insts $verdict_launch]] {
+  dict set verdict_tree $net 1
+}
+
+# The group, region count and long runs of one bank bus, as CSV fields.
+proc plan_fields {bank bus station whole shared} {
+  set insts [unit_insts $station]
+  if {[dict exists $::bank_group $bank]} {
+    set group [dict get $::bank_group $bank]
+    set region [dict get $::group_region $group]
+    lassign [region_count $insts $region] registers outside
+  } else {
+    lassign {"" "" "" ""} group region registers outside
+  }
+  lassign [bus_wire $whole $shared] long all
+  set long [dict filter $long script {level length} { expr {$length > 0} }]
+  note [format "bank %2d %-9s group %-7s %s registers, %s outside  long runs %s (%s on %s)  all wire %s" \
+    $bank $bus [expr {$group eq "" ? "none" : $group}] $registers $outside [level_lengths $long] \
+    [planned_share $long] $::bus_layers [level_lengths $all]]
+  return [list $group $region $registers $outside [level_lengths $long]]
+}
+
+set empty_row [lrepeat 13 ""]
+
 foreach bank $banks {
   # Candidate
   set launch [get_cells [format $candidate_pattern $bank]]
   set launch [lmap cell $launch { expr {[dict exists $registers [get_full_name $cell]] ? $cell : [continue]} }]
   if {![llength $launch]} {
     fail "bank $bank: no candidate registers match [format $candidate_pattern $bank]"
-    lappend rows [list $bank candidate "" "" "" "" "" "" "" ""]
+    lappend rows [list $bank candidate {*}$empty_row]
   } else {
     set ends [endpoint_paths $launch]
     set station ""
@@ -501,7 +798,7 @@ foreach bank $banks {
     }
     if {$station eq ""} {
       fail "bank $bank: the candidate bus reaches no station"
-      lappend rows [list $bank candidate "" "" "" "" "" "" "" ""]
+      lappend rows [list $bank candidate {*}$empty_row]
     } else {
       set gates [clock_gates $cells]
       set capture [concat [lmap cell $cells { get_full_name $cell }] $gates]
@@ -519,8 +816,11 @@ foreach bank $banks {
       lassign [longest_run $into] in_length in_layers
       lassign [longest_run $out] out_length out_layers
       set layers [merge_layers $in_layers $out_layers]
+      set station_registers [lmap inst [unit_insts $station] { expr {[is_register $inst] ? $inst : [continue]} }]
+      set whole [driven_nets [concat [db_insts $launch] $station_registers]]
       lappend rows [list $bank candidate $station [format %.1f $x] [format %.1f $y] [layer_names $layers] \
-        [format %.1f $in_length] [format %.1f $out_length] [ps [worst_slack $into]] $out_slack]
+        [format %.1f $in_length] [format %.1f $out_length] [ps [worst_slack $into]] $out_slack \
+        {*}[plan_fields $bank candidate $station $whole {}]]
       note [format "bank %2d candidate %-36s (%6.1f, %6.1f)  %d registers, %d gates  in %6.1f um %s ps  out %6.1f um %s ps  %s" \
         $bank $station $x $y [llength $cells] [llength $gates] $in_length [ps [worst_slack $into]] \
         $out_length $out_slack [layer_names $layers]]
@@ -530,7 +830,7 @@ foreach bank $banks {
   # Verdict
   if {![dict exists $verdict_station $bank]} {
     fail "bank $bank: no verdict station between the tournament and the bank"
-    lappend rows [list $bank verdict "" "" "" "" "" "" "" ""]
+    lappend rows [list $bank verdict {*}$empty_row]
     continue
   }
   lassign [dict get $verdict_station $bank] station cells out
@@ -541,8 +841,12 @@ foreach bank $banks {
   lassign [longest_run $into] in_length in_layers
   lassign [longest_run $out] out_length out_layers
   set layers [merge_layers $in_layers $out_layers]
+  set station_cells [unit_insts $station]
+  set whole [driven_nets [lmap inst $station_cells { expr {[is_register $inst] ? $inst : [continue]} }]]
+  set shared [tree_loads $verdict_tree $station_cells]
   lappend rows [list $bank verdict $station [format %.1f $x] [format %.1f $y] [layer_names $layers] \
-    [format %.1f $in_length] [format %.1f $out_length] [ps [worst_slack $into]] [ps [worst_slack $out]]]
+    [format %.1f $in_length] [format %.1f $out_length] [ps [worst_slack $into]] [ps [worst_slack $out]] \
+    {*}[plan_fields $bank verdict $station $whole $shared]]
   note [format "bank %2d verdict   %-36s (%6.1f, %6.1f)  %d registers, %d gates  in %6.1f um %s ps  out %6.1f um %s ps  %s" \
     $bank $station $x $y [llength $cells] [llength $gates] $in_length [ps [worst_slack $into]] \
     $out_length [ps [worst_slack $out]] [layer_names $layers]]
@@ -563,12 +867,13 @@ foreach path [endpoint_paths $window_launch] {
 foreach bank $banks {
   if {![dict exists $window_by_bank $bank]} {
     fail "bank $bank: the window broadcast reaches no register of the bank"
-    lappend rows [list $bank window "" "" "" "" "" "" "" ""]
+    lappend rows [list $bank window {*}$empty_row]
     continue
   }
   set ends [dict get $window_by_bank $bank]
   lassign [longest_run $ends] longest layers
-  lappend rows [list $bank window "" "" "" [layer_names $layers] [format %.1f $longest] "" [ps [worst_slack $ends]] ""]
+  lappend rows [list $bank window "" "" "" [layer_names $layers] [format %.1f $longest] "" [ps [worst_slack $ends]] "" \
+    "" "" "" "" ""]
   note [format "bank %2d window    %d endpoints  run %6.1f um  %s ps  %s" \
     $bank [llength $ends] $longest [ps [worst_slack $ends]] [layer_names $layers]]
 }
@@ -577,7 +882,8 @@ note "pins joined to a wire point within 0.5 um of them: $pins_off_wire"
 
 # OUTPUT
 set channel [open $out_dir/bus_plan.csv w]
-puts $channel "bank,bus,station,x_um,y_um,layers,in_um,out_um,in_slack_ps,out_slack_ps"
+puts $channel [join {bank bus station x_um y_um layers in_um out_um in_slack_ps out_slack_ps
+  group region registers outside long_um} ,]
 foreach row $rows {
   puts $channel [join $row ,]
 }

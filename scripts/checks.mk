@@ -15,20 +15,26 @@ routed_check_settings = PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_DEF=$(abspath $(ROUT
 .PHONY: bus_plan bus_plan_doc clock_report
 
 # BUS PLAN
+# The measurement depends on the plan too, so that a moved region or a new
+# layer range is measured again.
 BUS_PLAN_DIR ?= $(CHECKS_DIR)/bus_plan
 BUS_PLAN_DOC ?= doc/bus_plan.rst
+BUS_PLAN ?= flow/nerja_egs/bus_plan.tcl
 
-$(BUS_PLAN_DIR)/bus_plan.csv: $(ROUTED_DEF) $(ROUTED_NETLIST) $(wildcard constraints/*.sdc) scripts/bus_plan.tcl
+$(BUS_PLAN_DIR)/bus_plan.csv: $(ROUTED_DEF) $(ROUTED_NETLIST) $(BUS_PLAN) $(wildcard constraints/*.sdc) scripts/bus_plan.tcl
 	@mkdir -p $(@D)
-	env $(routed_check_settings) REPORT_DIR=$(abspath $(@D)) \
+	env $(routed_check_settings) BUS_PLAN=$(abspath $(BUS_PLAN)) REPORT_DIR=$(abspath $(@D)) \
 		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/bus_plan.tcl > $(@D)/bus_plan.log 2>&1 \
 		|| { grep -e FAIL -e Error $(@D)/bus_plan.log | head -20; rm -f $@; exit 1; }
 
 bus_plan: $(BUS_PLAN_DIR)/bus_plan.csv
-	python3 scripts/check_bus_plan.py --csv $< --doc $(BUS_PLAN_DOC)
+	python3 scripts/check_bus_plan.py --plan $(BUS_PLAN) --csv $< --doc $(BUS_PLAN_DOC)
+
+# BUS_PLAN_RUN names the commit of the layout in the tables, by default the checked-out one.
+BUS_PLAN_RUN ?=
 
 bus_plan_doc: $(BUS_PLAN_DIR)/bus_plan.csv
-	python3 scripts/check_bus_plan.py --csv $< --doc $(BUS_PLAN_DOC) --write
+	python3 scripts/check_bus_plan.py --plan $(BUS_PLAN) --csv $< --doc $(BUS_PLAN_DOC) --write $(if $(BUS_PLAN_RUN),--run $(BUS_PLAN_RUN))
 
 # CLOCK SKEW
 # The report runs every time, so that a bound given on the command line is applied.

@@ -421,48 +421,65 @@ Floorplan
 ---------
 
 We size the outline from 52% utilization of the L-shaped core, counting standard
-cells and macros. The macros are 12,220 um2 (16 x 702, 2 x 351, 1 x 281). The
-line framer and the OSU mapper occupy the upper-right quarter of the bounding
-box, and the block wraps around their west and south sides. The die is a
-polygon, so rows and the grid stop at the notch edges.
+cells and macros. The line framer and the OSU mapper occupy the upper-right
+quarter of the bounding box, and the block wraps around their west and south
+sides. The die is a polygon, so rows and the grid stop at the notch edges.
 
-The synthesized netlist of the frozen RTL holds 12,426 um2 of standard cells
-beside 11,971 um2 of macros (Liberty areas), 24,397 um2 in all. At 52% that
-asks for an L core of 46,917 um2. A square die of 256 um with a notch of
-128 um and a core margin of 2.16 um gives a core L of 46,944 um2 (the notch
-keeps its full size inside the core), so the outline is 256 x 256 um
-(65,536 um2 of bounding box, 49,152 um2 of L) and the synthesized utilization
-is 52.0%. Scan flops, the clock tree and hold repair add about 8 points after
-synthesis.
+The first synthesis at 12 banks holds 9,392 um2 of standard cells beside
+9,219 um2 of macros (12 x 702, 2 x 351 and 281 um2, Liberty areas), 18,611 um2
+in all. At 52% that asks for an L core of 35,790 um2. A square die of 224.2 um
+with a notch of 112.1 um and a core margin of 2.16 um gives a core L of
+35,754 um2, so the outline is 224.2 x 224.2 um (50,266 um2 of bounding box)
+and the synthesized utilization is 52.1%. Scan flops, the clock tree and hold
+repair add about 8 points after synthesis.
 
-- Area is balanced over the three quadrants of the L. Six banks stand in the
-  north arm, six in the east arm and four in the corner quadrant along the west
-  and south edges. The calendar pair and the group-state macro stand in the
-  corner quadrant's south channel, whose logic is the front end's; the front
-  end and the tournament are placed toward the notch corner and the mapper
-  pins. The enqueue dispatch sits near the middle of the west edge and the APB
-  bridge by the south edge.
-- Each bank macro is unrotated or mirrored, so its M4 pins face a channel that
-  holds that bank's logic. A facing pair shares a channel of about 30 um.
-- The candidate buses run to the tournament through one station each, and the
-  verdict broadcast returns the same way. The placer puts each station where
-  its two hops balance, and the router chooses the layers. The Nerja-EGS bus
-  plan gives each hop's station, layers, length and routed slack.
-- Macros have a halo for pin access and taps, and sit flush with the core edge or
-  at least 14 um from it. Gaps too narrow for useful rows are blocked. A macro
-  that is not flush with a core edge stands with its pin column on the M5
-  tracks. Each macro's lowest pin ends 24 nm from the VSS bar in its corner,
-  so at the south edge M5 is blocked over that corner and the pin is reached
-  on M4 from the channel.
+- Four banks stand in each quadrant of the L, as two columns of two macros
+  that face one channel with their pins. The north arm's columns hang from the
+  top edge and the corner quadrant's stand on the south edge, both against the
+  west edge, so that their channels open towards the band between them and the
+  notch corner. The east arm's columns stand on the south edge against the
+  east edge. The three groups are then about equally far from the notch
+  corner, where the tournament sits.
+- A channel is 50 um wide. Four banks' logic is about 3,000 um2 of cells
+  after placement, which fills the 50 x 84 um channel to about 70% and spills
+  out of its mouth toward the notch corner.
+- The two calendar copies hang from the notch's south edge and face each other
+  over the front end channel, which runs down from the notch corner under the
+  request pins. The first copy backs onto the corner quadrant's inner column
+  and the second onto the east arm's middle column. The group state sits
+  under the first copy. Its pins stand three M4 tracks apart, each next to one
+  of its M4 supply bars, so M5 is blocked along its pin edge and cells keep a
+  4 um band clear in front of it, and the router takes those pins on M4.
+- The mapper's pins run from the notch corner along the notch edges, grants on
+  the west one and requests on the south one, over the front end channel. The
+  enqueue pins sit at the middle of the west edge, between the north and corner
+  columns. APB and test pins take the south end of the front end channel, and
+  the scan pins pair up in the mouths of the two bank channels on the south
+  edge.
+- Each group's candidate and verdict stations are bound to a placement region
+  about two thirds of the way from its candidate registers to the tournament,
+  and the bus nets are routed on M5 to M7. The Nerja-EGS bus plan gives the
+  regions, the layers and the routed result.
+- Each bank macro is unrotated or mirrored, so that its M4 pins face its
+  channel. Macros have a halo for pin access and taps, and sit flush with the
+  core edge or at least 14 um from it. Gaps too narrow for useful rows are
+  blocked. A macro that is not flush with a core edge stands with its pin
+  column on the M5 tracks. Each macro's lowest pin ends 24 nm from the VSS bar
+  in its corner, so at the south edge M5 is blocked over that corner and the
+  pin is reached on M4 from the channel.
 - Power uses M1 and M2 rails, M5 straps across the rows and over the macros' M4
-  pins, M6 straps, sparse M7 straps outside the bus corridors to join M6 to M8,
-  and a mesh on M8 and M9 with the block's supply pins on M9. Signals route on
-  M2 to M7 and clocks on M4 to M7. M1 is left to the cells' pins, because router
-  wire on M1 over a cell's contact breaks the deck's V0 width rule.
+  pins, M6 straps, M7 straps over the macro columns and in the east arm's
+  channel to join M6 to M8, and a mesh on M8 and M9 with the block's supply
+  pins on M9. Signals route on M2 to M7 and clocks on M4 to M7. M1 is left to
+  the cells' pins, because router wire on M1 over a cell's contact breaks the
+  deck's V0 width rule.
 - The clock tree is built for the registers alone. Each SRAM then gets a leaf
   buffer of its own, a copy of the nearest register leaf's buffer on the same
   input net, so that it is clocked at the depth of the registers around it
   without loading their leaf.
+- Hold is repaired with ideal edges at the inputs, which is faster than with
+  the drivers that sign-off assumes. The hand-off timing model is written
+  without drivers, so no input of it asks the top level for hold margin.
 - Static drop is held to 3% per rail, with 1.8 mW per 256x64, 1.0 mW per
   256x32 and 1.2 mW for the 128x64 added to the macros. These powers are
   assumed, because the SRAM models carry none, so the drop is an estimate.
@@ -476,10 +493,10 @@ Budgets
    * - Budget
      - Plan
    * - Cells
-     - measured at about 4,700 per bank (879 flops, each with the inverter that a QN-only scan flop needs), about 79,000 in all
+     - measured at about 4,700 per bank (879 flops, each with the inverter that a QN-only scan flop needs) and 3,300 for the rest, 59,790 in all at 12 banks
    * - Clock
      - 1,176 ps at SS 0.63 V 100 C with 5% OCV and 25 ps setup uncertainty; the SRAMs get a 10% derate because their views are typical only
    * - Worst stages
-     - tournament stage 1, the bank merge (SRAM clock to output of 218 ps, 240 ps derated) and the bus runs of up to 200 um
+     - tournament stage 1, the bank merge (SRAM clock to output of 218 ps, 240 ps derated) and the bus runs of up to about 170 um
    * - Vt
      - LVT by default, SLVT at most 28% of cells

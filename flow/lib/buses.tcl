@@ -40,7 +40,7 @@ proc station_clock_gates {members} {
 }
 
 # Each group's stations and their clock gates are bound to the group's
-# region; other cells may use the region too.
+# region. The placer keeps other cells out of it.
 proc bound_stations {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -276,3 +276,21 @@ proc place_pin_row {bases edge start direction {pitch {}}} {
   }
   return $position
 }
+
+# Blocks M5 along a macro's pin edge, from just inside it to reach um out, so
+# that the router takes the pins on M4 from the channel instead of dropping
+# vias onto them.
+proc guard_pin_column {inst reach} {
+  set box [$inst getBBox]
+  if {[string match *Y* [$inst getOrient]]} {
+    set edge [um [$box xMax]]
+    set guard [list [expr {$edge - 0.1}] [um [$box yMin]] [expr {$edge + $reach}] [um [$box yMax]]]
+  } else {
+    set edge [um [$box xMin]]
+    set guard [list [expr {$edge - $reach}] [um [$box yMin]] [expr {$edge + 0.1}] [um [$box yMax]]]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M5] \
+    {*}[lmap value $guard {expr {round($value * $dbu)}}]
+  puts "guarded the pin column of [$inst getName]"
+}

@@ -198,7 +198,7 @@ proc end_off_sync {members} {
 
 proc wire_chain {members in_port out_port} {
   set block [ord::get_db_block]
-  set source [[$block findBTerm $in_port] getNet]
+  set source [port_buffer_output $in_port]
   foreach inst $members {
     [$inst findITerm SI] connect $source
     set source [[$inst findITerm QN] getNet]
@@ -224,6 +224,30 @@ proc wire_chain {members in_port out_port} {
     $bterm connect $source
   }
   drop_unused_tie $old
+}
+
+# A scan input drove nothing when the ports were buffered, so it gets its
+# buffer here, by the port, before the chain's first flop takes it.
+proc port_buffer_output {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+  set master [[ord::get_db] findMaster $::port_buffer]
+  set stem [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $master ${stem}_buffer]
+  set output [odb::dbNet_create $block ${stem}_buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [lindex [$bterm getBPins] 0]
+  set box [$box getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 proc drop_unused_tie {net} {

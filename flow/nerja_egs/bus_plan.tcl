@@ -5,7 +5,7 @@
 # tournament at the notch corner, because the stage after the station also
 # holds the tournament's first logic. The placer keeps other cells out of a
 # region, so each is sized for its 221 cells at about 40% density. The
-# figures are core coordinates in um.
+# figures are die coordinates in um.
 set bus_groups {
   north  {banks {0 1 2 3}   region {78.0 119.0 98.0 129.0}}
   corner {banks {4 5 6 7}   region {66.0 90.0 86.0 100.0}}

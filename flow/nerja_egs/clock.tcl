@@ -23,7 +23,7 @@ estimate_parasitics -placement
 read_budgets
 report_clock_skew -digits 1
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -71,6 +71,15 @@ place_macro_snapped $group_state $calendar_west $group_state_y MY
 
 # ROWS, HALOS AND GAPS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The group state's pins stand three M4 tracks apart, and each ends next to
+# one of its M4 supply bars. The router dropped vias onto them, whose M4
+# enclosure reaches the bars, so M5 is blocked along that pin edge and cells
+# keep a wider band clear in front of it.
+guard_pin_column [lindex $group_state 0] $corner_guard_reach
+set box [[lindex $group_state 0] getBBox]
+set pin_edge [um [$box xMax]]
+create_blockage -region [list $pin_edge [um [$box yMin]] [expr {$pin_edge + $group_state_pin_keepout}] [um [$box yMax]]]
 block_narrow_gaps
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $edge_keepout

@@ -11,6 +11,7 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 stitch_scan_chains $scan_chains scan_in scan_out
+global_connect
 global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR

@@ -20,7 +20,7 @@ repair_design
 # Detailed routing and extraction took 14 ps from the worst bank write path
 # that global routing had left at +1 ps, so the repair here keeps a margin.
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file [file join [stage_dir route] congestion.rpt]

@@ -62,6 +62,7 @@ set calendar_height 42.0
 set group_state_height 33.6
 set bank_channel 50.0      ;# logic of four banks, spilling out of the mouth
 set macro_halo 2.0
+set group_state_pin_keepout 4.0
 set edge_keepout 14.0      ;# a macro is flush with the core edge or this far from it
 set narrow_gap 18.0        ;# gaps between macros under this are blocked
 set backing_gap 1.08       ;# four rows, blocked, between macros back to back

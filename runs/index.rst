@@ -159,3 +159,23 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 27,620
      - r13_sixth_signoff
+   * - r14 first synthesis, 12 banks
+     - 9dda58e
+     - synthesis
+     - (estimate only)
+     -
+     -
+     -
+     -
+     - 18,611
+     - r14_synthesis_12
+   * - r15 first layouts, 12 banks
+     - 0d27bcf
+     - finish (GDS)
+     - +38.2
+     - 0
+     - +8.5
+     - 10 gcells, 1 track each
+     - 0 (router)
+     - 20,940
+     - r15_layout_12

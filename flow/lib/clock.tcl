@@ -59,10 +59,12 @@ proc drives_registers {net} {
   return 0
 }
 
-# Each macro gets a leaf buffer of its own, a copy of the nearest register
-# leaf's buffer on that leaf's input net, so that it is clocked at the same
-# depth as those registers. Hung straight on a register leaf, the macros'
-# clock pins and wires slowed the leaf's edge to 123 ps at the typical corner.
+# Each macro gets a leaf buffer of its own on the input net of the nearest
+# register leaf's buffer, so that it is clocked at the same depth as those
+# registers. Hung straight on a register leaf, the macros' clock pins and
+# wires slowed the leaf's edge to 123 ps at the typical corner. The buffer is
+# the largest clock buffer: a copy of a BUFx4 leaf drove the group state's
+# two clock pins (50 fF) with a 152 ps edge, 75 ps after the other SRAMs.
 proc attach_macro_clocks {detached} {
   set block [ord::get_db_block]
   set pins_of {}
@@ -106,7 +108,7 @@ proc attach_macro_clocks {detached} {
         set input_net [$iterm getNet]
       }
     }
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_buffers end]] clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
     foreach iterm [$buffer getITerms] {

@@ -165,10 +165,18 @@ proc stitch_scan_chains {chain_count scan_in scan_out} {
   dict incr shares $largest [expr {$chain_count - $given}]
 
   # SPLIT AND WIRE
+  # The clock with the most flops takes the first chains, so that the
+  # constraints can name each scan port's clock (clk on 0 to 14, pclk on 15).
   set chain 0
   set scan_in_ports [ports_named $scan_in]
   set scan_out_ports [ports_named $scan_out]
+  set order {}
   dict for {clock flops} $domains {
+    lappend order [list $clock [llength $flops]]
+  }
+  foreach domain [lsort -integer -decreasing -index 1 $order] {
+    set clock [lindex $domain 0]
+    set flops [dict get $domains $clock]
     set flops [lsort -integer -index 0 $flops]
     set count [dict get $shares $clock]
     set length [expr {int(ceil([llength $flops] / double($count)))}]
@@ -247,6 +255,8 @@ proc port_buffer_output {port} {
   set box [$box getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  # Repair takes out a buffer on a short net unless it is kept.
+  $buffer setDoNotTouch 1
   return $output
 }
 

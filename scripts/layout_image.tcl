@@ -5,8 +5,8 @@ foreach lef $::env(LAYOUT_LEFS) {
 read_def $::env(LAYOUT_DEF)
 
 # PLACEMENT VIEW
-# Wires hidden, and the logic coloured by where it belongs: each bank group,
-# the stations, the notch corner units and the rest.
+# Wires hidden, the macros filled, and the logic coloured by where it
+# belongs: each bank group, the stations, the notch corner units and the rest.
 proc show_placement {} {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Layers/*" visible false
@@ -21,6 +21,7 @@ proc show_placement {} {
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isBlock]} {
+      gui::highlight_inst [$inst getName] 7
       continue
     }
     foreach {pattern colour} $colour_of {

@@ -104,9 +104,10 @@ define layout_image
 	openroad -no_splash -exit scripts/layout_image.tcl > $(dir $(2))image.log 2>&1 || { tail -5 $(dir $(2))image.log; exit 1; }
 endef
 
-# The small picture of the README is drawn from the finished layout.
+# The small picture of the README is drawn from the finished layout, with
+# the placed logic in colours and no wires.
 doc/layout.png: $(LAYOUT_DIR)/finish/$(DESIGN_TOP).odb scripts/layout_image.tcl
-	LAYOUT_PIXELS=480 $(call layout_image,$(LAYOUT_DIR)/finish/$(DESIGN_TOP).def,$@)
+	LAYOUT_PIXELS=480 LAYOUT_PLACEMENT=1 $(call layout_image,$(LAYOUT_DIR)/finish/$(DESIGN_TOP).def,$@)
 	rm -f doc/image.log
 
 layout_images:

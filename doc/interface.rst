@@ -314,24 +314,24 @@ Notch west edge
      - To (um)
    * - ``clk``
      - M4
-     - 128.988
-     - 128.988
+     - 113.100
+     - 113.100
    * - ``rst_n``
      - M4
-     - 129.996
-     - 129.996
+     - 114.060
+     - 114.060
    * - ``map_grant_valid``
      - M4
-     - 131.964
-     - 131.964
+     - 116.076
+     - 116.076
    * - ``map_grant_ready``
      - M4
-     - 132.348
-     - 132.348
+     - 116.460
+     - 116.460
    * - ``map_grant_data[0]`` to ``[19]``
      - M4
-     - 132.732
-     - 140.028
+     - 116.844
+     - 124.140
 
 Notch south edge
 ~~~~~~~~~~~~~~~~
@@ -345,16 +345,16 @@ Notch south edge
      - To (um)
    * - ``map_req_valid``
      - M5
-     - 129.996
-     - 129.996
+     - 114.060
+     - 114.060
    * - ``map_req_ready``
      - M5
-     - 130.380
-     - 130.380
+     - 114.444
+     - 114.444
    * - ``map_req_data[0]`` to ``[23]``
      - M5
-     - 130.764
-     - 139.596
+     - 114.828
+     - 123.660
 
 West edge
 ~~~~~~~~~
@@ -368,16 +368,16 @@ West edge
      - To (um)
    * - ``enq_valid``
      - M4
-     - 124.476
-     - 124.476
+     - 108.588
+     - 108.588
    * - ``enq_ready``
      - M4
-     - 124.860
-     - 124.860
+     - 108.972
+     - 108.972
    * - ``enq_data[0]`` to ``[15]``
      - M4
-     - 125.244
-     - 131.004
+     - 109.356
+     - 115.116
 
 South edge
 ~~~~~~~~~~
@@ -391,179 +391,179 @@ South edge
      - To (um)
    * - ``scan_in[0]``
      - M5
-     - 8.796
-     - 8.796
+     - 21.804
+     - 21.804
    * - ``scan_out[0]``
      - M5
-     - 9.180
-     - 9.180
+     - 22.188
+     - 22.188
    * - ``scan_in[1]``
      - M5
-     - 22.140
-     - 22.140
+     - 28.044
+     - 28.044
    * - ``scan_out[1]``
      - M5
-     - 22.524
-     - 22.524
+     - 28.428
+     - 28.428
    * - ``scan_in[2]``
      - M5
-     - 35.484
-     - 35.484
+     - 34.284
+     - 34.284
    * - ``scan_out[2]``
      - M5
-     - 35.868
-     - 35.868
+     - 34.668
+     - 34.668
    * - ``scan_in[3]``
      - M5
-     - 48.828
-     - 48.828
+     - 40.524
+     - 40.524
    * - ``scan_out[3]``
      - M5
-     - 49.212
-     - 49.212
+     - 40.908
+     - 40.908
    * - ``scan_in[4]``
      - M5
-     - 62.172
-     - 62.172
+     - 46.812
+     - 46.812
    * - ``scan_out[4]``
      - M5
-     - 62.556
-     - 62.556
+     - 47.196
+     - 47.196
    * - ``scan_in[5]``
      - M5
-     - 75.516
-     - 75.516
+     - 53.052
+     - 53.052
    * - ``scan_out[5]``
      - M5
-     - 75.900
-     - 75.900
+     - 53.436
+     - 53.436
    * - ``scan_in[6]``
      - M5
-     - 88.860
-     - 88.860
+     - 59.292
+     - 59.292
    * - ``scan_out[6]``
      - M5
-     - 89.244
-     - 89.244
+     - 59.676
+     - 59.676
    * - ``scan_in[7]``
      - M5
-     - 102.204
-     - 102.204
+     - 65.532
+     - 65.532
    * - ``scan_out[7]``
      - M5
-     - 102.588
-     - 102.588
+     - 65.916
+     - 65.916
    * - ``pclk``
      - M5
-     - 107.196
-     - 107.196
+     - 95.532
+     - 95.532
    * - ``presetn``
      - M5
-     - 107.580
-     - 107.580
+     - 95.916
+     - 95.916
    * - ``apb_psel``
      - M5
-     - 107.964
-     - 107.964
+     - 96.300
+     - 96.300
    * - ``apb_penable``
      - M5
-     - 108.348
-     - 108.348
+     - 96.684
+     - 96.684
    * - ``apb_pwrite``
      - M5
-     - 108.732
-     - 108.732
+     - 97.068
+     - 97.068
    * - ``apb_paddr[0]`` to ``[15]``
      - M5
-     - 109.116
-     - 114.876
+     - 97.452
+     - 103.212
    * - ``apb_pwdata[0]`` to ``[31]``
      - M5
-     - 115.260
-     - 127.164
+     - 103.596
+     - 115.500
    * - ``apb_prdata[0]`` to ``[31]``
      - M5
-     - 127.548
-     - 139.452
+     - 115.884
+     - 127.788
    * - ``apb_pready``
      - M5
-     - 139.836
-     - 139.836
+     - 128.172
+     - 128.172
    * - ``apb_pslverr``
      - M5
-     - 140.220
-     - 140.220
+     - 128.556
+     - 128.556
    * - ``scan_en``
      - M5
-     - 140.604
-     - 140.604
+     - 128.940
+     - 128.940
    * - ``test_mode``
      - M5
-     - 140.988
-     - 140.988
+     - 129.324
+     - 129.324
    * - ``scan_in[8]``
      - M5
-     - 153.708
-     - 153.708
+     - 158.172
+     - 158.172
    * - ``scan_out[8]``
      - M5
-     - 154.092
-     - 154.092
+     - 158.556
+     - 158.556
    * - ``scan_in[9]``
      - M5
-     - 167.052
-     - 167.052
+     - 164.412
+     - 164.412
    * - ``scan_out[9]``
      - M5
-     - 167.436
-     - 167.436
+     - 164.796
+     - 164.796
    * - ``scan_in[10]``
      - M5
-     - 180.396
-     - 180.396
+     - 170.700
+     - 170.700
    * - ``scan_out[10]``
      - M5
-     - 180.780
-     - 180.780
+     - 171.084
+     - 171.084
    * - ``scan_in[11]``
      - M5
-     - 193.740
-     - 193.740
+     - 176.940
+     - 176.940
    * - ``scan_out[11]``
      - M5
-     - 194.124
-     - 194.124
+     - 177.324
+     - 177.324
    * - ``scan_in[12]``
      - M5
-     - 207.084
-     - 207.084
+     - 183.180
+     - 183.180
    * - ``scan_out[12]``
      - M5
-     - 207.468
-     - 207.468
+     - 183.564
+     - 183.564
    * - ``scan_in[13]``
      - M5
-     - 220.428
-     - 220.428
+     - 189.420
+     - 189.420
    * - ``scan_out[13]``
      - M5
-     - 220.812
-     - 220.812
+     - 189.804
+     - 189.804
    * - ``scan_in[14]``
      - M5
-     - 233.772
-     - 233.772
+     - 195.660
+     - 195.660
    * - ``scan_out[14]``
      - M5
-     - 234.156
-     - 234.156
+     - 196.044
+     - 196.044
    * - ``scan_in[15]``
      - M5
-     - 247.116
-     - 247.116
+     - 201.948
+     - 201.948
    * - ``scan_out[15]``
      - M5
-     - 247.500
-     - 247.500
+     - 202.332
+     - 202.332
 
 .. end generated pin order

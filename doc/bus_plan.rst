@@ -130,25 +130,25 @@ Measured bus plan
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit 062206b.
+commit c0456a1.
 
 .. table:: Candidate buses
 
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
    Bank  Station                x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``   81.8    126.9   north   yes     M5-M7    2283.0          M5 21.9, M6 52.5, M7 25.6  100.0        73.7                  80.5                        973.4          339.2
-   1     ``u_cand_station_1``   80.8    122.6   north   yes     M5-M7    854.8           M5 29.0, M6 53.6, M7 17.5  100.0        34.0                  51.1                        969.6          342.3
-   2     ``u_cand_station_2``   87.8    127.5   north   yes     M5-M7    1657.4          M5 29.2, M6 45.4, M7 25.4  100.0        61.6                  72.1                        968.1          327.6
-   3     ``u_cand_station_3``   96.2    125.8   north   yes     M5-M7    307.0           M5 44.7, M6 5.6, M7 49.7   100.0        47.3                  46.4                        979.0          278.7
-   4     ``u_cand_station_4``   68.7    97.6    corner  yes     M5-M7    1573.4          M5 23.8, M6 53.3, M7 22.8  100.0        56.4                  69.7                        963.7          288.5
-   5     ``u_cand_station_5``   68.9    92.9    corner  yes     M5-M7    3057.4          M5 28.1, M6 21.2, M7 50.8  100.0        85.2                  105.9                       970.1          336.0
-   6     ``u_cand_station_6``   72.9    93.2    corner  yes     M5-M7    929.5           M5 40.2, M6 28.5, M7 31.2  100.0        34.6                  106.0                       968.6          414.5
-   7     ``u_cand_station_7``   81.3    98.5    corner  yes     M5-M7    278.3           M5 45.1, M6 11.6, M7 43.3  100.0        31.3                  50.2                        983.1          414.0
-   8     ``u_cand_station_8``   142.7   94.1    east    yes     M5-M7    1631.3          M5 38.4, M6 19.3, M7 42.3  100.0        113.1                 81.6                        968.3          316.9
-   9     ``u_cand_station_9``   144.0   100.8   east    yes     M5-M7    615.8           M5 16.3, M6 66.3, M7 17.4  100.0        43.3                  52.6                        973.5          305.0
-   10    ``u_cand_station_10``  157.2   99.0    east    yes     M5-M7    1281.7          M5 33.4, M6 33.0, M7 33.6  100.0        51.8                  80.2                        969.3          362.3
-   11    ``u_cand_station_11``  155.9   94.0    east    yes     M5-M7    2278.9          M5 30.9, M6 15.8, M7 53.3  100.0        70.6                  101.0                       976.5          365.4
+   0     ``u_cand_station_0``   81.7    126.9   north   yes     M5-M7    2314.8          M5 17.4, M6 52.9, M7 29.7  100.0        73.7                  87.1                        967.2          332.8
+   1     ``u_cand_station_1``   81.0    122.8   north   yes     M5-M7    791.4           M5 17.3, M6 52.7, M7 30.0  100.0        33.1                  61.0                        973.7          338.0
+   2     ``u_cand_station_2``   87.7    127.6   north   yes     M5-M7    1590.7          M5 33.8, M6 45.8, M7 20.4  100.0        55.7                  86.0                        963.7          301.6
+   3     ``u_cand_station_3``   96.3    125.9   north   yes     M5-M7    331.9           M5 53.5, M6 6.6, M7 39.8   100.0        46.2                  50.3                        983.4          292.2
+   4     ``u_cand_station_4``   68.3    97.3    corner  yes     M5-M7    1490.4          M5 26.0, M6 53.7, M7 20.3  100.0        54.0                  75.8                        967.5          276.6
+   5     ``u_cand_station_5``   69.0    92.6    corner  yes     M5-M7    3011.0          M5 29.1, M6 21.2, M7 49.7  100.0        84.0                  106.8                       964.2          266.8
+   6     ``u_cand_station_6``   72.8    93.7    corner  yes     M5-M7    887.3           M5 37.2, M6 29.3, M7 33.6  100.0        35.3                  100.4                       967.2          349.1
+   7     ``u_cand_station_7``   80.9    98.6    corner  yes     M5-M7    251.5           M5 48.7, M6 9.1, M7 42.2   100.0        24.8                  52.6                        970.2          345.7
+   8     ``u_cand_station_8``   142.5   94.2    east    yes     M5-M7    1718.1          M5 35.4, M6 20.1, M7 44.5  100.0        103.5                 79.6                        949.1          284.5
+   9     ``u_cand_station_9``   143.8   100.8   east    yes     M5-M7    523.7           M5 17.4, M6 71.1, M7 11.5  100.0        41.2                  56.7                        970.6          230.0
+   10    ``u_cand_station_10``  157.1   98.9    east    yes     M5-M7    1290.1          M5 30.5, M6 35.0, M7 34.5  100.0        48.1                  93.0                        962.8          364.7
+   11    ``u_cand_station_11``  155.7   93.9    east    yes     M5-M7    2327.4          M5 32.9, M6 16.9, M7 50.2  100.0        74.1                  114.2                       968.4          351.6
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
@@ -156,18 +156,18 @@ commit 062206b.
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
    Bank  Station                   x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``   86.7    119.7   north   yes     M5-M7    482.1           M5 15.3, M6 45.4, M7 39.3  100.0        113.6                       264.5                 958.5          524.6
-   1     ``u_verdict_station_1``   84.0    119.6   north   yes     M5-M7    313.6           M5 8.4, M6 54.5, M7 37.1   100.0        111.7                       184.4                 958.5          534.2
-   2     ``u_verdict_station_2``   89.4    119.8   north   yes     M5-M7    396.8           M5 12.2, M6 41.8, M7 46.0  100.0        117.4                       252.7                 957.0          521.8
-   3     ``u_verdict_station_3``   97.2    120.0   north   yes     M5-M7    321.0           M5 8.6, M6 39.4, M7 52.0   100.0        126.4                       186.7                 957.0          493.3
-   4     ``u_verdict_station_4``   78.1    93.2    corner  yes     M5-M7    285.0           M5 5.6, M6 68.5, M7 25.8   100.0        110.8                       151.8                 957.0          422.2
-   5     ``u_verdict_station_5``   78.1    91.9    corner  yes     M5-M7    353.9           M5 10.1, M6 47.2, M7 42.7  100.0        111.3                       251.1                 962.3          496.4
-   6     ``u_verdict_station_6``   78.0    91.8    corner  yes     M5-M7    328.6           M5 20.6, M6 47.8, M7 31.6  100.0        111.4                       196.5                 962.3          466.6
-   7     ``u_verdict_station_7``   79.3    97.5    corner  yes     M5-M7    279.3           M5 10.5, M6 64.8, M7 24.7  100.0        103.3                       275.0                 938.9          540.7
-   8     ``u_verdict_station_8``   145.4   93.7    east    yes     M5-M7    521.2           M5 3.5, M6 50.0, M7 46.5   100.0        52.4                        280.3                 938.9          576.6
-   9     ``u_verdict_station_9``   145.9   94.4    east    yes     M5-M7    328.3           M5 3.2, M6 82.0, M7 14.8   100.0        49.9                        258.9                 938.9          556.3
-   10    ``u_verdict_station_10``  149.7   92.7    east    yes     M5-M7    360.0           M5 8.8, M6 74.9, M7 16.3   100.0        56.7                        226.5                 958.2          479.7
-   11    ``u_verdict_station_11``  150.0   93.2    east    yes     M5-M7    546.2           M5 12.8, M6 59.1, M7 28.1  100.0        57.9                        249.7                 958.2          447.1
+   0     ``u_verdict_station_0``   86.7    119.8   north   yes     M5-M7    459.7           M5 15.1, M6 45.0, M7 39.9  100.0        88.6                        260.4                 942.8          481.1
+   1     ``u_verdict_station_1``   83.9    119.7   north   yes     M5-M7    300.6           M5 16.6, M6 54.5, M7 28.9  100.0        87.0                        180.2                 942.8          509.3
+   2     ``u_verdict_station_2``   89.4    119.7   north   yes     M5-M7    374.6           M5 19.5, M6 42.3, M7 38.2  100.0        92.0                        246.1                 942.7          518.7
+   3     ``u_verdict_station_3``   97.1    120.0   north   yes     M5-M7    315.6           M5 27.4, M6 37.7, M7 34.9  100.0        100.7                       172.4                 942.7          525.4
+   4     ``u_verdict_station_4``   78.8    93.4    corner  yes     M5-M7    272.9           M5 5.9, M6 69.9, M7 24.2   100.0        89.5                        152.3                 942.7          471.8
+   5     ``u_verdict_station_5``   78.7    92.4    corner  yes     M5-M7    344.7           M5 15.7, M6 47.8, M7 36.6  100.0        89.0                        256.0                 959.3          500.7
+   6     ``u_verdict_station_6``   78.2    92.4    corner  yes     M5-M7    301.3           M5 5.7, M6 49.7, M7 44.6   100.0        89.8                        176.1                 959.3          477.9
+   7     ``u_verdict_station_7``   79.0    97.5    corner  yes     M5-M7    276.1           M5 10.1, M6 65.6, M7 24.2  100.0        80.4                        293.6                 942.7          496.8
+   8     ``u_verdict_station_8``   145.4   93.7    east    yes     M5-M7    536.7           M5 10.5, M6 53.7, M7 35.8  100.0        54.5                        230.0                 942.7          477.0
+   9     ``u_verdict_station_9``   145.6   94.4    east    yes     M5-M7    335.1           M5 3.6, M6 83.6, M7 12.9   100.0        58.1                        229.9                 942.7          509.0
+   10    ``u_verdict_station_10``  149.6   92.6    east    yes     M5-M7    360.8           M5 6.5, M6 75.2, M7 18.3   100.0        59.3                        222.1                 946.8          504.5
+   11    ``u_verdict_station_11``  149.7   92.9    east    yes     M5-M7    482.5           M5 16.7, M6 62.7, M7 20.6  100.0        59.8                        278.7                 946.8          439.3
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
@@ -175,7 +175,7 @@ commit 062206b.
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   533.5             9     426.0             5     M2-M7
+   454.0             2     420.2             6     M2-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan

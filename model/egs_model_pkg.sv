@@ -107,7 +107,12 @@ package egs_model_pkg;
   endfunction
 
   function automatic bit [11:0] flow_at(int row, int bank);
-    return {8'(row), 4'((bank - row) & 15)};
+    return {8'(row), 4'(((bank - row) % NUM_BANKS + NUM_BANKS) % NUM_BANKS)};
+  endfunction
+
+  // Ids are sparse: the index runs from 0 to NUM_BANKS - 1 and the rest of the 4-bit field is invalid.
+  function automatic bit flow_valid(bit [11:0] flow);
+    return int'(flow[3:0]) < NUM_BANKS;
   endfunction
 
   function automatic string kind_text(bit [1:0] kind);
@@ -297,6 +302,10 @@ package egs_model_pkg;
       int frames;
       int depth;
       bit [63:0] word;
+      if (!flow_valid(flow)) begin
+        invalid_enqueues = saturate_increment(invalid_enqueues);
+        return;
+      end
       frames = (count == 4'd0) ? 16 : int'(count);
       word = flow_word[flow];
       depth = flow_depth(word) + frames;
@@ -517,9 +526,11 @@ package egs_model_pkg;
       row = (int'(state[7:0]) + pointer) % NUM_ROWS;
       now = state[40:25];
       rotation = state[44:41];
+      if (int'(rotation) >= NUM_BANKS) rotation = 4'd0;
+      state[44:41] = rotation;
       if (pointer == rows - 1) begin
         state[24:17] = 8'd0;
-        state[44:41] = rotation + 4'd1;
+        state[44:41] = 4'((int'(rotation) + 1) % NUM_BANKS);
       end else begin
         state[24:17] = 8'(pointer + 1);
       end
@@ -611,6 +622,7 @@ package egs_model_pkg;
         return 1'b0;
       end
       if (word_address == ADDR_FLOW_CMD) begin
+        if (!flow_valid(flow_id)) return 1'b1;
         if (data == FLOW_CMD_READ) begin
           flow_rdata = flow_word[flow_id];
         end else if (data == FLOW_CMD_WRITE) begin

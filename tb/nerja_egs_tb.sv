@@ -114,6 +114,8 @@ class nerja_bench;
   int stream_index = 0;
   longint stream_last_edge = 0;
   bit expect_enqueue_blocked = 1'b0;
+  enqueue_t timed_words [$];
+  longint timed_edges [$];
 
   // Withheld candidates
   bit [15:0] hot_banks = 16'd0;
@@ -230,6 +232,11 @@ class nerja_bench;
       stream_last_edge = upcoming;
       enqueue_plan.push_back(word);
     end
+    if (!enqueue_offered && timed_words.size() > 0 && upcoming >= timed_edges[0]) begin
+      enqueue_current = timed_words.pop_front();
+      void'(timed_edges.pop_front());
+      enqueue_offered = 1'b1;
+    end
     if (!enqueue_offered && enqueue_plan.size() > 0) begin
       enqueue_current = enqueue_plan.pop_front();
       enqueue_offered = 1'b1;
@@ -335,7 +342,7 @@ class nerja_bench;
     if (enqueue_offered) begin
       if (ports.enq_ready === 1'b1) begin
         model.enqueue(enqueue_current.flow, enqueue_current.count, upcoming);
-        enqueue_edges[bank_of(enqueue_current.flow)].push_back(upcoming);
+        if (flow_valid(enqueue_current.flow)) enqueue_edges[bank_of(enqueue_current.flow)].push_back(upcoming);
         enqueue_accepted++;
         last_enqueue_edge = upcoming;
         enqueue_offered = 1'b0;
@@ -483,7 +490,7 @@ class nerja_bench;
     ports.apb_pwrite = write;
     ports.apb_paddr = address;
     ports.apb_pwdata = wdata;
-    if (write && address == ADDR_FLOW_CMD) begin
+    if (write && address == ADDR_FLOW_CMD && flow_valid(model.flow_id)) begin
       apb_flow_pending = 1'b1;
       apb_flow_start_edge = cycle;
       apb_flow_bank = bank_of(model.flow_id);
@@ -642,13 +649,14 @@ class nerja_bench;
 
   // No reset clears the group state, so each container gets its scan state while it is disabled. Counts
   // near the top of their range make now wrap during a run.
-  task setup_group(int group, int base, int rows, bit enable = 1'b1);
+  task setup_group(int group, int base, int rows, bit enable = 1'b1, int count_value = -1);
     bit [15:0] count;
     int chance;
     chance = random_range(0, 99);
     if (chance < 40) count = 16'(random_range(0, 4000));
     else if (chance < 70) count = 16'(65535 - random_range(0, 600));
     else count = 16'(random_range(0, 65535));
+    if (count_value >= 0) count = 16'(count_value);
     reg_write(ADDR_GROUP_CFG + 16'(4 * group), {15'd0, 1'b0, 8'(rows - 1), 8'(base)});
     reg_write(ADDR_GROUP_STATE + 16'(4 * group), {count, 4'd0, 4'(random_range(0, 15)), 8'(random_range(0, rows + 1))});
     reg_check(ADDR_GROUP_STATE + 16'(4 * group));
@@ -940,7 +948,7 @@ class nerja_bench;
     enqueue_stall_max = 0;
     for (int i = 0; i < 120; i++) begin
       enqueue(hot_flows[i % 8], 9);
-      enqueue(other_flows[i % 15], 4);
+      enqueue(other_flows[i % other_flows.size()], 4);
     end
     wait_enqueues();
     stall_mixed = int'(enqueue_stall_max);
@@ -1007,7 +1015,12 @@ class nerja_bench;
       fail($sformatf("an enqueue waited %0d cycles with every bank hot in turn", enqueue_stall_max));
     if (apb_flow_cycles_max > HOT_APB_BOUND)
       fail($sformatf("a flow access took %0d pclk cycles with every bank hot in turn", apb_flow_cycles_max));
+
+    // Table at its limit in every bank
+    table_setup();
+    for (int bank = 0; bank < NUM_BANKS; bank++) table_bank(bank);
     group_check(10);
+    group_check(26);
     counters_check();
   endtask
 
@@ -1038,9 +1051,9 @@ class nerja_bench;
       row_flows.push_back(flow_at(120, bank));
       for (int offset = 1; offset <= 4; offset++) other_flows.push_back(flow_at(120 + offset, bank));
     end
-    for (int i = 0; i < 64; i++) begin
+    foreach (other_flows[i]) begin
       stream_flows.push_back(other_flows[i]);
-      stream_flows.push_back(row_flows[i % 16]);
+      stream_flows.push_back(row_flows[i % NUM_BANKS]);
     end
     stream_interval = 2;
     apb_flow_cycles_max = 0;
@@ -1048,7 +1061,7 @@ class nerja_bench;
     request_cycle(100, 1, 800);
     wait_cycles(20);
     for (int i = 0; i < 16; i++)
-      flow_write(other_flows[(i * 7) % 64], {3'(i), 37'd0, 24'(i * 4099)}, {3'b111, 37'd0, 24'hFF_FFFF});
+      flow_write(other_flows[(i * 7) % other_flows.size()], {3'(i), 37'd0, 24'(i * 4099)}, {3'b111, 37'd0, 24'hFF_FFFF});
     wait_requests_taken();
     stall_one_row = int'(enqueue_stall_max);
     wait_quiet();
@@ -1115,7 +1128,7 @@ class nerja_bench;
     toggle_flow = flow_at(150, 4);
     short_flow = flow_at(150, 8);
     zero_flow = flow_at(151, 6);
-    held_flow = flow_at(151, 12);
+    held_flow = flow_at(151, 10);
     idle_flow = flow_at(160, 2);
     empty_flow = flow_at(160, 9);
     flow_write(short_flow, make_flow_word(due_at(30, 0), 20'(4000 * 256), 10, 1'b1));
@@ -1123,9 +1136,11 @@ class nerja_bench;
     flow_write(held_flow, make_flow_word(due_at(30, -20000), 20'(20 * 256), 50, 1'b1));
     flow_write(idle_flow, make_flow_word(due_at(31, 0), 20'(10 * 256), 0, 1'b1, 1'b1));
     flow_write(empty_flow, make_flow_word(due_at(31, 0), 20'(55 * 256), 0, 1'b1, 1'b1));
+    setup_group(34, 171, 1);
     map_slot(1, 30);
     map_slot(2, 31);
     map_slot(3, 32);
+    map_slot(4, 34);
     config_check();
     enable_block();
 
@@ -1250,6 +1265,16 @@ class nerja_bench;
     // Period 0
     if (model.invalid_periods == 16'd0) fail("period 0 flow was never examined");
 
+    // Periods below 1.0 in every bank
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      flow_write(flow_at(171, bank), make_flow_word(due_at(34, -bank), 20'(bank * 21), 100, 1'b1));
+    placement_log.delete();
+    request_cycle(4, 1, 24);
+    wait_quiet();
+    if (count_kind(KIND_IDLE) != 24) fail($sformatf("a row of periods below 1.0 gave %0d idle grants of 24", count_kind(KIND_IDLE)));
+    reg_check(ADDR_INVALID_PERIODS);
+    rows_check(171, 1);
+
     // Depth saturation
     flow_write(flow_at(161, 0), make_flow_word(24'd0, 20'(8 * 256), 16370, 1'b0));
     enqueue(flow_at(161, 0), 0);
@@ -1262,30 +1287,64 @@ class nerja_bench;
     rows_check(150, 2);
     rows_check(160, 1);
     for (int group = 30; group <= 32; group++) group_check(group);
+    group_check(34);
     counters_check();
   endtask
 
+  // A model of one container of equal flows, numbered row by row, for the booking check alone
+  function egs_model booking_model(int flows, int per_row, int period);
+    egs_model container;
+    container = new();
+    container.enable = 1'b1;
+    container.calendar[0][0] = {1'b1, 24'd0, 7'd2};
+    container.group_word[2][7:0] = 8'd60;
+    container.group_word[2][15:8] = 8'((flows + per_row - 1) / per_row - 1);
+    container.group_word[2][16] = 1'b1;
+    for (int i = 0; i < flows; i++)
+      container.flow_word[flow_at(60 + i / per_row, i % per_row)] = make_flow_word(24'd0, 20'(period), 16000, 1'b1);
+    return container;
+  endfunction
+
+  // Due grants of each flow of a booking model over a run of positions
+  function void booking_grants(egs_model container, int flows, int per_row, int positions, ref int counts [$]);
+    grant_t seen;
+    grant_t expected;
+    counts.delete();
+    for (int i = 0; i < flows; i++) counts.push_back(0);
+    seen.kind = KIND_IDLE;
+    seen.flow = 12'd0;
+    for (int position = 0; position < positions; position++) begin
+      void'(container.place(16'(position), 8'd0, longint'(position) * 2, 16'd0, seen, expected));
+      for (int i = 0; i < flows; i++)
+        if (expected.kind == KIND_DUE && expected.flow == flow_at(60 + i / per_row, i % per_row)) counts[i]++;
+    end
+  endfunction
+
   task test_rotation();
-    bit [15:0] winners [16];
-    egs_model case24;
+    bit [15:0] winners [NUM_BANKS];
+    egs_model uneven;
+    egs_model packed_model;
     string report;
     int violations;
     int lowest;
-    int counts [24];
-    grant_t seen;
-    grant_t expected;
+    int counts [$];
+    int periods [4];
+    int expected_violations [4];
+    int rates_met;
+    bit [31:0] data;
+    bit error;
     start_block();
-    setup_group(40, 168, 16);
-    for (int offset = 0; offset < 16; offset++)
+    setup_group(40, 168, NUM_BANKS);
+    for (int offset = 0; offset < NUM_BANKS; offset++)
       for (int bank = 0; bank < NUM_BANKS; bank++)
         flow_write(flow_at(168 + offset, bank), make_flow_word(due_at(40, -100), 20'(256 * 256), 5, 1'b1));
     map_slot(1, 40);
     config_check();
     enable_block();
 
-    // Sixteen passes of 16 rows
+    // Twelve passes of twelve rows
     placement_log.delete();
-    request_cycle(1, 1, 256);
+    request_cycle(1, 1, NUM_BANKS * NUM_BANKS);
     wait_quiet();
     foreach (winners[i]) winners[i] = 16'd0;
     foreach (placement_log[i]) begin
@@ -1293,7 +1352,7 @@ class nerja_bench;
       int bank;
       offset = int'(placement_log[i].row) - 168;
       bank = bank_of(placement_log[i].grant.flow);
-      if (placement_log[i].grant.kind != KIND_DUE || offset < 0 || offset > 15) begin
+      if (placement_log[i].grant.kind != KIND_DUE || offset < 0 || offset >= NUM_BANKS) begin
         fail($sformatf("rotation placement gave %s", grant_text(placement_log[i].grant)));
         continue;
       end
@@ -1303,35 +1362,78 @@ class nerja_bench;
       winners[offset][bank] = 1'b1;
     end
     foreach (winners[i])
-      if (winners[i] != 16'hFFFF) fail($sformatf("row %0d started only at banks %b", 168 + i, winners[i]));
+      if (winners[i] != 16'((1 << NUM_BANKS) - 1)) fail($sformatf("row %0d started only at banks %b", 168 + i, winners[i]));
     group_check(40);
     rows_check(168, 1);
-    rows_check(183, 1);
+    rows_check(168 + NUM_BANKS - 1, 1);
     counters_check();
 
-    // Booking check on 24 flows
-    case24 = new();
-    case24.enable = 1'b1;
-    case24.calendar[0][0] = {1'b1, 24'd0, 7'd2};
-    case24.group_word[2][7:0] = 8'd60;
-    case24.group_word[2][15:8] = 8'd1;
-    case24.group_word[2][16] = 1'b1;
-    for (int i = 0; i < 24; i++)
-      case24.flow_word[flow_at(60 + i / 16, i % 16)] = make_flow_word(24'd0, 20'(24 * 256), 4000, 1'b1);
-    violations = case24.check_booking(report);
-    note($sformatf("configuration check on 24 flows in rows of 16 and 8: %0d violation(s): %s", violations, report));
-    if (violations != 1) fail("the configuration check did not report the 24-flow case");
-    foreach (counts[i]) counts[i] = 0;
-    seen.kind = KIND_IDLE;
-    seen.flow = 12'd0;
-    for (int position = 0; position < 4800; position++) begin
-      void'(case24.place(16'(position), 8'd0, longint'(position) * 2, 16'd0, seen, expected));
-      for (int i = 0; i < 24; i++)
-        if (expected.kind == KIND_DUE && expected.flow == flow_at(60 + i / 16, i % 16)) counts[i]++;
+    // Rotation out of range
+    // A stored rotation of 12 to 15 reads back as written, then the next placement starts the window at bank 0
+    // and writes back 0, or 1 when the pointer wraps there. Every flow of the placed row is due, so the window
+    // start alone picks the winner.
+    for (int value = NUM_BANKS; value < 16; value++) begin
+      for (int wrap = 0; wrap < 2; wrap++) begin
+        int pointer;
+        bit [15:0] count;
+        pointer = (wrap == 1) ? NUM_BANKS - 1 : value - 9;
+        count = 16'(65530 + value + wrap);
+        reg_write(ADDR_GROUP_CFG + 16'(4 * 40), {15'd0, 1'b0, 8'(NUM_BANKS - 1), 8'd168});
+        reg_write(ADDR_GROUP_STATE + 16'(4 * 40), {count, 4'd0, 4'(value), 8'(pointer)});
+        reg_read(ADDR_GROUP_STATE + 16'(4 * 40), data, error);
+        if (error || data != {count, 4'd0, 4'(value), 8'(pointer)})
+          fail($sformatf("GROUP_STATE written with rotation %0d reads %h (pslverr %b)", value, data, error));
+        for (int bank = 0; bank < NUM_BANKS; bank++)
+          flow_write(flow_at(168 + pointer, bank), {40'd0, due_at(40, -100)}, 64'hFF_FFFF);
+        reg_write(ADDR_GROUP_CFG + 16'(4 * 40), {15'd0, 1'b1, 8'(NUM_BANKS - 1), 8'd168});
+        placement_log.delete();
+        request(1, 1);
+        wait_quiet();
+        if (placement_log.size() != 1 || placement_log[0].grant.kind != KIND_DUE ||
+            bank_of(placement_log[0].grant.flow) != 0 || placement_log[0].row != 8'(168 + pointer))
+          fail($sformatf("placement with stored rotation %0d and pointer %0d gave %s", value, pointer,
+                         (placement_log.size() == 1) ? grant_text(placement_log[0].grant) : "no grant"));
+        reg_read(ADDR_GROUP_STATE + 16'(4 * 40), data, error);
+        if (error || data != {count + 16'd1, 4'd0, 4'(wrap), 8'((wrap == 1) ? 0 : pointer + 1)})
+          fail($sformatf("stored rotation %0d, pointer %0d: GROUP_STATE after the placement reads %h", value, pointer,
+                         data));
+        group_check(40);
+      end
     end
+    rows_check(168, NUM_BANKS);
+
+    // Booking check on 18 flows in rows of 12 and 6
+    uneven = booking_model(18, NUM_BANKS, 18 * 256);
+    violations = uneven.check_booking(report);
+    note($sformatf("configuration check on 18 flows in rows of 12 and 6: %0d violation(s): %s", violations, report));
+    if (violations != 1) fail("the configuration check did not report the 18-flow case");
+    booking_grants(uneven, 18, NUM_BANKS, 3600, counts);
     lowest = counts[0];
-    for (int i = 0; i < 16; i++) if (counts[i] < lowest) lowest = counts[i];
-    note($sformatf("in 4,800 positions the first row's flows got at least %0d due grants of 200", lowest));
+    for (int i = 0; i < NUM_BANKS; i++) if (counts[i] < lowest) lowest = counts[i];
+    note($sformatf("in 3,600 positions the first row's flows got at least %0d due grants of 200", lowest));
+    if (lowest >= 199) fail("the first row of the 18-flow case kept its rate");
+
+    // Packing rule for 13 flows in rows of 7 and 6
+    // The row of 7 gets half the positions, so the container holds at most 13/14 of its rate (period 14.0).
+    periods = '{3503, 3583, 3584, 3617};
+    expected_violations = '{1, 1, 0, 0};
+    foreach (periods[k]) begin
+      int needed;
+      packed_model = booking_model(13, 7, periods[k]);
+      violations = packed_model.check_booking(report);
+      note($sformatf("13 flows in rows of 7 and 6 booked at %0.2f%%: %0d violation(s) %s", 13.0 * 25600.0 / real'(periods[k]),
+                     violations, report));
+      if (violations != expected_violations[k])
+        fail($sformatf("configuration check on 13 flows of period %0.3f gave %0d violations, not %0d",
+                       real'(periods[k]) / 256.0, violations, expected_violations[k]));
+      booking_grants(packed_model, 13, 7, 4800, counts);
+      needed = 4799 * 256 / periods[k] + 1;
+      rates_met = 0;
+      foreach (counts[i]) if (counts[i] >= needed - 1) rates_met++;
+      note($sformatf("  due grants in 4,800 positions: %0d of 13 flows within one of their %0d", rates_met, needed));
+      if (k == 0 && rates_met == 13) fail("13 flows booked at 95% all kept their rate");
+      if (k >= 2 && rates_met != 13) fail($sformatf("13 flows of period %0.3f lost their rate", real'(periods[k]) / 256.0));
+    end
   endtask
 
   // Each access cut by a core reset must complete once, or end with pslverr and no effect.
@@ -1733,6 +1835,76 @@ class nerja_bench;
     counters_check();
   endtask
 
+  // Word after an examination with frames and the grant it may win, by the entry, ahead and floor rules
+  function bit [63:0] examined_word(bit [63:0] word, bit [15:0] now, grant_t grant, bit [11:0] flow);
+    bit [23:0] now_fixed;
+    int difference;
+    int period;
+    now_fixed = {now, 8'd0};
+    difference = int'($signed(word[23:0] - now_fixed));
+    period = int'(word[43:24]);
+    if (!word[58] || period < PERIOD_ONE) return word;
+    if (word[59] && flow_depth(word) != 0) begin
+      word[59] = 1'b0;
+      if (difference < 0 || difference > period) word[23:0] = now_fixed;
+    end else if (difference > period) begin
+      word[23:0] = now_fixed;
+    end
+    if (grant.flow != flow || grant.kind > KIND_EXCESS) return word;
+    if (grant.kind == KIND_DUE) begin
+      if (int'($signed(word[23:0] - now_fixed)) < -(1 << 22)) word[23:0] = now_fixed - 24'(1 << 22);
+      word[23:0] = word[23:0] + 24'(period);
+    end
+    word[57:44] = 14'(flow_depth(word) - 1);
+    if (flow_depth(word) == 0) word[59] = 1'b1;
+    return word;
+  endfunction
+
+  // Reads a row after its only placement and compares each word with its state before that placement
+  task row_examined(int row, bit [63:0] start_words [NUM_BANKS], string label);
+    int found;
+    int placed;
+    int kept;
+    int rebased;
+    grant_t none;
+    found = -1;
+    placed = 0;
+    kept = 0;
+    rebased = 0;
+    none.kind = KIND_IDLE;
+    none.flow = 12'd0;
+    foreach (placement_log[i]) begin
+      if (placement_log[i].row == 8'(row) && placement_log[i].grant.kind != KIND_IDLE_DISABLED) begin
+        found = i;
+        placed++;
+      end
+    end
+    if (placed != 1) begin
+      fail($sformatf("%s: row %0d was not placed exactly once", label, row));
+      return;
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bit [11:0] flow;
+      bit [63:0] word;
+      bit [63:0] expected;
+      bit [63:0] examined;
+      flow = flow_at(row, bank);
+      flow_read(flow, word);
+      expected = examined_word(start_words[bank], placement_log[found].now, placement_log[found].grant, flow);
+      examined = examined_word(start_words[bank], placement_log[found].now, none, flow);
+      if (examined[23:0] == start_words[bank][23:0]) kept++;
+      else rebased++;
+      if (word !== expected)
+        fail($sformatf("%s: flow 0x%03h at now %0d holds %s, expected %s", label, flow, placement_log[found].now,
+                       flow_text(word), flow_text(expected)));
+      if (word !== model.flow_word[flow])
+        fail($sformatf("%s: flow 0x%03h holds %s, model %s", label, flow, flow_text(word),
+                       flow_text(model.flow_word[flow])));
+    end
+    note($sformatf("%s: %0d due times kept, %0d set to now %0d, %s", label, kept, rebased, placement_log[found].now,
+                   grant_text(placement_log[found].grant)));
+  endtask
+
   task test_calendar();
     bit [31:0] rdata;
     bit error;
@@ -1744,6 +1916,14 @@ class nerja_bench;
     setup_group(91, 104, 1);
     setup_group(92, 108, 3);
     setup_group(93, 112, 1, 1'b0);
+    setup_group(94, 124, 2, 1'b1, 30000);
+    setup_group(95, 126, 1, 1'b1, 30100);
+    setup_group(96, 127, 1, 1'b1, 50100);
+    clear_rows(124, 4);
+    for (int offset = 0; offset < 3; offset++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        flow_write(flow_at(124 + offset, bank), make_flow_word(due_fraction((offset == 2) ? 95 : 94, -random_range(0, 40 * 256)),
+                                                               20'(160 * 256), random_range(20, 40), 1'b1));
     fill_rows(90, 0.7, 200, 300);
     fill_rows(91, 0.7, 200, 300);
     fill_rows(92, 0.7, 200, 300);
@@ -1755,6 +1935,7 @@ class nerja_bench;
       group = (slot == 29) ? 93 : ((slot % 2) ? 91 : 90);
       map_slot(slot, group, slot != 28, slot % 2);
     end
+    for (int group = 94; group <= 96; group++) map_slot(group - 54, group);
     for (int slot = 0; slot < 32; slot += 3) begin
       reg_check(ADDR_CAL0 + 16'(4 * slot));
       reg_check(ADDR_CAL1 + 16'(4 * slot));
@@ -1829,6 +2010,95 @@ class nerja_bench;
     wait_quiet();
     if (model.pos_breaks != 16'd3) fail($sformatf("model counted %0d position breaks", model.pos_breaks));
     reg_check(ADDR_POS_BREAKS);
+
+    // Invalid ids
+    // Index 12 of a row lands in the bank of index 0 under the bank formula, so a fault that folds the index
+    // would show in the words of the same row, which are read back whole.
+    for (int index = NUM_BANKS; index < 16; index++) enqueue({8'(rotated_base), 4'(index)}, index);
+    enqueue(flow_at(rotated_base, 3), 2);
+    for (int index = NUM_BANKS; index < 16; index++) enqueue({8'(rotated_base + 1), 4'(index)}, 0);
+    wait_quiet();
+    if (model.invalid_enqueues != 16'(2 * (16 - NUM_BANKS)))
+      fail($sformatf("model counted %0d invalid enqueues", model.invalid_enqueues));
+    reg_check(ADDR_INVALID_ENQUEUES);
+    flow_check(flow_at(rotated_base, 3));
+    reg_check(ADDR_FLOW_RDATA_LO);
+    reg_check(ADDR_FLOW_RDATA_HI);
+    request_cycle(1, 1, 40);
+    for (int index = NUM_BANKS; index < 16; index++) begin
+      bit odd;
+      odd = (index % 2 == 1);
+      flow_registers({8'(rotated_base + int'(odd)), 4'(index)}, 64'hFFFF_FFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFF);
+      reg_write(ADDR_FLOW_CMD, odd ? FLOW_CMD_READ : FLOW_CMD_WRITE);
+      reg_write(ADDR_FLOW_CMD, odd ? FLOW_CMD_WRITE : FLOW_CMD_READ);
+    end
+    wait_quiet();
+    reg_check(ADDR_FLOW_ID);
+    reg_check(ADDR_FLOW_RDATA_LO);
+    reg_check(ADDR_FLOW_RDATA_HI);
+    rows_check(rotated_base, 2);
+
+    // Row moved between containers
+    // Row 125 goes from container 94 to container 95 with its flows disabled for the move, so their first
+    // examination with frames keeps a due time only within one period ahead of the new now. Row 126 then goes
+    // on to container 96, about 20,000 positions ahead, with its flows enabled: the due times stay as written,
+    // and a due grant starts from now minus 2^14. One flow of row 126 is set more than a period ahead with no
+    // frames, so the ahead rule shows and the grant goes to a flow held back.
+    begin
+      bit [63:0] start_words [NUM_BANKS];
+      int offsets [8];
+      bit [15:0] now;
+      int behind;
+      request_cycle(40, 1, 40);
+      request_cycle(41, 1, 10);
+      wait_quiet();
+      for (int bank = 0; bank < NUM_BANKS; bank++) flow_write(flow_at(125, bank), 64'd0, 64'd1 << 58);
+      now = model.group_now(95);
+      offsets = '{-20000 * 256, -1, 0, 1, 80 * 256, 160 * 256 - 1, 160 * 256, 160 * 256 + 1};
+      foreach (offsets[i]) flow_write(flow_at(125, i), {40'd0, 24'({now, 8'd0} + offsets[i])}, 64'hFF_FFFF);
+      flow_write(flow_at(125, 8), {40'd0, 24'({now, 8'd0} - 50 * 256)}, 64'h3FFF << 44 | 64'hFF_FFFF);
+      reg_write(ADDR_GROUP_CFG + 16'(4 * 94), {15'd0, 1'b1, 8'd0, 8'd124});
+      reg_write(ADDR_GROUP_CFG + 16'(4 * 95), {15'd0, 1'b1, 8'd1, 8'd125});
+      for (int bank = 0; bank < NUM_BANKS; bank++) flow_write(flow_at(125, bank), 64'd1 << 58, 64'd1 << 58);
+      config_check();
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        flow_read(flow_at(125, bank), start_words[bank]);
+        if (!start_words[bank][59]) fail($sformatf("enabling flow 0x%03h did not set empty", flow_at(125, bank)));
+      end
+      placement_log.delete();
+      request_cycle(41, 1, 2);
+      wait_quiet();
+      row_examined(125, start_words, "row moved with its flows disabled");
+
+      // The flow without frames keeps its word until an enqueue brings it back
+      enqueue(flow_at(125, 8), 3);
+      wait_quiet();
+      for (int bank = 0; bank < NUM_BANKS; bank++) flow_read(flow_at(125, bank), start_words[bank]);
+      placement_log.delete();
+      request_cycle(41, 1, 2);
+      wait_quiet();
+      row_examined(125, start_words, "flow back after the move");
+
+      now = model.group_now(96);
+      flow_write(flow_at(126, 5), {40'd0, 24'({now, 8'd0} + 2 * 160 * 256)}, 64'h3FFF << 44 | 64'hFF_FFFF);
+      for (int bank = 0; bank < NUM_BANKS; bank++) flow_read(flow_at(126, bank), start_words[bank]);
+      behind = int'($signed(start_words[0][23:0] - {now, 8'd0})) / 256;
+      if (behind > -16384 || behind < -32767) fail($sformatf("row 126 is %0d positions from the now of container 96", behind));
+      reg_write(ADDR_GROUP_CFG + 16'(4 * 95), {15'd0, 1'b1, 8'd0, 8'd125});
+      reg_write(ADDR_GROUP_CFG + 16'(4 * 96), {15'd0, 1'b1, 8'd1, 8'd126});
+      config_check();
+      placement_log.delete();
+      request_cycle(42, 1, 2);
+      wait_quiet();
+      row_examined(126, start_words, "row moved with its flows enabled");
+      foreach (placement_log[i])
+        if (placement_log[i].row == 8'd126 && (placement_log[i].grant.kind != KIND_DUE || placement_log[i].grant.flow == flow_at(126, 5)))
+          fail($sformatf("row 126 in container 96 gave %s, not a due grant to a flow held back", grant_text(placement_log[i].grant)));
+      request_cycle(40, 3, 90);
+      wait_quiet();
+      rows_check(124, 4);
+      for (int group = 94; group <= 96; group++) group_check(group);
+    end
 
     // Disable under traffic
     placement_log.delete();
@@ -1963,6 +2233,103 @@ class nerja_bench;
     counters_check();
   endtask
 
+  // TABLE AT ITS LIMIT
+  // One bank holds the only flows of rows 120 to 125 (container 26) and of the side rows 130 to 134
+  // (containers 27 to 31), all of them always due, so the bank wins every placement and at a spacing of two
+  // cycles its SRAM port is busy at every edge. A word that reaches a side row at the edge its entry goes
+  // idle takes the entry over, and the entry stays dirty. A three-cycle gap behind another side row leaves
+  // that entry dirty too, and a last word then holds an idle entry while it waits for the dirty limit. With
+  // four entries in flight the table is full, so each placement takes the entry released at its own edge.
+  // Re-reads through containers 32 to 37 follow, one of them at the edge of the first read's verdict. The
+  // side rows are shifted over four passes so that the waiting entries take other places in the table.
+  // Rows 120 to 125 start 16,000 positions behind the now of container 26, which the re-reading containers
+  // start level with and fall behind by fewer positions than that over all banks, so the rows stay due in
+  // both.
+  task table_setup();
+    setup_group(26, 120, 6, 1'b1, 1000);
+    for (int k = 0; k < 5; k++) setup_group(27 + k, 130 + k, 1);
+    for (int k = 0; k < 6; k++) setup_group(32 + k, 120 + k, 1, 1'b1, 1000);
+    clear_rows(120, 6);
+    clear_rows(130, 5);
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      flow_write(flow_at(0, bank), make_flow_word(24'h5A_5A5A + 24'(bank), 20'(77 * 256), 1234, 1'b0));
+    disable_block();
+    map_slot(20, 26);
+    for (int k = 0; k < 5; k++) map_slot(21 + k, 27 + k);
+    for (int k = 0; k < 6; k++) map_slot(26 + k, 32 + k);
+    enable_block();
+  endtask
+
+  task table_pass(int bank, int shift, bit [11:0] side_flows [5]);
+    int side [5];
+    int pairs [4][2];
+    int pointer;
+    int mains;
+    pairs = '{'{36, 79}, '{37, 78}, '{39, 76}, '{40, 77}};
+    side = '{30, 34, pairs[shift][0], pairs[shift][1], pairs[shift][1] + 4};
+    pointer = int'(model.group_word[26][24:17]);
+    if (pointer >= 6) pointer = 0;
+    mains = 0;
+    for (int i = 0; i < side[4] + 80; i++) begin
+      int slot;
+      int gap;
+      slot = 20;
+      gap = 1;
+      for (int k = 0; k < 5; k++) if (side[k] == i) slot = 21 + k;
+      if (i == side[2] + 1) gap = 3;
+      if (i > side[4] + 8 && i < side[4] + 40 && (i - side[4]) % 4 == 0) slot = 26 + (pointer + mains - 1) % 6;
+      if (i == side[4] + 50) begin
+        slot = 26 + (pointer + mains - 3) % 6;
+        gap = 3;
+      end
+      if (slot == 20) mains++;
+      request(slot, gap);
+    end
+
+    // Words seven cycles after the side placements, when those entries go idle
+    placement_log.delete();
+    request_count = 0;
+    for (int k = 0; k < 5; k++) begin
+      enqueue_t word;
+      if (k == 2) continue;
+      while (request_count <= side[k]) @(negedge ports.clk);
+      word.flow = side_flows[k];
+      word.count = 4'd1;
+      timed_words.push_back(word);
+      timed_edges.push_back(last_request_edge + 7);
+    end
+    wait_requests_taken();
+    wait_quiet();
+    foreach (placement_log[i])
+      if (placement_log[i].grant.kind != KIND_DUE || bank_of(placement_log[i].grant.flow) != bank) begin
+        fail($sformatf("bank %0d at its table limit lost placement %0d (slot %0d, now %0d): %s", bank, i,
+                       placement_log[i].slot, placement_log[i].now, grant_text(placement_log[i].grant)));
+        break;
+      end
+  endtask
+
+  task table_bank(int bank);
+    bit [11:0] row_flows [6];
+    bit [11:0] side_flows [5];
+    for (int offset = 0; offset < 6; offset++) begin
+      row_flows[offset] = flow_at(120 + offset, bank);
+      flow_write(row_flows[offset], make_flow_word(due_at(26, -16000), 20'(6 * 256), 2000, 1'b1));
+      flow_write(row_flows[offset], 64'd0, 64'd1 << 59);
+    end
+    for (int k = 0; k < 5; k++) begin
+      side_flows[k] = flow_at(130 + k, bank);
+      flow_write(side_flows[k], make_flow_word(due_at(27 + k, -1000), 20'(4 * 256), 2000, 1'b1));
+      flow_write(side_flows[k], 64'd0, 64'd1 << 59);
+    end
+    config_check();
+    for (int shift = 0; shift < 4; shift++) table_pass(bank, shift, side_flows);
+    foreach (row_flows[i]) flow_check(row_flows[i]);
+    foreach (side_flows[i]) flow_check(side_flows[i]);
+    flow_check(flow_at(0, bank));
+    foreach (row_flows[i]) flow_write(row_flows[i], 64'd0, 64'd1 << 58);
+    foreach (side_flows[i]) flow_write(side_flows[i], 64'd0, 64'd1 << 58);
+  endtask
+
   // Random flows within the booking rule
   task fill_random(int group);
     int rows;
@@ -1977,7 +2344,7 @@ class nerja_bench;
       row = (model.group_base(group) + offset) % NUM_ROWS;
       budget = real'(random_range(20, 100)) / 100.0 / real'(rows);
       total = 0;
-      invalid_bank = (random_range(0, 99) < 20) ? random_range(0, 15) : -1;
+      invalid_bank = (random_range(0, 99) < 20) ? random_range(0, NUM_BANKS - 1) : -1;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         enabled[bank] = (random_range(0, 99) < 75);
         weights[bank] = random_range(1, 10);

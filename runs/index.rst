@@ -179,3 +179,13 @@ the RTL and flow that the run used.
      - 0 (router)
      - 20,940
      - r15_layout_12
+   * - r16 first whole sign-off, 12 banks
+     - 9dda58e (RTL), c0456a1 (layout)
+     - sign-off
+     - +46.4
+     - 0
+     - +6.8
+     -
+     - 0 beyond stock rules
+     - 20,940
+     - r16_first_signoff_12

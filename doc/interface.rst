@@ -283,10 +283,15 @@ Registers and resets.
 
 - ``CTRL.ENABLE`` set to 0 makes every later request an ``idle_disabled`` grant
   and holds ``enq_ready`` low. Placements already past P0 complete as usual.
-- The first access in the first ``pclk`` cycle after APB reset and the first
-  request and enqueue in the first ``clk`` cycle after core reset are handled as
-  in any other cycle: the request is answered with ``idle_disabled`` and the
-  enqueue waits for enable.
+- The APB side stays in reset until the third rising edge of ``pclk`` after
+  ``presetn`` rises, because no port accepts a transfer while the logic behind
+  it is in reset. An access whose access phase begins before that edge is held,
+  with ``apb_pready`` low and nothing passed to the core, and starts at the next
+  rising edge.
+- An access in the first ``pclk`` cycle after the APB side leaves reset is
+  handled as in any other cycle. So are the first request and enqueue in the
+  first ``clk`` cycle after core reset: the request is answered with
+  ``idle_disabled`` and the enqueue waits for enable.
 
 Pin order
 ---------

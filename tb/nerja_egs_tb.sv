@@ -1615,6 +1615,83 @@ class nerja_bench;
     flow_registers_known = 1'b0;
   endtask
 
+  // Access held after APB reset
+  // The APB side leaves reset at the third rising pclk edge after presetn rises, and an access starts at
+  // an edge after that. One set up in the first or second pclk cycle after the rise therefore takes 2 or
+  // 1 cycles more than an idle access; from the third cycle on it is idle.
+  task apb_hold_case(int offset, bit write, bit [31:0] value, output int cycles);
+    int pulses;
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit done;
+    if (!write) reg_write(ADDR_FLOW_WDATA_LO, value);
+    repeat (4) @(negedge ports.pclk);
+    ports.presetn = 1'b0;
+    repeat (3) @(negedge ports.pclk);
+    ports.presetn = 1'b1;
+    repeat (offset) @(negedge ports.pclk);
+
+    // Timed access and its completions
+    pulses = 0;
+    done = 1'b0;
+    fork
+      begin
+        apb_access(write, ADDR_FLOW_WDATA_LO, value, rdata, error, aborted, 1'b1);
+        cycles = apb_last_cycles;
+        repeat (6) @(negedge ports.pclk);
+        done = 1'b1;
+      end
+      while (!done) begin
+        @(negedge ports.pclk);
+        if (ports.apb_pready === 1'b1) pulses++;
+      end
+    join
+    if (aborted || error)
+      fail($sformatf("access set up %0d pclk cycles after APB reset: aborted %b, pslverr %b", offset, aborted, error));
+    if (pulses != 1) fail($sformatf("access set up %0d pclk cycles after APB reset completed %0d times", offset, pulses));
+    if (write) begin
+      void'(model.reg_write(ADDR_FLOW_WDATA_LO, value, cycle));
+      reg_check(ADDR_FLOW_WDATA_LO);
+    end else if (rdata !== value) begin
+      fail($sformatf("read set up %0d pclk cycles after APB reset gave %h, expected %h", offset, rdata, value));
+    end
+    flow_registers_known = 1'b0;
+  endtask
+
+  // The clk phase at the starting edge moves the time of an access by up to one pclk cycle. The idle
+  // accesses, set up 2 to 5 cycles after the rise before and after the held ones, give the shortest time.
+  // A held access may take one cycle more than that plus its wait.
+  task apb_hold_check();
+    int offsets [6] = '{2, 3, 0, 1, 4, 5};
+    int cycles [4][6];
+    int idle_min;
+    int idle_max;
+    int extra;
+    idle_min = APB_LIMIT;
+    idle_max = 0;
+    for (int round = 0; round < 4; round++) begin
+      foreach (offsets[i]) begin
+        apb_hold_case(offsets[i], round[0], 32'hA5C0_0000 | 32'(round << 8) | 32'(offsets[i]), cycles[round][i]);
+        if (offsets[i] >= 2 && cycles[round][i] < idle_min) idle_min = cycles[round][i];
+        if (offsets[i] >= 2 && cycles[round][i] > idle_max) idle_max = cycles[round][i];
+      end
+      note($sformatf("APB reset hold round %0d (%0s): set up 0 to 5 pclk cycles after the rise, accesses took %0d %0d %0d %0d %0d %0d cycles",
+                     round, round[0] ? "writes" : "reads", cycles[round][2], cycles[round][3], cycles[round][0],
+                     cycles[round][1], cycles[round][4], cycles[round][5]));
+    end
+    if (idle_max - idle_min > 1)
+      fail($sformatf("idle accesses after APB reset took %0d to %0d pclk cycles, more than one apart", idle_min, idle_max));
+    for (int round = 0; round < 4; round++)
+      foreach (offsets[i]) begin
+        if (offsets[i] >= 2) continue;
+        extra = 2 - offsets[i];
+        if (cycles[round][i] < idle_min + extra || cycles[round][i] > idle_min + 1 + extra)
+          fail($sformatf("access set up %0d pclk cycles after APB reset took %0d cycles, expected %0d to %0d (idle %0d to %0d)",
+                         offsets[i], cycles[round][i], idle_min + extra, idle_min + 1 + extra, idle_min, idle_max));
+      end
+  endtask
+
   task test_apb_reset();
     bit [11:0] flows [$];
     bit [11:0] target;
@@ -1673,6 +1750,9 @@ class nerja_bench;
     wait_requests_taken();
     if (request_gap_max > 2) fail($sformatf("requests stalled %0d cycles during APB resets", request_gap_max));
     wait_quiet();
+
+    // Hold after APB reset
+    apb_hold_check();
     rows_check(210, 2);
     rows_check(220, 1);
     group_check(70);

@@ -189,3 +189,13 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 20,940
      - r16_first_signoff_12
+   * - r17 whole sign-off, 12 banks, SIGNOFF PASS
+     - 4db2519 (RTL 9dda58e, layout c0456a1)
+     - sign-off
+     - +46.4
+     - 0
+     - +6.8
+     -
+     - 0 beyond stock rules
+     - 20,940
+     - r17_signoff_pass_12

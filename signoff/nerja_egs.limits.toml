@@ -60,3 +60,7 @@ max = 13
 [[goal]]
 figure = "bench_bank_round_trip_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 50266

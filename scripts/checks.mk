@@ -52,13 +52,15 @@ clock_report: $(ROUTED_DEF) $(ROUTED_NETLIST)
 	exit $$status
 
 # PIN ORDER
-# The port tables of the interface specification, from the routed DEF.
+# The port tables of the interface specification, from the routed DEF. The
+# abstract of the hand-off views is held to the same DEF.
 PIN_DOC ?= doc/interface.rst
+ABSTRACT_LEF ?= $(BUILD_DIR)/views/$(DESIGN_TOP).lef
 
 .PHONY: pin_order pin_doc
 
-pin_order: $(ROUTED_DEF)
-	python3 scripts/pin_table.py --def $< --doc $(PIN_DOC)
+pin_order: $(ROUTED_DEF) $(ABSTRACT_LEF)
+	python3 scripts/pin_table.py --def $(ROUTED_DEF) --doc $(PIN_DOC) --lef $(ABSTRACT_LEF)
 
 pin_doc: $(ROUTED_DEF)
 	python3 scripts/pin_table.py --def $< --doc $(PIN_DOC) --write

@@ -104,12 +104,6 @@ define layout_image
 	openroad -no_splash -exit scripts/layout_image.tcl > $(dir $(2))image.log 2>&1 || { tail -5 $(dir $(2))image.log; exit 1; }
 endef
 
-# The small picture of the README is drawn from the finished layout, with
-# the placed logic in colours and no wires.
-doc/layout.png: $(LAYOUT_DIR)/finish/$(DESIGN_TOP).odb scripts/layout_image.tcl
-	LAYOUT_PIXELS=480 LAYOUT_PLACEMENT=1 $(call layout_image,$(LAYOUT_DIR)/finish/$(DESIGN_TOP).def,$@)
-	rm -f doc/image.log
-
 layout_images:
 	$(foreach def,$(wildcard $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage)/$(DESIGN_TOP).def)),\
 		$(call layout_image,$(def),$(def:.def=.png))$(newline))
@@ -120,10 +114,11 @@ layout_check: $(LAYOUT_DIR)/place/$(DESIGN_TOP).odb
 
 # HAND-OFF VIEWS
 # Abstract, netlist and constraints in one session, then a timing model and
-# SPEF for each corner in a session of its own. The GDS is linked beside them.
-LAYOUT_VIEWS := abstract slow fast
+# SPEF for each corner in a session of its own. The abstract is clipped to the
+# L and the GDS is linked beside them.
+LAYOUT_VIEWS := abstract slow typ fast
 views_inputs := $(LAYOUT_DIR)/finish/$(DESIGN_TOP).odb $(LAYOUT_DIR)/finish/$(DESIGN_TOP).gds \
-	$(LAYOUT_FLOW)/views.tcl $(layout_common)
+	$(LAYOUT_FLOW)/views.tcl scripts/abstract_outline.py $(layout_common)
 
 .PHONY: views
 
@@ -139,5 +134,7 @@ $(LAYOUT_DIR)/views/done: $(views_inputs)
 			{ tail -5 $(@D)/$$view.log; exit 1; }; \
 		grep -h -e "^Error" -e "worst slack" $(@D)/$$view.log; \
 	done
+	python3 scripts/abstract_outline.py --lef $(@D)/$(DESIGN_TOP).bbox.lef \
+		--def $(LAYOUT_DIR)/finish/$(DESIGN_TOP).def --out $(@D)/$(DESIGN_TOP).lef
 	ln -f $(LAYOUT_DIR)/finish/$(DESIGN_TOP).gds $(@D)/$(DESIGN_TOP).gds
 	cd $(@D) && ls $(DESIGN_TOP).* > done

@@ -64,3 +64,13 @@ pin_order: $(ROUTED_DEF) $(ABSTRACT_LEF)
 
 pin_doc: $(ROUTED_DEF)
 	python3 scripts/pin_table.py --def $< --doc $(PIN_DOC) --write
+
+# LAYOUT PICTURE
+# The placement picture of the README, drawn from the routed DEF.
+PYTHON_EXE ?= python3
+DESIGN_MACROS ?= fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+picture_lefs = $(foreach vt,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(DESIGN_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+doc/layout.png: $(ROUTED_DEF) scripts/placement_image.py
+	$(PYTHON_EXE) scripts/placement_image.py --def $< $(addprefix --lef ,$(picture_lefs)) --out $@ --pixels 480

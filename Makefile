@@ -40,7 +40,8 @@ ci:
 
 # The whole sign-off: every level rebuilt to GDS, the command in full, then the
 # checks beside it. Every step runs; the last line counts them.
-SIGNOFF_STEPS := finish views signoff_run scan_check xcheck vt_check bus_plan clock_report pin_order layout_check
+SIGNOFF_STEPS := finish views handoff signoff_run scan_check xcheck vt_check bus_plan clock_report pin_order \
+	ir_budget layout_check
 
 signoff:
 	@passed=0; failed=0; \
@@ -52,8 +53,41 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# SIGNOFF_FLAGS=--release holds the run to the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff_run: $(BUILD_DIR)/finish/$(DESIGN_TOP).gds
-	signoff run signoff/nerja_egs.toml -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs
+	signoff run signoff/nerja_egs.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# HAND-OFF
+# The views and the documents that the top level needs, in one folder.
+VIEWS_DIR := $(BUILD_DIR)/views
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+scope.slow := SS 0.63 V 100 C
+scope.typ := TT 0.70 V 25 C
+scope.fast := FF 0.77 V 0 C
+handoff_files = \
+	--file $(VIEWS_DIR)/$(DESIGN_TOP).gds "routed layout, cells and macros merged" all \
+	--file $(VIEWS_DIR)/$(DESIGN_TOP).lef "abstract, obstructions clipped to the L" all \
+	--file $(VIEWS_DIR)/$(DESIGN_TOP).v "routed netlist" all \
+	$(foreach corner,slow typ fast,\
+		--file $(VIEWS_DIR)/$(DESIGN_TOP).$(corner).lib "timing model" "$(scope.$(corner))" \
+		--file $(VIEWS_DIR)/$(DESIGN_TOP).$(corner).spef "extracted parasitics" "$(scope.$(corner))" \
+		--file $(VIEWS_DIR)/$(DESIGN_TOP).$(corner).insertion.txt "clock insertion at the register and SRAM clock pins" "$(scope.$(corner))") \
+	--file $(VIEWS_DIR)/$(DESIGN_TOP).sdc "constraints as written after routing, propagated clocks" func \
+	--file constraints/nerja_egs_func.sdc "constraints" func \
+	--file constraints/nerja_egs_shift.sdc "constraints" shift \
+	--file doc/interface.rst "interface specification with the mapper pin order" all \
+	--file doc/bus_plan.rst "bus plan" all \
+	--file doc/integration.rst "integration notes, physical integration" all
+
+.PHONY: handoff release
+
+handoff: views
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) $(handoff_files)
 
 equiv_placed: $(BUILD_DIR)/place/$(DESIGN_TOP).odb
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD_DIR)/place/$(DESIGN_TOP).v

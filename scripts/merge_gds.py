@@ -63,7 +63,10 @@ def main():
     for cell in list(layout.each_cell()):
         if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
             layout.delete_cell(cell.cell_index())
-    layout.write(out_file)
+    # Without time stamps the same layout gives the same bytes.
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(out_file, save)
     print("merged %d cell layouts into %s (top %s)" % (merged, out_file, top.name))
     return 0
 

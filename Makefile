@@ -46,9 +46,10 @@ SIGNOFF_STEPS := finish views handoff signoff_run scan_check xcheck vt_check bus
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-		echo "== signoff step $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "== signoff step $$step FAILED"; fi; \
+		echo "== signoff step $$step"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+		else failed=$$((failed + 1)); verdict=FAILED; fi; \
+		echo "== signoff step $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

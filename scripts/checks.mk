@@ -74,3 +74,24 @@ picture_lefs = $(foreach vt,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 
 doc/layout.png: $(ROUTED_DEF) scripts/placement_image.py
 	$(PYTHON_EXE) scripts/placement_image.py --def $< $(addprefix --lef ,$(picture_lefs)) --out $@ --pixels 480
+
+# IR BUDGET
+# The flow's drop estimate beside the workload's, from the power table that
+# sign-off writes, and the workload with its cells at twice their power.
+IR_BUDGET_DIR ?= $(CHECKS_DIR)/ir_budget
+POWER_TABLE ?= build/signoff/nerja_egs/power/instances.tsv
+ir_budget_run = env $(routed_check_settings) POWER_TABLE=$(abspath $(POWER_TABLE)) REPORT_DIR=$(abspath $(IR_BUDGET_DIR)) \
+	STEP=$(1) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/ir_budget.tcl > $(IR_BUDGET_DIR)/$(1).log 2>&1 \
+	|| { grep -h -e "^Error" -e "ir budget" $(IR_BUDGET_DIR)/$(1).log; exit 1; }
+
+.PHONY: ir_budget
+
+$(IR_BUDGET_DIR)/estimate.tsv: $(ROUTED_DEF) scripts/ir_budget.tcl
+	@mkdir -p $(@D)
+	$(call ir_budget_run,map)
+
+ir_budget: $(IR_BUDGET_DIR)/estimate.tsv $(POWER_TABLE)
+	@rm -f $(IR_BUDGET_DIR)/ir_budget.txt
+	$(call ir_budget_run,grid)
+	@cat $(IR_BUDGET_DIR)/ir_budget.txt
+	@grep -h "ir budget" $(IR_BUDGET_DIR)/grid.log

@@ -97,3 +97,137 @@ power-up or a core reset software brings the block up as follows:
    the flows not used.
 5. Set the enable of each container in ``GROUP_CFG``, and then
    ``CTRL.ENABLE``. ``enq_ready`` rises and requests are placed from then on.
+
+Physical integration
+--------------------
+
+The block is an L: its bounding box is 224.2 x 224.2 um with the origin at the
+lower left, and the upper right quarter, 112.1 x 112.1 um, is a notch for the
+line framer and the mapper. The outline runs through (0, 0), (0, 224.2),
+(112.1, 224.2), (112.1, 112.1), (224.2, 112.1) and (224.2, 0). The LEF
+abstract must give a rectangle for SIZE, so its SIZE is the bounding box, and
+the kit's technology LEF has no OVERLAP layer. The notch is therefore shown by
+the obstructions alone: they cover the L on every layer and leave the notch
+free. The top level must place its own cells in the notch by its floorplan,
+because a placer that reads only SIZE takes the notch as part of the block.
+
+Signal pins are 24 nm wide and 0.6 um deep, on M4 on the vertical edges and
+on M5 on the horizontal ones, 0.384 um apart. The pins on the notch edges
+stop 0.096 um short of the edge, because the router keeps that end-of-line
+space to the notch. The abstract leaves a strip free on the pin's layer from
+each of these pins to the edge, one 24 nm spacing wider than the pin on both
+sides, and the top level's router reaches the pin through it. The pin order of
+each edge is given in the Nerja-EGS interface specification (Pin order).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Ports
+   * - Notch west edge (x = 112.1)
+     - M4
+     - 24
+     - y 113.1 to 124.14
+     - ``clk``, ``rst_n`` and the grants
+   * - Notch south edge (y = 112.1)
+     - M5
+     - 26
+     - x 114.06 to 123.66
+     - the requests
+   * - West edge (x = 0)
+     - M4
+     - 18
+     - y 108.588 to 115.116
+     - the enqueue port
+   * - South edge (y = 0)
+     - M5
+     - 121
+     - x 21.804 to 202.332
+     - APB, ``pclk``, ``presetn``, test and scan
+
+Supplies
+~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on M9, 11 straps each, 1.6 um wide at a 20 um
+pitch and alternating (``VDD`` at x = 6.36 + 20k um, ``VSS`` 10 um further).
+Over the west half of the L they run from y = 2.151 to 221.949 um, and over
+the east arm from y = 2.151 to 111.1 um. Below them, M8 straps at the same
+pitch and M7, M6 and M5 straps carry the supply to the M1 and M2 rails and
+to the macros' M4 pins. The top level must connect every M9 strap along its
+whole length, from its own grid or bumps above M9. The block's drop figures
+hold the supply at every point of those pins, so a strap fed only at its ends
+drops more.
+
+Inside the block, signals are routed on M2 to M7 and clocks on M4 to M7, and M1
+carries only the cells' pins. M8 and M9 carry the block's supply mesh. The
+abstract obstructs M1 to M9 over the whole L, so the top level routes no
+signal over the block, and its supply grid lands on the M9 straps.
+
+Clocks
+~~~~~~
+
+``clk`` enters on the notch west edge at (111.704, 113.1) on M4, and ``pclk``
+on the south edge at (95.532, 0.3) on M5. The insertion delay from the pin to
+the register and SRAM clock pins, with an ideal edge at the pin, is written by
+``make views`` for each corner in a session of its own (``*.insertion.txt`` in
+the hand-off folder). The timing models count it into their arcs, and the port
+budgets of the Nerja-EGS specification count from the mean arrival, so the top
+level balances its own clock tree against the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, 12,343 sinks: min, mean, max (ps)
+     - ``pclk``, 91 sinks: min, mean, max (ps)
+   * - SS 0.63 V 100 C
+     - 241.2, 261.1, 277.2
+     - 70.6, 81.2, 83.8
+   * - TT 0.70 V 25 C
+     - 177.2, 192.5, 203.9
+     - 52.4, 60.2, 62.5
+   * - FF 0.77 V 0 C
+     - 138.9, 153.5, 161.8
+     - 42.2, 48.3, 50.4
+
+These are the layout of commit c0456a1, which a clean checkout rebuilds to the
+same DEF.
+
+Timing models
+~~~~~~~~~~~~~
+
+``make views`` writes a Liberty timing model and a SPEF for SS, TT and FF, each
+in a session of its own, so the fast model never takes the slow corner's
+clock-to-output. The models are written from the functional mode's constraints
+with ideal input transitions, because the top level brings its own drivers,
+and the flow repairs hold for that case. The worst hold in the models' own
+sessions is +12.2 ps at SS and +3.3 ps at FF. No model is written for the shift
+mode, whose paths the top level times from the netlist and SPEF.
+
+The model writer leaves out every exception with ``-through`` or ``-to``. In
+these constraints that is the ``set_max_delay`` of one ``clk`` period and the
+hold false path in each direction between ``clk`` and ``pclk``. Both bound
+paths from register to register inside the block, between the APB bridge's
+held words and its synchronizers, which have no arc in a model. The bounds on
+``rst_n`` and ``presetn`` name only ``-from`` and are kept. The arcs of the
+model are therefore those of the block, and the dropped exceptions change no
+arc that the top level sees.
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows 3% of the supply per rail, chip and block together,
+and the drops of the two levels add. At the workload's power (70.2 mW at TT,
+63.4 mW of it in the macros) the block drops 1.62% on ``VDD`` and 1.75% on
+``VSS`` in sign-off, fed from its M9 pins. With its cells at twice the
+workload's power, ``make ir_budget`` reads 1.89% and 2.23%. The top level's
+own drop up to the M9 pins must therefore stay under 1.1% on ``VDD`` and 0.77%
+on ``VSS``.
+
+These figures are estimates. The SRAM views are typical only and carry no
+power, so each macro takes its library's clock power and an assumed power
+(1.8 mW per 256x64, 1.0 mW per 256x32 and 1.2 mW for the 128x64), and SRAM
+timing is derated by 10% at every corner.

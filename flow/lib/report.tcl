@@ -128,8 +128,10 @@ proc report_flavour_mix {} {
 
 # SUPPLY
 
-# Static drop with the macros at their planned power and the cells at the
-# slow corner's estimate, fed over the M9 straps as the block's pins are.
+# Static drop with the cells at the slow corner's default activity, fed over
+# the M9 straps as the block's pins are. The solver adds a power set by hand
+# to the library's, so each macro draws its library power and its assumed
+# power, while the report's total counts only the assumed one.
 proc report_ir_drop {stage} {
   foreach {master power} $::macro_power {
     foreach inst [insts_of $master] {

@@ -79,9 +79,9 @@ handoff_files = \
 		--file $(VIEWS_DIR)/$(DESIGN_TOP).$(corner).spef "extracted parasitics" "$(scope.$(corner))" \
 		--file $(VIEWS_DIR)/$(DESIGN_TOP).$(corner).insertion.txt "clock insertion at the register and SRAM clock pins" "$(scope.$(corner))") \
 	--file $(VIEWS_DIR)/$(DESIGN_TOP).sdc "constraints as written after routing, propagated clocks" func \
-	--file constraints/nerja_egs_func.sdc "constraints, sources the four files below" func \
+	--file constraints/nerja_egs_func.sdc "mode constraints, sourcing its clocks file, derates, interfaces and exceptions" func \
 	--file constraints/clocks_func.sdc "clocks, scan and test held low" func \
-	--file constraints/nerja_egs_shift.sdc "constraints, sources the four files below" shift \
+	--file constraints/nerja_egs_shift.sdc "mode constraints, sourcing its clocks file, derates, interfaces and exceptions" shift \
 	--file constraints/clocks_shift.sdc "shift clocks, scan and test held high" shift \
 	--file constraints/derates.sdc "derates" "func and shift" \
 	--file constraints/interfaces.sdc "port budgets, drivers and loads" "func and shift" \

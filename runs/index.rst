@@ -199,3 +199,13 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 20,940
      - r17_signoff_pass_12
+   * - r18 drop estimates, flow against sign-off
+     - 001c790 (layout c0456a1)
+     - analysis of the routed layout
+     -
+     -
+     -
+     -
+     -
+     - 20,940
+     - r18_drop_estimates

@@ -70,8 +70,11 @@ set long_run_margin 2.0    ;# um
 
 # DESIGN AND PARASITICS
 read_def $def_file
+# The extracted parasitics reach the timer only through a SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file join $out_dir extracted.spef]
+read_spef [file join $out_dir extracted.spef]
 
 # CONSTRAINTS
 set ::clock_tree_built 1

@@ -48,8 +48,11 @@ if {$step eq "map"} {
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  # The extracted parasitics reach the timer only through a SPEF.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef [file join $out_dir extracted.spef]
+  read_spef [file join $out_dir extracted.spef]
 
   set channel [open [file join $out_dir estimate.tsv] w]
   puts $channel "instance\tcell\ttotal_w"

@@ -43,8 +43,9 @@ What we found:
   in all), while the report's total counts only the assumed one. The flow's
   report therefore understates the current that it solves for. The flow's
   comment now says so.
-- The feed is not the difference. In OpenROAD, the flow's power fed over all
-  straps and over the pins gave the same 3.36% and 3.04%.
+- The feed is not the difference. In OpenROAD, the flow's power without the
+  wires' capacitance, fed over all straps and over the pins, gave the same
+  3.36% and 3.04%.
 - The two solvers differ by about 9%. On the same script and power, without
   extracted parasitics, the layout tool read 3.66% and 3.14% and OpenROAD
   3.36% and 3.04%.
@@ -55,23 +56,28 @@ What we found:
 .. code-block:: text
 
    case        cells_mw  macros_mw VDD_pct VSS_pct  assumptions
-   estimate        40.7       63.5    3.36    3.04  flow estimate: cells at SS and the default activity, macros at SS library power plus assumed power
+   estimate        48.6       63.5    3.52    3.23  flow estimate: cells at SS and the default activity, macros at SS library power plus assumed power
    workload         6.8       63.4    1.59    1.69  workload: sign-off's power table at TT, macros with the assumed power added
    margin          13.5       63.4    1.89    2.23  the workload with its cells at twice their power
    ir budget: PASS
 
-With the macros equal, six times the cells' power doubles the drop, because
+With the macros equal, seven times the cells' power doubles the drop, because
 the cells' current runs through the M1 and M2 rails and their vias, while the
 macros draw from M4 pins under the M5 and M7 straps. The workload case comes
 within 2% and 4% of sign-off's figures, which take M8 and M9 at 0.401 ohm a
-square. The rest of the flow's figure, from OpenROAD's 3.36% to the layout
-tool's 4.62%, is the 9% between the solvers and the finish stage's larger cell
-power: it counts 49.4 mW of cells (74.2 mW less the 24.8 mW of assumed macro
-power) where the map of the same layout has 40.7 mW. We did not trace that
-last difference further.
+square. The estimate's cells, 48.6 mW with the extracted wires, match the
+finish stage's 49.4 mW (74.2 mW less the 24.8 mW of assumed macro power). The
+solvers' 9% takes OpenROAD's 3.52% to about 3.8% for the layout tool, and
+the rest, up to the 4.62% it reports, we did not trace.
+
+A first version of the power map was read without the wires' capacitance
+(40.7 mW of cells, 3.36% and 3.04%), because OpenROAD's extraction reaches
+the timer only through a SPEF. The clock report and the bus plan check had
+the same fault, and all three now write and read the SPEF.
 
 The default activity is not a workload. It gives the combinational cells
-24.8 mW where the workload gives them 0.76 mW. The workload run already places
+24.8 mW even before the wires are counted, where the workload gives them
+0.76 mW. The workload run already places
 one position every two cycles, the block's full rate, with an enqueue
 in every cycle that ``enq_ready`` allows, so a legal workload can raise only
 the data-dependent part of the cells' power: switching and combinational

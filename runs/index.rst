@@ -209,3 +209,13 @@ the RTL and flow that the run used.
      -
      - 20,940
      - r18_drop_estimates
+   * - r19 release 1.0, make release from a clean clone, SIGNOFF PASS
+     - 212f134 (RTL 9dda58e, layout c0456a1)
+     - sign-off with --release and every check beside it
+     - +46.4
+     - 0
+     - +6.8
+     -
+     - 0 beyond stock rules
+     - 20,940
+     - r19_release_1_0

@@ -14,6 +14,7 @@ DESIGN_CLOCKS := clk pclk
 .DEFAULT_GOAL := synth
 .PHONY: test ci signoff clean
 
+include eco/eco1/eco1.mk
 include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
 

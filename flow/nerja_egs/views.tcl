@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # slow corner's clock-to-output and hide hold misses at the top level.
 set view [env_or VIEW slow]
 set ::clock_tree_built 1
-set views_dir [stage_dir views]
+set views_from [env_or VIEW_FROM finish]
+set views_dir [stage_dir [env_or VIEWS_STAGE views]]
 file mkdir $views_dir
 
 if {$view eq "abstract"} {
@@ -12,7 +13,7 @@ if {$view eq "abstract"} {
   # The abstract blocks the whole bounding box, notch included, on every
   # layer it uses. The make rule clips it to the L.
   set corners [list slow [dict get $corners slow]]
-  load_stage finish
+  load_stage $views_from
   set_propagated_clock [all_clocks]
   write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.bbox.lef]
   write_verilog [file join $views_dir $design.v]
@@ -22,7 +23,7 @@ if {$view eq "abstract"} {
   # ideal input transitions; the constraints then skip their driving cells.
   set corners [list $view [dict get {slow SS typ TT fast FF} $view]]
   set ::ideal_port_drivers 1
-  load_stage finish
+  load_stage $views_from
   set_propagated_clock [all_clocks]
 
   # PARASITICS

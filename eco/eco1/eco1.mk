@@ -1,0 +1,64 @@
+# ECO 1: THE IDLE-FILL COUNTER (release 1.1)
+# The release 1.0 sources stay in rtl/, model/ and tb/. The patches of this
+# folder are applied to a copy of them under build/eco1/src, which the
+# patched synthesis, the ECO level's bench and its checks read.
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_FILES := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(filter rtl/%,$(DESIGN_FILES)))
+
+.PHONY: eco1_src
+
+eco1_src: $(ECO1_SRC)/applied
+
+$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f tb/cells/*.v)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl model tb $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+		echo "patch -p1 < $$patch"; \
+		patch -s -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+	done
+	sed "s#^\(rtl\|model\|tb\)/#$(ECO1_SRC)/\1/#" tb/nerja_egs_tb.f > $(ECO1_SRC)/nerja_egs_tb.f
+	ls $(ECO1_PATCHES) > $@
+
+# START
+# The ECO starts from the signed-off layout of release 1.0, which the top
+# level has integrated. The rebuilt routed DEF must be that layout, byte for
+# byte, or a changed flow setting would move the start and the frozen checks
+# with it.
+ECO1_START_DEF ?= $(BUILD_DIR)/finish/$(DESIGN_TOP).def
+ECO1_START_SUM := eco/eco1/start.sha256
+
+.PHONY: eco1_start eco1_start_bad
+
+eco1_start: $(ECO1_START_DEF)
+	@expected=$$(grep -v '^#' $(ECO1_START_SUM) | head -n 1); \
+	found=$$(sha256sum $(ECO1_START_DEF) | cut -d ' ' -f 1); \
+	if [ "$$found" != "$$expected" ]; then \
+		echo "eco1_start: FAIL, $(ECO1_START_DEF) has SHA-256 $$found, release 1.0 has $$expected"; exit 1; \
+	fi; \
+	echo "eco1_start: PASS, $(ECO1_START_DEF) is the routed layout of release 1.0 ($$expected)"
+
+# The start check on a copy of the start with one cell moved by a database unit.
+eco1_start_bad: $(ECO1_START_DEF)
+	@mkdir -p $(ECO1_DIR)/start_bad
+	sed '0,/ + PLACED ( \([0-9]*\)0 /s// + PLACED ( \11 /' \
+		$(ECO1_START_DEF) > $(ECO1_DIR)/start_bad/$(DESIGN_TOP).def
+	@if $(MAKE) --no-print-directory eco1_start ECO1_START_DEF=$(ECO1_DIR)/start_bad/$(DESIGN_TOP).def; then \
+		echo "eco1_start_bad: FAIL, the check passed a changed start"; exit 1; \
+	fi; \
+	echo "eco1_start_bad: PASS, the check failed on the changed start"
+
+# PATCH
+# The registers of the list and their cones, from the patched synthesis into
+# the routed netlist of release 1.0, as commands for the logic stage.
+ECO1_PATCH_DIR := $(BUILD_DIR)/eco1_patch
+
+$(ECO1_PATCH_DIR)/patch.tcl: $(ECO1_DIR)/synth/$(DESIGN_TOP).v $(BUILD_DIR)/finish/$(DESIGN_TOP).v eco/eco1/registers.txt \
+		scripts/eco_patch.py scripts/netlist.py scripts/liberty.py | eco1_start
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --new $(ECO1_DIR)/synth/$(DESIGN_TOP).v --old $(BUILD_DIR)/finish/$(DESIGN_TOP).v \
+		--top $(DESIGN_TOP) --liberty $(LIBERTY_FILES) $(addprefix --macro ,$(DESIGN_MACROS)) \
+		--registers eco/eco1/registers.txt --prefix eco1_ --tcl $@.new --report $(@D)/patch.txt
+	mv $@.new $@

@@ -1,0 +1,1 @@
+04e7d1effe73fd0c435081bccdfb4ace3d7774effd6c43dcb29ae36848ab0163

@@ -41,6 +41,7 @@ EQUIV_WALL_S ?= 3600
 # taps and fill. It is compared with scan_en held low, without the scan outputs
 # and without the cells that carry no logic.
 NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_EXTRA_STAGES ?=
 EQUIV_DIR ?= $(BUILD_DIR)/equiv/$(basename $(notdir $(NETLIST)))
 EQUIV_LAYOUT ?= $(if $(filter $(SYNTH_NETLIST),$(NETLIST)),0,1)
 layout_netlist = $(filter 1,$(EQUIV_LAYOUT))
@@ -65,7 +66,7 @@ clock: [$(call quoted_list,$(DESIGN_CLOCKS))]
 control_rule: off
 $(if $(layout_netlist),$(scan_job))
 $(if $(layout_netlist),$(physical_job))
-hints: ['in/stages']
+hints: ['in/stages'$(if $(EQUIV_EXTRA_STAGES),$(comma) 'in/stages_extra')]
 budget_wall_s: $(EQUIV_WALL_S)
 threads: $(EQUIV_THREADS)
 report_json: 'report.json'
@@ -87,6 +88,7 @@ equiv: $(NETLIST)
 		> $(EQUIV_DIR)/reference.log 2>&1
 	python3 tools/drop_outputs.py $(NETLIST) $(EQUIV_DIR)/in/netlist.v $(DESIGN_TOP) $(scan_outputs)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(if $(EQUIV_EXTRA_STAGES),cp -r $(EQUIV_EXTRA_STAGES) $(EQUIV_DIR)/in/stages_extra)
 	golden_x=free; \
 	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/reference.findings; then \
 		golden_x=dont_care; \

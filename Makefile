@@ -24,10 +24,14 @@ SIGNOFF_JOBS ?= 8
 test:
 	signoff run signoff/nerja_egs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
 
+# The ECO level's sources and bench, on the patched copy.
+test_eco1: eco1_src
+	signoff run signoff/nerja_egs_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/test_eco1
+
 # The gate for every landing: sign-off of the sources, the flow through
 # placement, equivalence of the placed netlist, early sign-off of the placed
 # layout and the floorplan check. Every step runs; the last line counts them.
-CI_STEPS := test synth place equiv_placed early layout_check
+CI_STEPS := test test_eco1 synth place equiv_placed early layout_check
 
 ci:
 	@passed=0; failed=0; \
@@ -39,10 +43,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole sign-off: every level rebuilt to GDS, the command in full, then the
-# checks beside it. Every step runs; the last line counts them.
-SIGNOFF_STEPS := finish views handoff signoff_run scan_check xcheck vt_check bus_plan clock_report pin_order \
-	ir_budget layout_check
+# The whole sign-off: release 1.0 rebuilt to GDS, the command in full and the
+# checks beside it; then the ECO from the checked start, and the same for its
+# level. Every step runs; the last line counts them.
+SIGNOFF_STEPS := finish views handoff_1.0 signoff_run scan_check xcheck vt_check bus_plan clock_report pin_order \
+	ir_budget layout_check \
+	eco1_start eco1_start_bad eco1_finish eco1_except_check eco1_wires_check eco1_views handoff signoff_eco1_run eco1_scan_check \
+	eco1_xcheck eco1_vt_check eco1_bus_plan eco1_clock_report eco1_pin_order eco1_ir_budget eco1_layout_check
 
 signoff:
 	@passed=0; failed=0; \
@@ -61,13 +68,22 @@ SIGNOFF_FLAGS ?=
 signoff_run: $(BUILD_DIR)/finish/$(DESIGN_TOP).gds
 	signoff run signoff/nerja_egs.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs
 
+signoff_eco1_run: $(BUILD_DIR)/eco1_finish/$(DESIGN_TOP).gds eco1_src eco1_synth
+	signoff run signoff/nerja_egs_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_eco1
+
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # HAND-OFF
 # The views and the documents that the top level needs, in one folder.
-VIEWS_DIR := $(BUILD_DIR)/views
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+# HANDOFF_RELEASE=1.0 collects release 1.0 from its own layout.
+HANDOFF_RELEASE ?= 1.1
+views_dir.1.0 := $(BUILD_DIR)/views
+views_dir.1.1 := $(BUILD_DIR)/views_eco1
+views_target.1.0 := views
+views_target.1.1 := eco1_views
+VIEWS_DIR = $(views_dir.$(HANDOFF_RELEASE))
+HANDOFF_DIR = $(BUILD_DIR)/handoff_$(HANDOFF_RELEASE)
 scope.slow := SS 0.63 V 100 C
 scope.typ := TT 0.70 V 25 C
 scope.fast := FF 0.77 V 0 C
@@ -91,10 +107,14 @@ handoff_files = \
 	--file doc/bus_plan.rst "bus plan" all \
 	--file doc/integration.rst "integration notes, physical integration" all
 
-.PHONY: handoff release
+.PHONY: handoff handoff_1.0 release
 
-handoff: views
-	python3 scripts/handoff.py --out $(HANDOFF_DIR) $(handoff_files)
+handoff: $(views_target.$(HANDOFF_RELEASE))
+	@[ -n "$(VIEWS_DIR)" ] || { echo "handoff: no release $(HANDOFF_RELEASE)"; exit 1; }
+	python3 scripts/handoff.py --release $(HANDOFF_RELEASE) --out $(HANDOFF_DIR) $(handoff_files)
+
+handoff_1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0
 
 equiv_placed: $(BUILD_DIR)/place/$(DESIGN_TOP).odb
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD_DIR)/place/$(DESIGN_TOP).v

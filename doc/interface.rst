@@ -6,6 +6,10 @@ rules behind it are in the Nerja-EGS specification. A flow id is
 ``{row[7:0], index[3:0]}`` with an index of 0 to 11, which gives 3,072 flows in
 12 banks.
 
+This is release 1.1, which adds the ``IDLE_FILLS`` register by a functional
+ECO on the layout of release 1.0. Release 1.0 lacks it and is otherwise the
+same: there 0x0024 is unmapped, so an access to it ends with ``apb_pslverr``.
+
 Ports
 -----
 
@@ -191,6 +195,10 @@ core has performed it.
      - ``INVALID_ENQUEUES``
      - RO
      - [15:0] count, saturating
+   * - 0x0024
+     - ``IDLE_FILLS``
+     - RO
+     - [31:0] count of transferred grants of kind 2 or 3, wrapping at 2^32 (release 1.1)
    * - 0x0040
      - ``FLOW_ID``
      - RW
@@ -228,8 +236,32 @@ core has performed it.
      - RW
      - calendar copy 1, slot s
 
-The counters count from 0 after core reset. The SRAMs are not cleared by any
+The counters count from 0 after core reset. A write to a read-only counter
+ends without ``apb_pslverr`` and has no effect. The SRAMs are not cleared by any
 reset: software writes every calendar slot, container and flow word it uses.
+
+Idle fills
+----------
+
+``IDLE_FILLS`` counts the positions that went out without a flow, which is the
+spare capacity of the line. A grant counts at the rising edge of ``clk`` at
+which ``map_grant_valid`` and ``map_grant_ready`` are both high and its kind is
+2 or 3. Kind 3 is counted too, because software leaves calendar slots invalid
+for capacity that it has not provisioned. A grant held by ``map_grant_ready``
+counts once, at the edge that transfers it. At most one grant transfers per
+cycle, so the count grows by one per cycle at most, and at 425 M positions/s it
+wraps after 10.1 s at the earliest.
+
+- Core reset clears the count. APB reset alone leaves it counting.
+- A read performed at core edge t returns every counted grant transferred at
+  or before edge t - 3, and none transferred later. The core edge of a read is
+  the one at which the register file takes the read data, and all 32 bits are
+  taken at that edge, so a read is never torn.
+- A read or write of ``IDLE_FILLS`` ends without ``apb_pslverr``, outside core
+  reset. A write has no effect.
+
+The lag of three edges is the event register at the grant buffer, one stage
+toward the register file and the counter itself.
 
 The ``GROUP_STATE`` rotation is 4 bits wide. A write of 12 to 15 is accepted
 without ``apb_pslverr`` and reads back as written until the container's next

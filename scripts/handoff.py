@@ -11,6 +11,7 @@ import sys
 def parse_args():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", required=True, help="release name, such as 1.1")
     parser.add_argument("--file", nargs=3, action="append", required=True,
                         metavar=("PATH", "CONTENT", "SCOPE"), help="a file, what it holds, its corner or mode")
     return parser.parse_args()
@@ -58,13 +59,13 @@ def main():
     state = "clean" if not changes else "with uncommitted changes to tracked files"
     widths = [max(len(str(row[index])) for row in rows + [("file", "content", "scope", "bytes", "sha256")])
               for index in range(4)]
-    lines = [f"source commit {commit} ({state})", ""]
+    lines = [f"release {args.release}, source commit {commit} ({state})", ""]
     header = ("file", "content", "scope", "bytes", "sha256")
     for row in [header] + rows:
         lines.append("  ".join(str(value).ljust(width) for value, width in zip(row[:4], widths)) + "  " + row[4])
     with open(os.path.join(args.out, "manifest.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"handoff: {len(rows)} files in {args.out}, source commit {commit[:12]} ({state})")
+    print(f"handoff: release {args.release}, {len(rows)} files in {args.out}, source commit {commit[:12]} ({state})")
     return 0
 
 

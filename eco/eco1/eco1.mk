@@ -62,3 +62,51 @@ $(ECO1_PATCH_DIR)/patch.tcl: $(ECO1_DIR)/synth/$(DESIGN_TOP).v $(BUILD_DIR)/fini
 		--top $(DESIGN_TOP) --liberty $(LIBERTY_FILES) $(addprefix --macro ,$(DESIGN_MACROS)) \
 		--registers eco/eco1/registers.txt --prefix eco1_ --tcl $@.new --report $(@D)/patch.txt
 	mv $@.new $@
+
+# CHECKS BESIDE SIGN-OFF
+# The checks of release 1.0, run on the ECO's layout and, for the four-state
+# check, on the patched sources, each in a folder of its own.
+ECO1_CHECKS := $(ECO1_DIR)/checks
+ECO1_LAYOUT := $(BUILD_DIR)/eco1_finish
+eco1_layout = ROUTED_DEF=$(ECO1_LAYOUT)/$(DESIGN_TOP).def ROUTED_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_TOP).v CHECKS_DIR=$(ECO1_CHECKS)
+
+.PHONY: eco1_except_check eco1_wires_check eco1_scan_check eco1_xcheck eco1_vt_check eco1_bus_plan eco1_clock_report eco1_pin_order \
+	eco1_ir_budget eco1_layout_check
+
+# Every net whose wiring differs from the start must be one that the ECO
+# stages listed, and the supply wiring must be the start's.
+eco1_wires_check: $(ECO1_LAYOUT)/$(DESIGN_TOP).def
+	python3 scripts/def_wires.py $(ECO1_START_DEF) $(ECO1_LAYOUT)/$(DESIGN_TOP).def \
+		--expected $(BUILD_DIR)/eco1_wires/rerouted_nets.txt --out $(ECO1_LAYOUT)/wires.txt
+
+eco1_scan_check:
+	$(MAKE) --no-print-directory scan_check $(eco1_layout) SCAN_DIR=$(ECO1_CHECKS)/scan
+
+eco1_xcheck: eco1_src
+	$(MAKE) --no-print-directory xcheck CHECKS_DIR=$(ECO1_CHECKS) XCHECK_LIST=$(ECO1_SRC)/nerja_egs_tb.f
+
+eco1_vt_check:
+	$(MAKE) --no-print-directory vt_check $(eco1_layout) VT_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_TOP).v
+
+eco1_bus_plan:
+	$(MAKE) --no-print-directory bus_plan $(eco1_layout) BUS_PLAN_DIR=$(ECO1_CHECKS)/bus_plan
+
+eco1_clock_report:
+	$(MAKE) --no-print-directory clock_report $(eco1_layout) CLOCK_REPORT_DIR=$(ECO1_CHECKS)/clock
+
+eco1_pin_order: eco1_views
+	$(MAKE) --no-print-directory pin_order $(eco1_layout) ABSTRACT_LEF=$(BUILD_DIR)/views_eco1/$(DESIGN_TOP).lef
+
+eco1_ir_budget:
+	$(MAKE) --no-print-directory ir_budget $(eco1_layout) IR_BUDGET_DIR=$(ECO1_CHECKS)/ir_budget \
+		POWER_TABLE=build/signoff/nerja_egs_eco1/power/instances.tsv
+
+eco1_layout_check: $(ECO1_LAYOUT)/$(DESIGN_TOP).def
+	python3 scripts/check_floorplan.py --def $(ECO1_LAYOUT)/$(DESIGN_TOP).def \
+		--settings $(LAYOUT_FLOW)/setup.tcl $(addprefix --lef ,$(layout_lefs))
+
+# The frozen exceptions of the ECO level must be those that the logic stage
+# lists (scripts/frozen_except.py writes them).
+eco1_except_check: $(BUILD_DIR)/eco1_logic/$(DESIGN_TOP).odb
+	python3 scripts/frozen_except.py --config signoff/nerja_egs_eco1.toml --check \
+		--added $(BUILD_DIR)/eco1_logic/added_cells.txt --removed $(BUILD_DIR)/eco1_logic/removed_cells.txt

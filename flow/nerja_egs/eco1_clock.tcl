@@ -165,11 +165,25 @@ foreach flop $new_flops {
 
 # SCAN CHAIN
 # Each clk chain ends in a start flop whose QN reaches its scan_out port
-# through buffers and inverter pairs. The new flops are appended after the end that lies nearest
-# their centre, in nearest-neighbour order.
+# through buffers and inverters. Repair shares some of them with the flop's
+# functional loads, so the chain is cut only where the path to the port has
+# become its own: at the input of the last cell, seen from the port, whose
+# input net has no other load. The new flops are appended there, after the
+# end that lies nearest their centre, in nearest-neighbour order.
+proc load_count {net} {
+  set count [$net getBTermCount]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc chain_end {port} {
   set net [[$::block findBTerm $port] getNet]
   set tap ""
+  set own 1
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -182,8 +196,14 @@ proc chain_end {port} {
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       return {}
     }
-    set tap [$inst findITerm A]
-    set net [$tap getNet]
+    set input [$inst findITerm A]
+    if {$own} {
+      set tap $input
+    }
+    set net [$input getNet]
+    if {[load_count $net] > 1} {
+      set own 0
+    }
   }
   return {}
 }

@@ -46,9 +46,10 @@ scan_check:
 # X AFTER RESET
 # The bench runs in four states from an unknown start with a monitor as a
 # second top. XCHECK_PATCH names an RTL patch, which is applied to a copy of
-# rtl/ first.
+# rtl/ first; XCHECK_LIST names a whole file list in place of the bench's.
 XCHECK_TESTS ?= latency core_reset apb_reset
 XCHECK_PATCH ?=
+XCHECK_LIST ?=
 XCHECK_ARGS ?=
 XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
 
@@ -65,7 +66,11 @@ xcheck:
 		fi; \
 		rtl_dir=$(XCHECK_DIR)/patched/rtl; \
 	fi; \
-	sed "s#^rtl/#$$rtl_dir/#" tb/nerja_egs_tb.f > $(XCHECK_DIR)/files.f; \
+	if [ -n "$(XCHECK_LIST)" ]; then \
+		cp $(XCHECK_LIST) $(XCHECK_DIR)/files.f; rtl_dir="the sources of $(XCHECK_LIST)"; \
+	else \
+		sed "s#^rtl/#$$rtl_dir/#" tb/nerja_egs_tb.f > $(XCHECK_DIR)/files.f; \
+	fi; \
 	failed=""; \
 	for test in $(XCHECK_TESTS); do \
 		log=$(XCHECK_DIR)/$$test.log; \

@@ -173,3 +173,41 @@ Second round (12 banks)
      - high
      - Ids with an index of 12 to 15 are invalid. Their enqueues are dropped and counted in ``INVALID_ENQUEUES``, and a ``FLOW_CMD`` access to one ends with ``apb_pslverr`` and no effect. The buffer manager must number flows as ``{row, index}`` with an index of 0 to 11.
      - ``calendar`` (invalid-id enqueues and APB accesses)
+
+Third round (the idle-fill counter by ECO)
+------------------------------------------
+
+The revision that adds ``IDLE_FILLS`` by a functional ECO on the layout of
+release 1.0 had one reading. It confirmed one increment per cycle at most, a
+wrap every 10.1 s at 425 M positions/s, no torn read, a free address at
+0x0024, an event pipeline flushed by the 48-cycle core reset and one stage for
+the run from the grant buffer to the register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - Software leaves 96 of 256 calendar slots invalid for capacity that it has not provisioned. Those positions go out as kind 3, so a counter of kind 2 alone reads 0 on a line that is 37.5% spare.
+     - The counter counts every grant that carries no flow, kinds 2 and 3.
+     - ``calendar`` (96 invalid slots with backlogged flows, block disabled and enabled), ``workload``; a copy that counts kind 2 alone fails both (tests/cases/eco1_bench_bad)
+   * - E2
+     - One clock gate on the 32-bit enable would load a leaf with 32 scan flops, past the slew limit, and add its delay to the leaf's arrival, past the clock report's skew bound. Its test enable comes tied low from synthesis.
+     - The patched synthesis puts no gate on the counter: its core reset takes priority over the enable, as in the five counters of release 1.0. The ECO therefore adds no clock gate. Each new flop hangs on the nearest ungated leaf that has room, no leaf grows past the 14 sinks of the largest ungated one, and the leaf's sinks must arrive inside the registers' range at SS.
+     - ``clocks`` and ``electrical`` of the ECO level, the clock report on the ECO layout, the scan shift run through the chain that holds the new flops
+   * - E3
+     - The ECO stage of release 1.0 took every signal wire off, because routing only the touched nets had left shorts. A nets-rerouted target could not hold, and the bus groups were routed anew.
+     - The shorts did not come back in four trials with this router. Routing only the touched nets moved 406 other nets, so the touched nets are routed in a copy where every other net is fixed special wiring, and spliced back (run r20).
+     - ``frozen`` figures against the ECO level's goals, ``make eco1_wires_check``, ``drc`` and the bus plan check on the ECO layout
+   * - E4
+     - 0x0024 falls to the default branch of the decode, which sets the error flag. If only the counter's cones were copied, every access to the register would end with ``apb_pslverr``.
+     - The copied registers are those whose next state the patch changes, the read data and the error flag among them (67 registers). The cells that the old cones leave without loads are removed and listed in the frozen exceptions.
+     - ``equiv`` and ``rtl`` of the ECO level, ``make eco1_equiv``; ``calendar`` reads and writes 0x0024 and checks ``apb_pslverr``
+   * - E5
+     - Nothing held the ECO's start to the integrated layout, so a change to ``rtl/`` or to a flow setting would move the start and the frozen check with it.
+     - ``rtl/`` is locked as released. ``make eco1_start`` checks the rebuilt routed DEF against the SHA-256 recorded at release 1.0 and was seen to fail on a copy with one cell moved (``make eco1_start_bad``).
+     - ``lock`` in CI; ``eco1_start`` and ``eco1_start_bad`` in ``make signoff``

@@ -500,3 +500,93 @@ Budgets
      - tournament stage 1, the bank merge (SRAM clock to output of 218 ps, 240 ps derated) and the bus runs of up to about 170 um
    * - Vt
      - LVT by default, SLVT at most 28% of cells
+
+Release 1.1: the idle-fill counter
+----------------------------------
+
+Software that provisions a line needs the spare capacity of the line, the
+positions that went out without a flow (425 M positions/s offered against
+about 260 M needed by a full 400G server). Release 1.1 adds ``IDLE_FILLS``
+(the Nerja-EGS interface specification, Idle fills), and adds it by a
+functional ECO on the signed-off layout of release 1.0, because that layout's
+outline, pins, macros, bus stations and clock tree are what the top level has
+integrated. Release 1.0 lacks the register.
+
+Function
+~~~~~~~~
+
+- ``u_grant_buf.idle_fill`` registers a transferred grant of kind 2 or 3 at the
+  grant buffer. ``u_csr.idle_fill_seen`` registers it again in the register
+  file, like the other counter flags, and ``u_csr.idle_fills`` counts it. A
+  read takes the count at the edge that ends the access's decode, so it returns
+  every grant transferred three edges before that or earlier.
+- Core reset clears all three stages. The 48-cycle core reset flushes the
+  pipeline, and APB reset does not reach it.
+- The decode gets an entry at 0x0024, so the read data and the error flag
+  change as well as the counter.
+
+ECO method
+~~~~~~~~~~
+
+The release 1.0 RTL stays in ``rtl/``, which the lock holds. The RTL, model
+and bench changes are patches in ``eco/eco1``, applied by make to a copy under
+``build/eco1``, and the patched RTL goes through the same synthesis script.
+
+- Start. ``make eco1_start`` checks that the rebuilt routed DEF of release 1.0
+  has the SHA-256 recorded at release 1.0 (``eco/eco1/start.sha256``).
+- Logic. The registers whose next state the patch changes are copied from the
+  patched synthesis with their fan-in cones, which stop at registers, macros
+  and ports (``eco/eco1/registers.txt``, ``scripts/eco_patch.py``). The list has
+  67 registers: the 34 new flops, the 32 read data flops and the error flag.
+  Equivalence decides it. The ECO netlist passes against the patched
+  synthesis and the patched RTL, and fails on the error flag when that is left
+  off the list. Cells left without loads are removed and listed.
+- Placement. Each new cell goes to the free site nearest the placed cells that
+  it connects to, with every start cell locked. A new register whose cone reads
+  only start registers of its own unit sits beside them, so the event flop
+  stands at the grant buffer. New cells keep 0.1 um off the clock's wires and
+  vias on M1 and M2, whose pins would otherwise be shut in, and a filler comes
+  out only where a new cell lands.
+- Clock and scan. The new flops are scan flops. Each hangs on the nearest
+  ungated leaf of the clk tree whose sinks arrive inside the registers' range
+  at SS and that has fewer sinks than the largest ungated leaf (14). No clock
+  buffer or gate is added, because the patched synthesis gates the counter no
+  more than the five counters of release 1.0, whose core reset takes priority
+  over the enable. The flops join the clk chain whose end lies nearest them,
+  cut where the path to its scan_out port has no other load, so no scan port
+  is added.
+- Routing. Only the nets that gained, lost or moved a pin are routed, in a copy
+  of the layout where every other net is held as fixed special wiring, and
+  their wires are spliced into the layout. A held signal net that shuts a new
+  pin in or crowds the router's last violations is released and routed too.
+  Clock nets are never released (run r20).
+- Closure. Cells on failing setup paths are swapped to the SLVT cell of the
+  same footprint and pins, which moves no wire. Fill, GDS and views follow.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Registers copied
+     - 67 (34 new, 33 changed)
+   * - Cells added
+     - 582 (548 cone cells and 34 flops), 66.8 um2
+   * - Cells removed
+     - 360 dead cells, 39.2 um2
+   * - Nets rerouted
+     - 1,283 touched and 157 released, out of 73,658
+   * - Event path
+     - one stage of 48 um from ``u_grant_buf.idle_fill`` (113.9, 101.5 um) to ``u_csr.idle_fill_seen`` (111.9, 55.1 um), 850.6 ps of setup slack at SS
+   * - Counter
+     - 32-bit increment, the carry chain of OR gates: +5.0 ps for the block after routing, then 22 SLVT swaps on it, +187.7 ps on the counter and +41.8 ps for the block
+   * - Clock
+     - 34 flops on 8 ungated leaves, none above 14 sinks
+   * - Scan
+     - 34 flops at the end of the chain of ``scan_out[1]``
+
+The slacks are the flow's, at SS with 5% OCV and 25 ps of setup uncertainty.
+Sign-off's figures for both levels are in the run record of release 1.1.

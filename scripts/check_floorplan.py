@@ -243,11 +243,7 @@ class Report:
             self.failed += 1
 
 
-def check_utilization(report, settings, points, components, masters):
-    planned = float(settings["planned_utilization"])
-    margin = float(settings["utilization_margin"])
-    limit = planned + margin
-    parts = quadrants(points, float(settings["core_margin"]))
+def cell_area(parts, components, masters):
     used = defaultdict(float)
     for component in components.values():
         master = masters.get(component["master"])
@@ -257,6 +253,22 @@ def check_utilization(report, settings, points, components, masters):
             continue
         for name, box in parts.items():
             used[name] += overlap(component["box"], box)
+    return used
+
+
+# The bound holds at placement. A change to a routed layout is judged by the
+# placed layout of its start with the cell area that the change adds or takes
+# away in each quadrant.
+def check_utilization(report, settings, points, components, masters, placed=None, start=None):
+    planned = float(settings["planned_utilization"])
+    margin = float(settings["utilization_margin"])
+    limit = planned + margin
+    parts = quadrants(points, float(settings["core_margin"]))
+    used = cell_area(parts, components, masters)
+    if placed is not None:
+        base = cell_area(parts, placed, masters)
+        before = cell_area(parts, start, masters)
+        used = {name: base[name] + used[name] - before[name] for name in parts}
     worst = []
     for name, box in parts.items():
         share = used[name] / overlap(box, box)
@@ -567,7 +579,11 @@ def main():
     parser.add_argument("--settings", required=True, help="the layout settings (setup.tcl)")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's and the macros'")
     parser.add_argument("--skip", action="append", default=[], help="checks to leave out")
+    parser.add_argument("--placed", help="for a changed routed layout, the placed DEF of its start")
+    parser.add_argument("--start", help="for a changed routed layout, the routed DEF of its start")
     args = parser.parse_args()
+    if (args.placed is None) != (args.start is None):
+        parser.error("--placed and --start go together")
 
     settings = read_settings(args.settings)
     masters = read_lefs(args.lef or default_lefs())
@@ -577,12 +593,16 @@ def main():
     nets = read_nets(sections["NETS"])
     special = read_nets(sections["SPECIALNETS"])
     report = Report()
+    placed = start = None
+    if args.placed:
+        placed = read_components(def_sections(args.placed)[3]["COMPONENTS"], units, masters)
+        start = read_components(def_sections(args.start)[3]["COMPONENTS"], units, masters)
 
     if notch_corner(points) is None:
         report.line("outline", False, "the die is no L polygon: %s" % points)
         return 1
     checks = {
-        "utilization": lambda: check_utilization(report, settings, points, components, masters),
+        "utilization": lambda: check_utilization(report, settings, points, components, masters, placed, start),
         "keepouts": lambda: check_keepouts(report, settings, points, rows, components, masters),
         "pin_sides": lambda: check_pins(report, points, pins),
         "macro_orient": lambda: check_macros(report, settings, points, components, masters),

@@ -1,7 +1,8 @@
 # ECO 1: THE IDLE-FILL COUNTER (release 1.1)
 # The release 1.0 sources stay in rtl/, model/ and tb/. The patches of this
 # folder are applied to a copy of them under build/eco1/src, which the
-# patched synthesis, the ECO level's bench and its checks read.
+# patched synthesis, the ECO level's bench and its checks read. A file is
+# copied again only when its patched text changes.
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
@@ -11,16 +12,24 @@ ECO1_FILES := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(filter rtl/%,$(DESIGN_FILES))
 
 eco1_src: $(ECO1_SRC)/applied
 
-$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f tb/cells/*.v)
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl model tb $(ECO1_SRC)/
+$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/* tb/cells/*.v macros/*.v)
+	rm -rf $(ECO1_DIR)/src.new
+	mkdir -p $(ECO1_DIR)/src.new $(ECO1_SRC)
+	cp -r rtl model tb macros $(ECO1_DIR)/src.new/
 	@for patch in $(ECO1_PATCHES); do \
 		echo "patch -p1 < $$patch"; \
-		patch -s -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+		patch -s -p1 --no-backup-if-mismatch -d $(ECO1_DIR)/src.new < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
 	done
+	@cd $(ECO1_DIR)/src.new && find . -type f | while read -r file; do \
+		cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; \
+	done
+	rm -rf $(ECO1_DIR)/src.new
 	sed "s#^\(rtl\|model\|tb\)/#$(ECO1_SRC)/\1/#" tb/nerja_egs_tb.f > $(ECO1_SRC)/nerja_egs_tb.f
 	ls $(ECO1_PATCHES) > $@
+
+# Files keep their dates unless a patch changes them, so that a bench patch
+# does not call for a new synthesis.
+$(ECO1_FILES): $(ECO1_SRC)/applied ;
 
 # START
 # The ECO starts from the signed-off layout of release 1.0, which the top
@@ -103,6 +112,7 @@ eco1_ir_budget:
 
 eco1_layout_check: $(ECO1_LAYOUT)/$(DESIGN_TOP).def
 	python3 scripts/check_floorplan.py --def $(ECO1_LAYOUT)/$(DESIGN_TOP).def \
+		--placed $(BUILD_DIR)/place/$(DESIGN_TOP).def --start $(ECO1_START_DEF) \
 		--settings $(LAYOUT_FLOW)/setup.tcl $(addprefix --lef ,$(layout_lefs))
 
 # The frozen exceptions of the ECO level must be those that the logic stage
@@ -110,3 +120,12 @@ eco1_layout_check: $(ECO1_LAYOUT)/$(DESIGN_TOP).def
 eco1_except_check: $(BUILD_DIR)/eco1_logic/$(DESIGN_TOP).odb
 	python3 scripts/frozen_except.py --config signoff/nerja_egs_eco1.toml --check \
 		--added $(BUILD_DIR)/eco1_logic/added_cells.txt --removed $(BUILD_DIR)/eco1_logic/removed_cells.txt
+
+# BENCH OF THE PATCHED COPY
+# Every run of the patched bench, the two that look inside the design
+# (idle_lag and idle_wrap) among them. Sign-off's bench takes only the
+# runs that stay at the ports.
+.PHONY: eco1_bench
+
+eco1_bench: eco1_src
+	BENCH_BUILD=$(abspath $(ECO1_DIR)/tb) bash $(ECO1_SRC)/tb/run.sh

@@ -77,12 +77,15 @@ doc/layout.png: $(ROUTED_DEF) scripts/placement_image.py
 
 # IR BUDGET
 # The flow's drop estimate beside the workload's, from the power table that
-# sign-off writes, and the workload with its cells at twice their power.
+# sign-off writes, the workload with its cells at twice their power, and the
+# workload's activity, also from sign-off, on the slow corner's cells.
 IR_BUDGET_DIR ?= $(CHECKS_DIR)/ir_budget
 POWER_TABLE ?= build/signoff/nerja_egs/power/instances.tsv
-ir_budget_run = env $(routed_check_settings) POWER_TABLE=$(abspath $(POWER_TABLE)) REPORT_DIR=$(abspath $(IR_BUDGET_DIR)) \
-	STEP=$(1) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/ir_budget.tcl > $(IR_BUDGET_DIR)/$(1).log 2>&1 \
-	|| { grep -h -e "^Error" -e "ir budget" $(IR_BUDGET_DIR)/$(1).log; exit 1; }
+WORKLOAD_ACTIVITY ?= build/signoff/nerja_egs/activity/activity.tcl
+ir_budget_step = env $(routed_check_settings) POWER_TABLE=$(abspath $(POWER_TABLE)) REPORT_DIR=$(abspath $(IR_BUDGET_DIR)) \
+	WORKLOAD_ACTIVITY=$(abspath $(WORKLOAD_ACTIVITY)) $(2) \
+	STEP=$(1) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/ir_budget.tcl > $(IR_BUDGET_DIR)/$(1).log 2>&1
+ir_budget_run = $(call ir_budget_step,$(1),$(2)) || { grep -h -e "^Error" -e "ir budget" $(IR_BUDGET_DIR)/$(1).log; exit 1; }
 
 .PHONY: ir_budget
 
@@ -90,8 +93,16 @@ $(IR_BUDGET_DIR)/estimate.tsv: $(ROUTED_DEF) scripts/ir_budget.tcl
 	@mkdir -p $(@D)
 	$(call ir_budget_run,map)
 
-ir_budget: $(IR_BUDGET_DIR)/estimate.tsv $(POWER_TABLE)
-	@rm -f $(IR_BUDGET_DIR)/ir_budget.txt
+# The activity step reads the wires that the map step extracted.
+$(IR_BUDGET_DIR)/workload_SS.tsv: $(IR_BUDGET_DIR)/estimate.tsv $(WORKLOAD_ACTIVITY)
+	$(call ir_budget_run,activity,CORNER=SS)
+
+# The solver keeps the supply of its first analysis, so the slow corner's
+# case, at its own supply, is solved in a session of its own.
+ir_budget: $(IR_BUDGET_DIR)/estimate.tsv $(IR_BUDGET_DIR)/workload_SS.tsv $(POWER_TABLE)
+	@rm -f $(IR_BUDGET_DIR)/ir_budget.txt $(IR_BUDGET_DIR)/grid_cases.tsv $(IR_BUDGET_DIR)/slow_grid_cases.tsv
 	$(call ir_budget_run,grid)
-	@cat $(IR_BUDGET_DIR)/ir_budget.txt
-	@grep -h "ir budget" $(IR_BUDGET_DIR)/grid.log
+	$(call ir_budget_run,slow_grid)
+	@$(call ir_budget_step,report); status=$$?; \
+	if [ -f $(IR_BUDGET_DIR)/ir_budget.txt ]; then cat $(IR_BUDGET_DIR)/ir_budget.txt; fi; \
+	grep -h -e "^Error" -e "ir budget" $(IR_BUDGET_DIR)/report.log; exit $$status

@@ -31,7 +31,7 @@ test_eco1: eco1_src
 # The gate for every landing: sign-off of the sources, the flow through
 # placement, equivalence of the placed netlist, early sign-off of the placed
 # layout and the floorplan check. Every step runs; the last line counts them.
-CI_STEPS := test test_eco1 synth place equiv_placed early layout_check
+CI_STEPS := test test_eco1 eco1_bench synth place equiv_placed early layout_check
 
 ci:
 	@passed=0; failed=0; \
@@ -45,30 +45,46 @@ ci:
 
 # The whole sign-off: release 1.0 rebuilt to GDS, the command in full and the
 # checks beside it; then the ECO from the checked start, and the same for its
-# level. Every step runs; the last line counts them.
-SIGNOFF_STEPS := finish views handoff_1.0 signoff_run scan_check xcheck vt_check bus_plan clock_report pin_order \
-	ir_budget layout_check \
-	eco1_start eco1_start_bad eco1_finish eco1_except_check eco1_wires_check eco1_views handoff signoff_eco1_run eco1_scan_check \
-	eco1_xcheck eco1_vt_check eco1_bus_plan eco1_clock_report eco1_pin_order eco1_ir_budget eco1_layout_check
+# level. Steps joined by a comma run one after the other, and such lanes
+# joined by a plus run side by side, never two whole sign-off runs at once.
+# Each step's output goes to build/steps and is printed when it ends; the
+# last line counts the steps.
+SIGNOFF_STEPS := finish \
+	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad \
+	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff \
+	signoff_eco1_run+scan_check,xcheck,vt_check,bus_plan,clock_report,pin_order,ir_budget,layout_check \
+	eco1_scan_check+eco1_xcheck+eco1_vt_check+eco1_bus_plan+eco1_clock_report+eco1_pin_order+eco1_ir_budget+eco1_layout_check
+STEPS_DIR := build/steps
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "== signoff step $$step"; start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
-		else failed=$$((failed + 1)); verdict=FAILED; fi; \
-		echo "== signoff step $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	@rm -rf $(STEPS_DIR); mkdir -p $(STEPS_DIR); \
+	run_step() { \
+		echo "== signoff step $$1 started"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$1 > $(STEPS_DIR)/$$1.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+		sed "s/^/[$$1] /" $(STEPS_DIR)/$$1.log; \
+		echo "$$verdict" > $(STEPS_DIR)/$$1.verdict; \
+		echo "== signoff step $$1 $$verdict in $$(( $$(date +%s) - start )) s"; \
+	}; \
+	for group in $(SIGNOFF_STEPS); do \
+		for lane in $$(echo $$group | tr '+' ' '); do \
+			( for step in $$(echo $$lane | tr ',' ' '); do run_step $$step; done ) & \
+		done; \
+		wait; \
 	done; \
+	passed=$$(grep -l '^passed' $(STEPS_DIR)/*.verdict | wc -l); \
+	failed=$$(grep -l '^FAILED' $(STEPS_DIR)/*.verdict | wc -l); \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # SIGNOFF_FLAGS=--release holds the run to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff_run: $(BUILD_DIR)/finish/$(DESIGN_TOP).gds
+# The two runs name no prerequisite, so that they start no layout stage and
+# read no stage's stamp while another lane builds: make signoff builds first.
+signoff_run:
 	signoff run signoff/nerja_egs.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs
 
-signoff_eco1_run: $(BUILD_DIR)/eco1_finish/$(DESIGN_TOP).gds eco1_src eco1_synth
+signoff_eco1_run:
 	signoff run signoff/nerja_egs_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_eco1
 
 release:

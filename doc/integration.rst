@@ -98,8 +98,28 @@ power-up or a core reset software brings the block up as follows:
 5. Set the enable of each container in ``GROUP_CFG``, and then
    ``CTRL.ENABLE``. ``enq_ready`` rises and requests are placed from then on.
 
+Spare capacity
+--------------
+
+Release 1.1 adds ``IDLE_FILLS``, the count of grants that carried no flow
+(the Nerja-EGS interface specification, Idle fills). Software reads it twice,
+some time apart, and divides the difference by the positions requested in
+between (425 M per second when the mapper asks every other cycle) to get the
+spare share of the line. The count wraps at 2^32, which takes at least 10.1 s,
+so two reads less than that apart give the difference modulo 2^32. Core reset
+clears it, and APB reset does not. Release 1.0 has no such register, and an
+access to 0x0024 ends there with ``apb_pslverr``.
+
 Physical integration
 --------------------
+
+Release 1.1 was made by a functional ECO on the layout of release 1.0, so its
+outline, pins, abstract, macros, bus stations and clock tree are those of
+release 1.0, and a top level built around release 1.0 takes the new views in
+place of the old ones. The cells that the ECO added sit in free sites of the
+register file and beside the grant buffer, and only the nets that the ECO
+touched were routed again. The figures below are those of release 1.1 where
+they differ.
 
 The block is an L: its bounding box is 224.2 x 224.2 um with the origin at the
 lower left, and the upper right quarter, 112.1 x 112.1 um, is a notch for the
@@ -220,14 +240,47 @@ Static drop
 ~~~~~~~~~~~
 
 The specification allows 3% of the supply per rail, chip and block together,
-and the drops of the two levels add. At the workload's power (70.2 mW at TT,
-63.4 mW of it in the macros) the block drops 1.62% on ``VDD`` and 1.75% on
-``VSS`` in sign-off, fed from its M9 pins. With its cells at twice the
-workload's power, ``make ir_budget`` reads 1.89% and 2.23%. The top level's
-own drop up to the M9 pins must therefore stay under 1.1% on ``VDD`` and 0.77%
-on ``VSS``.
+and the drops of the two levels add. Every figure here is static, fed from the
+block's M9 pins, and the corner of each is named. These are the figures of
+release 1.0, run r19 and ``make ir_budget``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Corner and supply
+     - Cells (mW)
+     - Macros (mW)
+     - ``VDD`` (%)
+     - ``VSS`` (%)
+   * - the workload, in sign-off
+     - TT, 0.70 V, 25 C
+     - 6.8
+     - 63.4
+     - 1.62
+     - 1.75
+   * - the workload's cells at twice their power
+     - TT, 0.70 V, 25 C
+     - 13.5
+     - 63.4
+     - 1.89
+     - 2.23
+   * - the workload's activity on the slow corner's cells
+     - SS, 0.63 V, 100 C
+     - 6.7
+     - 63.4
+     - 1.96
+     - 2.01
+
+At the slow corner the cells' leakage is 1.31 mW against 0.15 mW at TT, but
+their switching power is lower, so the drop rises mostly because the supply is
+lower. The top level's own drop up to the M9 pins must therefore stay under
+1.04% on ``VDD``, set by the slow corner, and 0.77% on ``VSS``, set by the
+doubled cells at TT. The flow's own estimate (the slow corner's cells at the
+default activity, solved at 0.70 V) is not held to the limit.
 
 These figures are estimates. The SRAM views are typical only and carry no
 power, so each macro takes its library's clock power and an assumed power
-(1.8 mW per 256x64, 1.0 mW per 256x32 and 1.2 mW for the 128x64), and SRAM
-timing is derated by 10% at every corner.
+(1.8 mW per 256x64, 1.0 mW per 256x32 and 1.2 mW for the 128x64) at every
+corner, its leakage is not raised at the slow corner, and SRAM timing is
+derated by 10% at every corner.

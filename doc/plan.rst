@@ -553,8 +553,8 @@ and bench changes are patches in ``eco/eco1``, applied by make to a copy under
   buffer or gate is added, because the patched synthesis gates the counter no
   more than the five counters of release 1.0, whose core reset takes priority
   over the enable. The flops join the clk chain whose end lies nearest them,
-  cut where the path to its scan_out port has no other load, so no scan port
-  is added.
+  just ahead of its last flop, so the path from that flop to its scan_out
+  port keeps the drivers that repair gave it, and no scan port is added.
 - Routing. Only the nets that gained, lost or moved a pin are routed, in a copy
   of the layout where every other net is held as fixed special wiring, and
   their wires are spliced into the layout. A held signal net that shuts a new
@@ -586,7 +586,7 @@ Size and timing
    * - Clock
      - 34 flops on 8 ungated leaves, none above 14 sinks
    * - Scan
-     - 34 flops at the end of the chain of ``scan_out[1]``
+     - 34 flops ahead of the last flop of the chain of ``scan_out[1]``
 
 The slacks are the flow's, at SS with 5% OCV and 25 ps of setup uncertainty.
 Sign-off's figures for both levels are in the run record of release 1.1.

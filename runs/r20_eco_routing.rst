@@ -115,6 +115,9 @@ Not checked here
 
 - The releases go by the router's own violation report. The deck's view of the
   spliced layout is the sign-off DRC of the ECO level.
-- The scratch copy carries no non-default rule for the held clock nets, so a
+- A held net loses its non-default rule with its move to special wiring, so a
   touched net may pass a clock wire at the default spacing, which is legal but
-  closer than the clock's own double spacing.
+  closer than the clock's own double spacing. Growing the held clock wires on
+  M4 to M7 by the rule's extra spacing did not serve: the router checks
+  special wiring against the layers' width tables, and the grown wires gave
+  1,795 width and spacing violations that no release could clear.

@@ -162,16 +162,20 @@ def write_tcl(path, new, old, copied, boundary, created, rewired, prefix):
     lines = []
     created_set = set(created)
 
-    # A new net gets the prefix; a net at the boundary is the routed one.
+    # A new net gets the prefix, and underscores for brackets, so that no
+    # name reads as a bit of a bus; a net at the boundary is the routed one.
+    def fresh(net):
+        return prefix + net.replace("[", "_").replace("]", "_")
+
     def new_net_name(net):
         kind = boundary.get(net)
         if kind is None:
-            return f"new {tcl_word(prefix + net)}"
+            return f"new {tcl_word(fresh(net))}"
         if kind[0] == "port":
             return f"old {tcl_word(port_net(old, kind[1]))}"
         instance_name, pin = kind[1], kind[2]
         if instance_name in created_set:
-            return f"new {tcl_word(prefix + net)}"
+            return f"new {tcl_word(fresh(net))}"
         if instance_name not in old.instances:
             raise PatchError(f"{instance_name} drives a cone but is not in the routed netlist")
         found = old.pin_net(instance_name, pin)

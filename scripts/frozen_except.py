@@ -2,7 +2,8 @@
 """Writes the frozen exceptions of an ECO level into its configuration.
 
 The exceptions are the new flops, which join the clock tree, and the cells
-that the ECO's logic stage removed as dead. Both lists come from the logic
+that the ECO's logic stage removed as dead, named without the layout's
+escapes, as the sign-off command prints them. Both lists come from the logic
 stage of a trial ECO. The block between the markers is replaced; the rest of
 the file is kept.
 """
@@ -22,7 +23,7 @@ def names(path, column=0, master_prefix=None):
                 continue
             if master_prefix and not words[1].startswith(master_prefix):
                 continue
-            found.append(words[column])
+            found.append(words[column].replace("\\", ""))
     return found
 
 

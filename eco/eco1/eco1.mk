@@ -103,12 +103,13 @@ eco1_bus_plan:
 eco1_clock_report:
 	$(MAKE) --no-print-directory clock_report $(eco1_layout) CLOCK_REPORT_DIR=$(ECO1_CHECKS)/clock
 
-eco1_pin_order: eco1_views
+eco1_pin_order:
 	$(MAKE) --no-print-directory pin_order $(eco1_layout) ABSTRACT_LEF=$(BUILD_DIR)/views_eco1/$(DESIGN_TOP).lef
 
 eco1_ir_budget:
 	$(MAKE) --no-print-directory ir_budget $(eco1_layout) IR_BUDGET_DIR=$(ECO1_CHECKS)/ir_budget \
-		POWER_TABLE=build/signoff/nerja_egs_eco1/power/instances.tsv
+		POWER_TABLE=build/signoff/nerja_egs_eco1/power/instances.tsv \
+		WORKLOAD_ACTIVITY=build/signoff/nerja_egs_eco1/activity/activity.tcl
 
 eco1_layout_check: $(ECO1_LAYOUT)/$(DESIGN_TOP).def
 	python3 scripts/check_floorplan.py --def $(ECO1_LAYOUT)/$(DESIGN_TOP).def \

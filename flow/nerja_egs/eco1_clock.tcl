@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # ECO 1, clock and scan: the new flops hang on leaves of the existing tree and
-# join the clk scan chain that ends nearest them. No clock buffer, clock gate
+# join the clk scan chain that ends nearest them, ahead of its last flop. No clock buffer, clock gate
 # or scan port is added.
 set ::clock_tree_built 1
 load_stage eco1_place
@@ -165,47 +165,26 @@ foreach flop $new_flops {
 
 # SCAN CHAIN
 # Each clk chain ends in a start flop whose QN reaches its scan_out port
-# through buffers and inverters. Repair shares some of them with the flop's
-# functional loads, so the chain is cut only where the path to the port has
-# become its own: at the input of the last cell, seen from the port, whose
-# input net has no other load. The new flops are appended there, after the
-# end that lies nearest their centre, in nearest-neighbour order.
-proc load_count {net} {
-  set count [$net getBTermCount]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
+# through buffers and inverters that repair shares with the flop's functional
+# loads. The new flops go in just ahead of that last flop, on the chain whose
+# end lies nearest their centre, so the path to the port keeps its drivers.
 proc chain_end {port} {
   set net [[$::block findBTerm $port] getNet]
-  set tap ""
-  set own 1
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return {}
+      return ""
     }
     set inst [$driver getInst]
     if {[string match SDF* [[$inst getMaster] getName]]} {
-      return [list $inst $tap]
+      return $inst
     }
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return {}
+      return ""
     }
-    set input [$inst findITerm A]
-    if {$own} {
-      set tap $input
-    }
-    set net [$input getNet]
-    if {[load_count $net] > 1} {
-      set own 0
-    }
+    set net [[$inst findITerm A] getNet]
   }
-  return {}
+  return ""
 }
 
 set centre_x 0.0
@@ -217,23 +196,23 @@ foreach flop $new_flops {
 }
 set best {}
 foreach port [ports_named scan_out] {
-  set end [chain_end $port]
-  if {$end eq {}} {
+  set last [chain_end $port]
+  if {$last eq ""} {
     error "eco1: the chain of $port does not end in a scan flop through buffers and inverters"
   }
-  lassign $end last tap
-  if {$tap eq "" || [clock_source [$last findITerm CLK]] ne "clk"} {
+  if {[clock_source [$last findITerm CLK]] ne "clk"} {
     continue
   }
   lassign [$last getLocation] x y
   set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
   if {$best eq {} || $distance < [lindex $best 0]} {
-    set best [list $distance $port $last $tap]
+    set best [list $distance $port $last]
   }
 }
-lassign $best distance port last tap
+lassign $best distance port last
 puts [format "eco1: chain of %s ends at %s, %.1f um from the new flops" $port [$last getName] [um $distance]]
 
+# Nearest-neighbour order from the last flop
 set order {}
 set left $new_flops
 set current $last
@@ -254,22 +233,22 @@ while {[llength $left] > 0} {
   set left [lreplace $left $best_index $best_index]
 }
 
-set source [[$last findITerm QN] getNet]
+set last_input [$last findITerm SI]
+set source [$last_input getNet]
 dict set touched [$source getName] 1
+$last_input disconnect
 foreach flop $order {
   [$flop findITerm SI] connect $source
   set source [[$flop findITerm QN] getNet]
 }
-dict set touched [[$tap getNet] getName] 1
-$tap disconnect
-$tap connect $source
+$last_input connect $source
 dict set touched [$source getName] 1
 
 set channel [open [file join $stage scan_order.txt] w]
-puts $channel "$port [$last getName]"
 foreach flop $order {
   puts $channel "$port [$flop getName]"
 }
+puts $channel "$port [$last getName]"
 close $channel
 set channel [open [file join $stage touched_nets.txt] w]
 foreach name [lsort [dict keys $touched]] {

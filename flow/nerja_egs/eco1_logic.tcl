@@ -23,11 +23,25 @@ proc eco_master {name} {
   return $master
 }
 
+# Instance names keep brackets escaped, as the layout's own names do, so that
+# the netlist, DEF and SPEF writers spell a new register as they spell the rest.
+proc eco_escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc eco_find {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [eco_escaped $name]]
+  }
+  return $inst
+}
+
 proc eco_instance {name master} {
-  if {[$::block findInst $name] ne "NULL"} {
+  if {[eco_find $name] ne "NULL"} {
     error "eco1: $name is already in the layout"
   }
-  return [odb::dbInst_create $::block [eco_master $master] $name]
+  return [odb::dbInst_create $::block [eco_master $master] [eco_escaped $name]]
 }
 
 # New registers are scan flops from the start, as the flow swaps them after the
@@ -57,7 +71,7 @@ proc eco_net {kind name} {
 }
 
 proc eco_connect {instance pin kind net} {
-  set iterm [[$::block findInst $instance] findITerm $pin]
+  set iterm [[eco_find $instance] findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco1: no pin $instance/$pin"
   }
@@ -65,7 +79,7 @@ proc eco_connect {instance pin kind net} {
 }
 
 proc eco_rewire {instance pin kind net} {
-  set iterm [[$::block findInst $instance] findITerm $pin]
+  set iterm [[eco_find $instance] findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend ::eco_old_nets [$old getName]

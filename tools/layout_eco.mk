@@ -42,7 +42,7 @@ eco1_finish: $(LAYOUT_DIR)/eco1_finish/$(DESIGN_TOP).gds
 ifndef ECO1_SUBMAKE
 eco1_synth: $(ECO1_DIR)/synth/$(DESIGN_TOP).v
 
-$(ECO1_DIR)/synth/$(DESIGN_TOP).v: $(ECO1_SRC)/applied tools/synth.tcl $(wildcard constraints/*.sdc)
+$(ECO1_DIR)/synth/$(DESIGN_TOP).v: $(ECO1_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
 	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO1_DIR) DESIGN_FILES="$(ECO1_FILES)" ECO1_SUBMAKE=1
 endif
 

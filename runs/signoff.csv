@@ -15,3 +15,19 @@ nerja_egs,setup_slack_ns,0.046397
 nerja_egs,synth_cells,59790
 nerja_egs,timed_endpoints,53662
 nerja_egs,wire_length_um,683290
+nerja_egs_eco1,bench_bank_round_trip_cycles,7
+nerja_egs_eco1,bench_cycles_per_kplacement,2000
+nerja_egs_eco1,bench_request_grant_cycles,10
+nerja_egs_eco1,cell_area_um2,11495.4
+nerja_egs_eco1,core_area_um2,48315.1
+nerja_egs_eco1,die_area_um2,50265.6
+nerja_egs_eco1,excepted_endpoints,2894
+nerja_egs_eco1,exceptions,10
+nerja_egs_eco1,hold_slack_ns,0.006839
+nerja_egs_eco1,max_delays_ns,11.1765
+nerja_egs_eco1,period_ns,1.1765
+nerja_egs_eco1,power_mw,70.2506
+nerja_egs_eco1,setup_slack_ns,0.045221
+nerja_egs_eco1,synth_cells,59687
+nerja_egs_eco1,timed_endpoints,53799
+nerja_egs_eco1,wire_length_um,689934

@@ -7,7 +7,10 @@ import klayout.db as db
 import klayout.lay as lay
 
 # COLOUR GROUPS
+# The ECO's cells are all named, so their colour is not passed on.
+NAMED_ONLY = {"ECO 1 cells"}
 GROUPS = [
+    ("ECO 1 cells", re.compile(r"^(eco1_|u_csr\.idle_fill|u_grant_buf\.idle_fill)"), "#ffffff"),
     ("banks 0-3", re.compile(r"^u_bank_(0|1|2|3)\."), "#3cd23c"),
     ("banks 4-7", re.compile(r"^u_bank_(4|5|6|7)\."), "#e6dc1e"),
     ("banks 8-11", re.compile(r"^u_bank_(8|9|10|11)\."), "#1ed2e6"),
@@ -145,8 +148,9 @@ def spread_groups(group, nets, fanout):
     while True:
         votes = defaultdict(Counter)
         for members in links:
-            coloured = [group[name] for name in members if group[name] is not None]
-            if not coloured or len(coloured) == len(members):
+            coloured = [group[name] for name in members
+                        if group[name] is not None and GROUPS[group[name]][0] not in NAMED_ONLY]
+            if not coloured or all(group[name] is not None for name in members):
                 continue
             for name in members:
                 if group[name] is None:

@@ -126,6 +126,10 @@ new plan.
 Measured bus plan
 -----------------
 
+The tables are those of release 1.0. The routed design of release 1.1 matches
+them within the check's tolerances of 5 ps of slack and 5% of length
+(``make eco1_bus_plan``).
+
 .. begin generated bus plan
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the

@@ -588,5 +588,12 @@ Size and timing
    * - Scan
      - 34 flops ahead of the last flop of the chain of ``scan_out[1]``
 
+The event path has one stage for the run from the grant buffer to the
+register strip. Of the 1,176 ps period, 25 ps of uncertainty and about 25 ps
+of setup leave some 1,100 ps for the event flop's clock to output (about
+140 ps at SS) and the wire, and a 48 um run on M2 to M4 takes well under
+100 ps, so the stage needs no repeater. The counter's increment is the longer
+path, with about 1,100 ps of logic before the swaps.
+
 The slacks are the flow's, at SS with 5% OCV and 25 ps of setup uncertainty.
 Sign-off's figures for both levels are in the run record of release 1.1.

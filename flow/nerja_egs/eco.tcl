@@ -42,9 +42,11 @@ foreach inst $locked {
 }
 
 # REROUTE
-# Routing only the nets that the edits touched left shorts and spacing faults
-# all over the die (one buffer gave 1,905). Every signal wire is taken off
-# instead, and the router starts again from the kept guides.
+# Every signal wire is taken off, and the router starts again from the kept
+# guides. An early try that routed only the touched nets left 1,905 shorts for
+# one buffer, which this router no longer shows (run r20), but it moves the
+# wires of neighbours as it routes. A functional ECO that must keep the other
+# wires routes its nets as the eco1 stages do.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

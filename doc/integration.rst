@@ -201,20 +201,23 @@ level balances its own clock tree against the mean.
    :header-rows: 1
 
    * - Corner
-     - ``clk``, 12,343 sinks: min, mean, max (ps)
+     - ``clk``, 12,377 sinks: min, mean, max (ps)
      - ``pclk``, 91 sinks: min, mean, max (ps)
    * - SS 0.63 V 100 C
-     - 241.2, 261.1, 277.2
-     - 70.6, 81.2, 83.8
+     - 241.8, 262.5, 282.5
+     - 70.6, 81.3, 84.0
    * - TT 0.70 V 25 C
-     - 177.2, 192.5, 203.9
-     - 52.4, 60.2, 62.5
+     - 177.8, 193.4, 207.7
+     - 52.4, 60.3, 62.6
    * - FF 0.77 V 0 C
-     - 138.9, 153.5, 161.8
-     - 42.2, 48.3, 50.4
+     - 141.6, 154.2, 164.7
+     - 42.2, 48.4, 50.5
 
-These are the layout of commit c0456a1, which a clean checkout rebuilds to the
-same DEF.
+These are the layout of release 1.1 (run r21), which a clean checkout
+rebuilds to the same DEF. Release 1.0 had 12,343 ``clk`` sinks with a mean
+of 261.1, 192.5 and 153.5 ps. In release 1.1 the latest sink is 5.3 ps later
+at SS, 3.8 ps at TT and 2.9 ps at FF, because the leaves that took the 34 new
+flops are slower and the trunks carry the coupling of the new wires.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -271,6 +274,9 @@ release 1.0, run r19 and ``make ir_budget``:
      - 63.4
      - 1.96
      - 2.01
+
+Release 1.1 gives the same figures to the hundredth of a percent, except
+1.63% on ``VDD`` in sign-off (run r21).
 
 At the slow corner the cells' leakage is 1.31 mW against 0.15 mW at TT, but
 their switching power is lower, so the drop rises mostly because the supply is

@@ -219,3 +219,24 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 20,940
      - r19_release_1_0
+   * - r20 ECO routing: the touched nets alone, the rest held
+     - c1c570c to d85d69f (layout of c0456a1 with ECO 1)
+     - ECO routing on the routed layout
+     - +5.0 before closure
+     -
+     - +6.9
+     -
+     - 0
+     -
+     - r20_eco_routing
+   * - r21 release 1.1, make release from a clean clone, SIGNOFF PASS at both levels
+     - 9ef2e82 (RTL 9dda58e with eco/eco1/rtl.patch, layout of c0456a1 with ECO 1)
+     - sign-off with --release of nerja_egs and nerja_egs_eco1, and every check beside them
+     - +45.2
+     - 0
+     - +6.8
+     -
+     - 0 beyond stock rules
+     - 20,970 (30 more than r19)
+     - r21_release_1_1
+

@@ -147,6 +147,52 @@ foreach clock [all_clocks] {
   }
 }
 
+# ARRIVALS
+# Every register's arrival, and the arrival at each output and input pin of
+# the tree above it, so that two layouts can be compared stage by stage.
+set tree_arrivals {}
+proc tree_path {pin} {
+  set path {}
+  while 1 {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      lappend path "[get_full_name [get_ports -of_objects $net]]:port"
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set input [lindex [get_pins -of_objects $cell -filter "direction == input && is_clock"] 0]
+    if {$input eq ""} {
+      set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+    }
+    foreach step [list $driver $input] {
+      set name [get_full_name $step]
+      if {![dict exists $::tree_arrivals $name]} {
+        dict set ::tree_arrivals $name [get_property $step arrival_max_rise]
+      }
+    }
+    lappend path "[get_full_name $driver]:[get_full_name $net]" [get_full_name $input]
+    set pin $input
+  }
+  return $path
+}
+
+set channel [open $out_dir/arrivals.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    puts $channel [format "sink %s %s %.2f %s" $name [get_full_name $pin] $arrival [tree_path $pin]]
+  }
+}
+dict for {pin arrival} $tree_arrivals {
+  puts $channel [format "tree %s %.2f" $pin $arrival]
+}
+close $channel
+
 # REPORT
 set text [join [concat $lines [list ""] $details] \n]
 puts $text

@@ -3,7 +3,9 @@
 
 hold: every net outside the list becomes a special net whose wires are
 special wires of the same shapes, so the router sees them as fixed metal. The
-listed nets keep their connections and lose their wires.
+listed nets keep their connections and lose their wires. Nets named to be
+stripped become special nets without wires, for a caller that draws their
+metal as blockages.
 
 splice: the listed nets' entries of the routed scratch DEF replace theirs in
 the start DEF, which keeps every other line as it was.
@@ -138,6 +140,7 @@ def hold(args):
             units = int(line.split()[3])
     widths = layer_widths(args.lef)
     touched = read_list(args.touched)
+    stripped = read_list(args.strip) if args.strip else set()
     nets_start, nets_end = split_sections(lines, "NETS")
     special_start, special_end = split_sections(lines, "SPECIALNETS")
     if special_start > nets_start:
@@ -156,9 +159,12 @@ def hold(args):
             kept.extend(header[:-1] + [header[-1] + " ;"])
             continue
         header = [re.sub(r" \+ NONDEFAULTRULE \S+", "", part) for part in header]
+        if name in stripped:
+            held.append(header[:-1] + [header[-1] + " ;"])
+            continue
         statements = special_wiring(routing, widths, units)
         held.append(header + statements[:-1] + [statements[-1] + " ;"])
-    missing = touched - seen
+    missing = (touched | stripped) - seen
     if missing:
         raise DefError(f"{len(missing)} listed nets are not in the DEF, first {sorted(missing)[0]}")
 
@@ -174,7 +180,8 @@ def hold(args):
     out.extend(lines[nets_end:])
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
-    print(f"def_hold: {len(held)} nets held as special wiring, {len(touched)} left to route")
+    print(f"def_hold: {len(held)} nets held as special wiring, {len(stripped)} of them without their wires, "
+          f"{len(touched)} left to route")
     return 0
 
 
@@ -332,6 +339,7 @@ def main():
     hold_parser.add_argument("--def", dest="def_file", required=True)
     hold_parser.add_argument("--lef", required=True, help="technology LEF")
     hold_parser.add_argument("--touched", required=True)
+    hold_parser.add_argument("--strip", help="nets held as special nets without their wires")
     hold_parser.add_argument("--out", required=True)
     splice_parser = commands.add_parser("splice")
     splice_parser.add_argument("--def", dest="def_file", required=True)

@@ -1,0 +1,1 @@
+4c353ed521e0674a9e5a5fb47d52a3145f45a840e68d537bbcd174482fc03f0b

@@ -15,6 +15,7 @@ DESIGN_CLOCKS := clk pclk
 .PHONY: test ci signoff clean
 
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
 
@@ -28,10 +29,14 @@ test:
 test_eco1: eco1_src
 	signoff run signoff/nerja_egs_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/test_eco1
 
+# The metal-only level names the same sources as release 1.1.
+test_eco2: eco1_src
+	signoff run signoff/nerja_egs_eco2.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/test_eco2
+
 # The gate for every landing: sign-off of the sources, the flow through
 # placement, equivalence of the placed netlist, early sign-off of the placed
 # layout and the floorplan check. Every step runs; the last line counts them.
-CI_STEPS := test test_eco1 eco1_bench synth place equiv_placed early layout_check
+CI_STEPS := test test_eco1 test_eco2 eco1_bench synth place equiv_placed early layout_check
 
 ci:
 	@passed=0; failed=0; \
@@ -44,16 +49,18 @@ ci:
 	[ $$failed -eq 0 ]
 
 # The whole sign-off: release 1.0 rebuilt to GDS, the command in full and the
-# checks beside it; then the ECO from the checked start, and the same for its
-# level. Steps joined by a comma run one after the other, and such lanes
-# joined by a plus run side by side, never two whole sign-off runs at once.
-# Each step's output goes to build/steps and is printed when it ends; the
-# last line counts the steps.
+# checks beside it; then the ECO of release 1.1 from the checked start, and
+# the metal-only ECO of release 1.2 from its checked start, each with the same
+# for its level. Steps joined by a comma run one after the other, and such
+# lanes joined by a plus run side by side, never two whole sign-off runs at
+# once. Each step's output goes to build/steps and is printed when it ends;
+# the last line counts the steps.
 SIGNOFF_STEPS := finish \
-	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad \
-	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff \
+	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0 \
+	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff \
 	signoff_eco1_run+scan_check,xcheck,vt_check,bus_plan,clock_report,pin_order,ir_budget,layout_check \
-	eco1_scan_check+eco1_xcheck+eco1_vt_check+eco1_bus_plan+eco1_clock_report+eco1_pin_order+eco1_ir_budget+eco1_layout_check
+	signoff_eco2_run+eco1_scan_check+eco1_xcheck+eco1_vt_check+eco1_bus_plan+eco1_clock_report+eco1_pin_order+eco1_ir_budget+eco1_layout_check \
+	eco2_scan_check+eco2_vt_check+eco2_bus_plan+eco2_clock_report,eco2_clock_compare+eco2_pin_order+eco2_ir_budget+eco2_layout_check
 STEPS_DIR := build/steps
 
 signoff:
@@ -87,17 +94,22 @@ signoff_run:
 signoff_eco1_run:
 	signoff run signoff/nerja_egs_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_eco1
 
+signoff_eco2_run:
+	signoff run signoff/nerja_egs_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_eco2
+
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # HAND-OFF
 # The views and the documents that the top level needs, in one folder.
-# HANDOFF_RELEASE=1.0 collects release 1.0 from its own layout.
-HANDOFF_RELEASE ?= 1.1
+# HANDOFF_RELEASE=1.0 or 1.1 collects an earlier release from its own layout.
+HANDOFF_RELEASE ?= 1.2
 views_dir.1.0 := $(BUILD_DIR)/views
 views_dir.1.1 := $(BUILD_DIR)/views_eco1
+views_dir.1.2 := $(BUILD_DIR)/views_eco2
 views_target.1.0 := views
 views_target.1.1 := eco1_views
+views_target.1.2 := eco2_views
 VIEWS_DIR = $(views_dir.$(HANDOFF_RELEASE))
 HANDOFF_DIR = $(BUILD_DIR)/handoff_$(HANDOFF_RELEASE)
 scope.slow := SS 0.63 V 100 C
@@ -123,14 +135,14 @@ handoff_files = \
 	--file doc/bus_plan.rst "bus plan" all \
 	--file doc/integration.rst "integration notes, physical integration" all
 
-.PHONY: handoff handoff_1.0 release
+.PHONY: handoff handoff_1.0 handoff_1.1 release
 
 handoff: $(views_target.$(HANDOFF_RELEASE))
 	@[ -n "$(VIEWS_DIR)" ] || { echo "handoff: no release $(HANDOFF_RELEASE)"; exit 1; }
 	python3 scripts/handoff.py --release $(HANDOFF_RELEASE) --out $(HANDOFF_DIR) $(handoff_files)
 
-handoff_1.0:
-	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0
+handoff_1.0 handoff_1.1: handoff_%:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=$*
 
 equiv_placed: $(BUILD_DIR)/place/$(DESIGN_TOP).odb
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD_DIR)/place/$(DESIGN_TOP).v

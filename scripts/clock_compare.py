@@ -82,8 +82,10 @@ def main():
                 loaded.add(leaf_net(path))
     lines = []
     lines.append(f"loaded leaves (a sink that release 1.0 lacks): {len(loaded)}: {' '.join(sorted(loaded))}")
-    for name, (sinks, _) in layouts:
+    for name, (sinks, tree) in layouts:
         values = [arrival for arrival, _ in sinks.values()]
+        root = next(iter(sinks.values()))[1][-2]
+        lines.append(f"release {name}: root buffer input {root} at {tree[root]:.2f} ps")
         off = [arrival for pin, (arrival, path) in sinks.items() if leaf_net(path) not in loaded]
         lines.append(f"release {name}: {len(values)} registers, earliest {min(values):.1f} ps, latest {max(values):.1f} ps, "
                      f"skew {skew(values):.1f} ps; off the loaded leaves {len(off)}, skew {skew(off):.1f} ps")

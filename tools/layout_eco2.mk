@@ -50,14 +50,18 @@ $(ECO2_VIEWS_DIR)/done: $(LAYOUT_DIR)/eco2_finish/$(DESIGN_TOP).odb $(LAYOUT_DIR
 	cd $(@D) && ls $(DESIGN_TOP).* > done
 
 # ECO ROUND
-# A round of netlist edits (ECO_EDITS) on a routed layout, by default that of
-# release 1.2, in three stages: the edits and placement, the touched nets in
-# the held copy, and the splice with its checks.
+# A round of netlist edits (the script that ECO_ROUND names) on a routed
+# layout, by default that of release 1.2, in three stages: the edits and
+# placement, the touched nets in the held copy, and the splice with its
+# checks. The script reaches the stage through the environment and counts as
+# an input of the first stage alone, so that no other stage runs again.
 ECO_FROM ?= eco2_finish
+ECO_ROUND ?=
 export ECO_FROM
+export ECO_ROUND_SCRIPT = $(if $(ECO_ROUND),$(abspath $(ECO_ROUND)))
 ECO_STAGES := eco eco_wires eco_route
 layout_inputs.eco := $(LAYOUT_DIR)/$(ECO_FROM)/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_FLOW)/held_route.tcl \
-	$(ECO_EDITS) tools/layout_eco2.mk
+	$(ECO_ROUND) tools/layout_eco2.mk
 layout_inputs.eco_wires := $(LAYOUT_DIR)/eco/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/eco_wires.tcl $(LAYOUT_FLOW)/held_route.tcl \
 	scripts/def_hold.py
 layout_inputs.eco_route := $(LAYOUT_DIR)/eco_wires/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/eco_route.tcl scripts/def_hold.py

@@ -211,3 +211,68 @@ the run from the grant buffer to the register file.
      - Nothing held the ECO's start to the integrated layout, so a change to ``rtl/`` or to a flow setting would move the start and the frozen check with it.
      - ``rtl/`` is locked as released. ``make eco1_start`` checks the rebuilt routed DEF against the SHA-256 recorded at release 1.0 and was seen to fail on a copy with one cell moved (``make eco1_start_bad``).
      - ``lock`` in CI; ``eco1_start`` and ``eco1_start_bad`` in ``make signoff``
+
+Fourth round (the clock's spacing by a metal-only ECO)
+------------------------------------------------------
+
+The revision that repairs the clock's spacing on release 1.1 by a metal-only
+ECO had one reading. It found the frozen keeps (netlist, base layers with
+fill, clock tree, the wiring of M8 and M9) fit for a metal-only change and the
+wiring check able to catch any stray change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - A spacing rule on every net routed in the copy keeps twice the spacing against all metal, so each released net crowds the spot it was meant to free, and the splice copies the rule's name into a DEF that does not define it.
+     - The clock set's wires, vias and cuts are blockages in the copy, grown by the rule's extra spacing and given the default width, so the rerouted nets keep the rule's spacing to the clock alone. Only the nets' wiring is spliced back.
+     - The ECO's router report (0 violations after 2 routes), ``make eco2_wires_check``, ``drc`` and ``lvs`` of ``nerja_egs_eco2``
+   * - G2
+     - A strip beside a clock wire misses its ends and via enclosures, and beside a clock buffer's vias it can cover a neighbouring pin's access.
+     - Each shape's whole box is grown. Where a grown box meets a pin of a net to be routed, the shape is blocked as drawn and the spot listed, and a pin that still has no access gets the same treatment. The blockages stop 100 nm short of the clk and pclk port pins, which the router counts as shorts otherwise. Two spots are listed, both port pins.
+     - ``make eco2_clock_spacing`` (nothing found, none in the listed spots), the router report
+   * - G3
+     - The tree builder may give the rule only to some clock nets, and the trunks whose capacitance rose might carry none.
+     - The clock set is the 22 nets with the rule in the DEF. The six trunks whose capacitance rose are all among them. Gated trunks and leaves carry no rule, and their nearest neighbours in release 1.0 sat at the layers' default spacing, which they keep.
+     - ``make clock_spacing_1.0`` (nothing found) and ``make clock_spacing_1.1`` (113 shapes of 49 nets, all routed by ECO 1), run r22
+   * - G4
+     - ECO 1 rerouted the leaves that took its flops where the trunks had no rule, so those leaf wires could pass a trunk at default spacing.
+     - Leaf clock nets are measured like signal nets and may be rerouted. None was found on release 1.1.
+     - The measure on releases 1.1 and 1.2
+   * - G5
+     - If the latest register sits on a loaded leaf, the skew cannot come back, and an exit test that leaves those leaves out passes with nothing gained.
+     - The latest registers of release 1.1 sit on no loaded leaf. Their lateness is coupling, 2.5 ps of 6.5 on the clock set. The expected skew over all registers was 38.7 ps and sign-off's 37.6 ps. The repair is judged register by register.
+     - ``make eco2_clock_compare`` on the three releases, run r22: 39.2 ps over all registers, sign-off's 38.0 ps, 3,434 of 12,283 registers within 1 ps of release 1.0
+
+Findings on release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - F6
+     - The model answers a write to a read-only counter with ``apb_pslverr``, where the RTL and the interface specification end it without one, and no run writes those registers.
+     - The model is corrected, and a bench run writes every read-only register.
+     - ``ro_writes``, which fails on the old model (tests/cases/bench_bad)
+   * - F7
+     - Mutants 17, 21 and 24 survive because no run reaches them.
+     - A directed run for 24, and a formal check of the bank with and without 17 and 21 under the inputs that the specification allows.
+     - The bench, ``make formal_mutants`` and the testbench notes
+   * - F8
+     - The README had grown to 300 lines of release history.
+     - The README is short, and the release notes hold the history.
+     - The README and the release notes
+   * - F9
+     - The general ECO stage still took off every signal wire.
+     - It routes only the touched nets in the held copy and shares the scripts of ECO 2.
+     - Run r23 (one buffer: one net rewired, one added, no other net changed)

@@ -121,6 +121,12 @@ register file and beside the grant buffer, and only the nets that the ECO
 touched were routed again. The figures below are those of release 1.1 where
 they differ.
 
+Release 1.2 changes only signal wiring on M2 to M7. The nets that ECO 1
+routed beside the clock trunks closer than the clock rule's spacing were
+routed again, so cells, pins, abstract, supply wiring and the M8 and M9
+layers are those of release 1.1 (frozen in its sign-off level), and the views
+of release 1.2 replace those of release 1.1 in place.
+
 The block is an L: its bounding box is 224.2 x 224.2 um with the origin at the
 lower left, and the upper right quarter, 112.1 x 112.1 um, is a notch for the
 line framer and the mapper. The outline runs through (0, 0), (0, 224.2),

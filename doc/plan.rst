@@ -597,3 +597,85 @@ path, with about 1,100 ps of logic before the swaps.
 
 The slacks are the flow's, at SS with 5% OCV and 25 ps of setup uncertainty.
 Sign-off's figures for both levels are in the run record of release 1.1.
+
+Release 1.2: the clock's spacing
+--------------------------------
+
+ECO 1 routed its nets in a copy of the layout where every other net was held
+as special wiring, which carries no non-default rule. Its wires could pass the
+clock trunks at the default spacing where the clock's rule (``CTS_NDR_0``,
+twice the default spacing) keeps more. That is legal for the deck, but the
+trunks' capacitance rose by 3% to 13% and every register's clock came 1 to
+7 ps later at SS (run r22). Release 1.2 repairs the spacing by a metal-only
+ECO on the routed layout of release 1.1. No cell is added, removed, moved or
+resized, so the function is that of release 1.1.
+
+Clock set and measure
+~~~~~~~~~~~~~~~~~~~~~
+
+- The clock set is the 22 nets that carry the rule in the routed DEF: the clk
+  tree from the port to the eleven trunks that feed the leaf buffers and clock
+  gates, the output of one clock gate, and the pclk root. Every trunk whose
+  capacitance rose in release 1.1 is among them. Nets below the gates and the
+  leaves carry no rule, and their spacing in release 1.0 was the layers'
+  default, which they keep.
+- The measure (``scripts/clock_spacing.py``) lists every wire, wire end, via
+  and patch of a net outside the set on M1 to M7, leaf clock nets included,
+  that comes closer to a clock-set shape of its layer than the rule's spacing
+  (36 nm on M1 to M3, 48 nm on M4 and M5, 64 nm on M6 and M7). Shapes that
+  the clock draws with ``TAPER`` keep the default rule and are left out. It
+  finds nothing on release 1.0 and 113 shapes of 49 nets on release 1.1, all
+  of them nets that ECO 1 routed.
+
+Repair
+~~~~~~
+
+- Start. ``make eco2_start`` checks the rebuilt routed DEF of release 1.1
+  against the SHA-256 in ``eco/eco2/start.sha256``. The RTL patch of release
+  1.1 is locked with ``rtl/``.
+- Wires. The found nets are routed again in the held copy. There the clock
+  set has no wires of its own; its wires, vias and cuts are blockages, each
+  grown by the rule's spacing less the default one and given the default
+  width, so that the router keeps the rule's spacing to the clock and only
+  the default spacing to other metal. Where a grown box would take the access
+  of a pin to be routed, or meets a port's pin, the shape is blocked as drawn
+  and the spot listed. Released held nets are routed under the same
+  blockages. Only the nets' new wiring is spliced into release 1.1, so no
+  blockage reaches the released DEF.
+- Checks. The spliced layout has no router or antenna violation, the measure
+  finds nothing on it, and ``make eco2_wires_check`` finds no net rewired
+  outside the 114 listed and no change of supply wiring. A timing, slew or
+  antenna miss would be mended by wiring alone, and none arose.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Nets rerouted
+     - none
+     - 49 found and 65 released
+   * - The six trunks that rose in release 1.1, against release 1.0
+     - +2.3% to +12.9%
+     - -0.7% to +3.7%
+   * - Registers off the loaded leaves within 1 ps of release 1.0
+     - none of 12,283
+     - 3,434 of 12,283
+   * - Latest register at SS
+     - 313.3 ps
+     - 311.4 ps
+   * - Skew over all registers
+     - 40.3 ps
+     - 39.2 ps (38.7 expected)
+
+The repair gives back what the rule covers, but most registers stay more than
+1 ps later than in release 1.0. The port net ``clk`` and the gated trunks and
+leaves carry new neighbours beyond the rule's spacing or at the default
+spacing that they always had. Three wider repairs (ECO 1's nets kept from every
+clock net, or at twice the rule's spacing) either did not route, or moved
+thousands of release 1.0 wires and left the clock further from release 1.0
+(run r22). Release 1.2 keeps the rule's repair.

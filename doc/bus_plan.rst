@@ -126,52 +126,55 @@ new plan.
 Measured bus plan
 -----------------
 
-The tables are those of release 1.0. The routed design of release 1.1 matches
-them within the check's tolerances of 5 ps of slack and 5% of length
-(``make eco1_bus_plan``).
+The tables are those of release 1.2. Releases 1.0 and 1.1 match them within
+the check's tolerances of 5 ps of slack, 5% of length and one point of share
+(``make bus_plan``, ``make eco1_bus_plan``). Release 1.2 routed one net of bank
+10's candidate bus again around the clock trunks, with 13 um of it on M3 and
+M4, so that bus has 99.0% of its long runs on M5 to M7 where releases 1.0
+and 1.1 have 100.0%.
 
 .. begin generated bus plan
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit c0456a1.
+commit adecb44.
 
 .. table:: Candidate buses
 
-   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
-   Bank  Station                x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
-   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``   81.7    126.9   north   yes     M5-M7    2314.8          M5 17.4, M6 52.9, M7 29.7  100.0        73.7                  87.1                        879.8          195.1
-   1     ``u_cand_station_1``   81.0    122.8   north   yes     M5-M7    791.4           M5 17.3, M6 52.7, M7 30.0  100.0        33.1                  61.0                        900.0          226.5
-   2     ``u_cand_station_2``   87.7    127.6   north   yes     M5-M7    1590.7          M5 33.8, M6 45.8, M7 20.4  100.0        55.7                  86.0                        870.0          184.0
-   3     ``u_cand_station_3``   96.3    125.9   north   yes     M5-M7    331.9           M5 53.5, M6 6.6, M7 39.8   100.0        46.2                  50.3                        956.1          214.6
-   4     ``u_cand_station_4``   68.3    97.3    corner  yes     M5-M7    1490.4          M5 26.0, M6 53.7, M7 20.3  100.0        54.0                  78.2                        887.5          185.9
-   5     ``u_cand_station_5``   69.0    92.6    corner  yes     M5-M7    3011.0          M5 29.1, M6 21.2, M7 49.7  100.0        84.0                  106.8                       889.3          150.9
-   6     ``u_cand_station_6``   72.8    93.7    corner  yes     M5-M7    887.3           M5 37.2, M6 29.3, M7 33.6  100.0        35.3                  100.4                       911.2          186.5
-   7     ``u_cand_station_7``   80.9    98.6    corner  yes     M5-M7    251.5           M5 48.7, M6 9.1, M7 42.2   100.0        24.8                  52.6                        948.7          242.5
-   8     ``u_cand_station_8``   142.5   94.2    east    yes     M5-M7    1718.1          M5 35.4, M6 20.1, M7 44.5  100.0        103.5                 89.2                        870.9          191.7
-   9     ``u_cand_station_9``   143.8   100.8   east    yes     M5-M7    523.7           M5 17.4, M6 71.1, M7 11.5  100.0        41.2                  56.8                        950.9          169.3
-   10    ``u_cand_station_10``  157.1   98.9    east    yes     M5-M7    1290.1          M5 30.5, M6 35.0, M7 34.5  100.0        48.1                  124.8                       923.4          236.1
-   11    ``u_cand_station_11``  155.7   93.9    east    yes     M5-M7    2327.4          M5 32.9, M6 16.9, M7 50.2  100.0        74.1                  142.8                       896.5          206.7
-   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
+   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================================  ===========  ====================  ==========================  =============  ==============
+   Bank  Station                x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)                        On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
+   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================================  ===========  ====================  ==========================  =============  ==============
+   0     ``u_cand_station_0``   81.7    126.9   north   yes     M5-M7    2314.8          M5 17.4, M6 52.9, M7 29.7                  100.0        73.7                  87.1                        881.6          195.1
+   1     ``u_cand_station_1``   81.0    122.8   north   yes     M5-M7    791.4           M5 17.3, M6 52.7, M7 30.0                  100.0        33.1                  61.0                        900.1          227.6
+   2     ``u_cand_station_2``   87.7    127.6   north   yes     M5-M7    1590.7          M5 33.8, M6 45.8, M7 20.4                  100.0        55.7                  86.0                        869.8          183.5
+   3     ``u_cand_station_3``   96.3    125.9   north   yes     M5-M7    331.9           M5 53.5, M6 6.6, M7 39.8                   100.0        46.2                  50.3                        955.4          213.8
+   4     ``u_cand_station_4``   68.3    97.3    corner  yes     M5-M7    1490.4          M5 26.0, M6 53.7, M7 20.3                  100.0        54.0                  78.2                        887.9          187.7
+   5     ``u_cand_station_5``   69.0    92.6    corner  yes     M5-M7    3012.8          M3 0.4, M5 29.3, M6 21.2, M7 49.1          99.6         84.0                  106.8                       888.1          152.6
+   6     ``u_cand_station_6``   72.8    93.7    corner  yes     M5-M7    887.3           M5 37.2, M6 29.3, M7 33.6                  100.0        35.3                  100.4                       911.5          186.7
+   7     ``u_cand_station_7``   80.9    98.6    corner  yes     M5-M7    251.5           M5 48.7, M6 9.1, M7 42.2                   100.0        24.8                  52.6                        949.2          243.6
+   8     ``u_cand_station_8``   142.5   94.2    east    yes     M5-M7    1718.1          M5 35.4, M6 20.1, M7 44.5                  100.0        103.5                 89.2                        870.6          191.5
+   9     ``u_cand_station_9``   143.8   100.8   east    yes     M5-M7    525.0           M3 0.5, M4 0.2, M5 17.8, M6 70.8, M7 10.6  99.3         41.2                  56.8                        950.9          169.3
+   10    ``u_cand_station_10``  157.1   98.9    east    yes     M5-M7    1289.8          M3 0.6, M4 0.4, M5 30.5, M6 34.7, M7 33.8  99.0         48.1                  124.8                       923.4          235.8
+   11    ``u_cand_station_11``  155.7   93.9    east    yes     M5-M7    2327.4          M5 32.9, M6 16.9, M7 50.2                  100.0        74.1                  142.8                       896.3          206.3
+   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================================  ===========  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
 
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
    Bank  Station                   x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``   86.7    119.8   north   yes     M5-M7    459.7           M5 15.1, M6 45.0, M7 39.9  100.0        88.6                        263.3                 832.1          246.8
-   1     ``u_verdict_station_1``   83.9    119.7   north   yes     M5-M7    300.6           M5 16.6, M6 54.5, M7 28.9  100.0        87.0                        179.6                 832.0          352.8
-   2     ``u_verdict_station_2``   89.4    119.7   north   yes     M5-M7    374.6           M5 19.5, M6 42.3, M7 38.2  100.0        92.0                        246.1                 832.0          329.8
-   3     ``u_verdict_station_3``   97.1    120.0   north   yes     M5-M7    315.6           M5 27.4, M6 37.7, M7 34.9  100.0        100.7                       172.4                 855.6          324.1
-   4     ``u_verdict_station_4``   78.8    93.4    corner  yes     M5-M7    272.9           M5 5.9, M6 69.9, M7 24.2   100.0        89.5                        151.5                 849.7          301.5
-   5     ``u_verdict_station_5``   78.7    92.4    corner  yes     M5-M7    344.7           M5 15.7, M6 47.8, M7 36.6  100.0        89.0                        255.2                 849.5          296.4
-   6     ``u_verdict_station_6``   78.2    92.4    corner  yes     M5-M7    301.3           M5 5.7, M6 49.7, M7 44.6   100.0        89.8                        190.3                 849.4          282.6
-   7     ``u_verdict_station_7``   79.0    97.5    corner  yes     M5-M7    276.1           M5 10.1, M6 65.6, M7 24.2  100.0        80.4                        293.6                 850.4          227.2
-   8     ``u_verdict_station_8``   145.4   93.7    east    yes     M5-M7    536.7           M5 10.5, M6 53.7, M7 35.8  100.0        54.5                        235.9                 869.6          279.4
-   9     ``u_verdict_station_9``   145.6   94.4    east    yes     M5-M7    335.1           M5 3.6, M6 83.6, M7 12.9   100.0        58.1                        243.9                 869.6          300.8
-   10    ``u_verdict_station_10``  149.6   92.6    east    yes     M5-M7    360.8           M5 6.5, M6 75.2, M7 18.3   100.0        59.3                        222.2                 887.6          310.4
-   11    ``u_verdict_station_11``  149.7   92.9    east    yes     M5-M7    482.5           M5 16.7, M6 62.7, M7 20.6  100.0        59.8                        278.7                 887.6          190.9
+   0     ``u_verdict_station_0``   86.7    119.8   north   yes     M5-M7    459.7           M5 15.1, M6 45.0, M7 39.9  100.0        88.4                        263.3                 827.8          243.8
+   1     ``u_verdict_station_1``   83.9    119.7   north   yes     M5-M7    300.6           M5 16.6, M6 54.5, M7 28.9  100.0        86.9                        179.6                 827.7          351.5
+   2     ``u_verdict_station_2``   89.4    119.7   north   yes     M5-M7    374.6           M5 19.5, M6 42.3, M7 38.2  100.0        91.8                        246.1                 827.6          328.5
+   3     ``u_verdict_station_3``   97.1    120.0   north   yes     M5-M7    315.6           M5 27.4, M6 37.7, M7 34.9  100.0        100.4                       172.4                 851.7          324.0
+   4     ``u_verdict_station_4``   78.8    93.4    corner  yes     M5-M7    272.9           M5 5.9, M6 69.9, M7 24.2   100.0        89.5                        151.5                 846.6          300.7
+   5     ``u_verdict_station_5``   78.7    92.4    corner  yes     M5-M7    344.7           M5 15.7, M6 47.8, M7 36.6  100.0        89.0                        255.2                 846.5          295.3
+   6     ``u_verdict_station_6``   78.2    92.4    corner  yes     M5-M7    301.3           M5 5.7, M6 49.7, M7 44.6   100.0        89.8                        190.3                 846.4          280.5
+   7     ``u_verdict_station_7``   79.0    97.5    corner  yes     M5-M7    276.1           M5 10.1, M6 65.6, M7 24.2  100.0        80.4                        293.6                 847.4          226.6
+   8     ``u_verdict_station_8``   145.4   93.7    east    yes     M5-M7    536.7           M5 10.5, M6 53.7, M7 35.8  100.0        54.5                        235.9                 868.8          279.0
+   9     ``u_verdict_station_9``   145.6   94.4    east    yes     M5-M7    335.1           M5 3.6, M6 83.6, M7 12.9   100.0        58.1                        243.9                 868.8          302.8
+   10    ``u_verdict_station_10``  149.6   92.6    east    yes     M5-M7    360.8           M5 6.5, M6 75.2, M7 18.3   100.0        59.3                        222.2                 887.5          310.5
+   11    ``u_verdict_station_11``  149.7   92.9    east    yes     M5-M7    482.5           M5 16.7, M6 62.7, M7 20.6  100.0        59.8                        278.7                 887.5          190.6
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
@@ -179,7 +182,7 @@ commit c0456a1.
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   454.0             2     223.3             11    M2-M7
+   457.9             2     224.3             11    M2-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan

@@ -338,8 +338,10 @@ class Report:
         print("PASS  %s" % text)
 
 
+# The tolerance holds at its bound too: a share written as 99.0 is within one
+# point of a measured 1.0, which floating point puts a hair outside.
 def close(measured, written, tolerance):
-    return abs(measured - written) <= tolerance
+    return abs(measured - written) <= tolerance + 1e-9
 
 
 def length_tolerance(value):

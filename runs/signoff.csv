@@ -31,3 +31,19 @@ nerja_egs_eco1,setup_slack_ns,0.045221
 nerja_egs_eco1,synth_cells,59687
 nerja_egs_eco1,timed_endpoints,53799
 nerja_egs_eco1,wire_length_um,689934
+nerja_egs_eco2,bench_bank_round_trip_cycles,7
+nerja_egs_eco2,bench_cycles_per_kplacement,2000
+nerja_egs_eco2,bench_request_grant_cycles,10
+nerja_egs_eco2,cell_area_um2,11495.4
+nerja_egs_eco2,core_area_um2,48315.1
+nerja_egs_eco2,die_area_um2,50265.6
+nerja_egs_eco2,excepted_endpoints,2894
+nerja_egs_eco2,exceptions,10
+nerja_egs_eco2,hold_slack_ns,0.006795
+nerja_egs_eco2,max_delays_ns,11.1765
+nerja_egs_eco2,period_ns,1.1765
+nerja_egs_eco2,power_mw,70.2498
+nerja_egs_eco2,setup_slack_ns,0.045895
+nerja_egs_eco2,synth_cells,59687
+nerja_egs_eco2,timed_endpoints,53799
+nerja_egs_eco2,wire_length_um,689930

@@ -605,6 +605,10 @@ package egs_model_pkg;
         flow_id = data[11:0];
         return 1'b0;
       end
+      // Read-only registers
+      if (word_address inside {ADDR_STATUS, ADDR_POS_BREAKS, ADDR_DEPTH_UNDERFLOWS, ADDR_DEPTH_OVERFLOWS,
+                               ADDR_INVALID_PERIODS, ADDR_INVALID_ENQUEUES, ADDR_FLOW_RDATA_LO, ADDR_FLOW_RDATA_HI})
+        return 1'b0;
       if (word_address == ADDR_FLOW_WDATA_LO) begin
         flow_wdata[31:0] = data;
         return 1'b0;

@@ -1019,6 +1019,7 @@ class nerja_bench;
     // Table at its limit in every bank
     table_setup();
     for (int bank = 0; bank < NUM_BANKS; bank++) table_bank(bank);
+    age_order_case();
     group_check(10);
     group_check(26);
     counters_check();
@@ -2232,6 +2233,7 @@ class nerja_bench;
     rows_check(104, 1);
     rows_check(108, 1);
     for (int group = 90; group <= 93; group++) group_check(group);
+    read_only_writes();
     counters_check();
   endtask
 
@@ -2410,6 +2412,96 @@ class nerja_bench;
     foreach (side_flows[i]) flow_write(side_flows[i], 64'd0, 64'd1 << 58);
   endtask
 
+  // AGE ORDER OF DIRTY ENTRIES
+  // A table pass of bank 4 (containers 100 to 111) fills the table. Containers 112 to 117 place rows 120
+  // to 125 20,000 positions behind container 100, so each of their examinations makes its entry dirty
+  // without a port edge. Their placements leave entries 3, 0 and 6 dirty in that order and still read at
+  // a free edge. A bank that loses the age bit between entries 3 and 6 then finds no oldest entry and
+  // writes a word of zeros to row 0, which flow 0x004 must show.
+  task group_at(int group, int base, int rows, int count);
+    setup_group(group, base, rows, 1'b0, count);
+    reg_write(ADDR_GROUP_STATE + 16'(4 * group), {16'(count), 16'd0});
+    reg_write(ADDR_GROUP_CFG + 16'(4 * group), {15'd0, 1'b1, 8'(rows - 1), 8'(base)});
+  endtask
+
+  task age_order_case();
+    int side [5];
+    int late [6];
+    int mains;
+    bit [11:0] sentinel;
+    late = '{4, 0, 5, 2, 0, 5};
+    side = '{30, 34, 37, 78, 82};
+    sentinel = flow_at(0, 4);
+    disable_block();
+    group_at(100, 120, 6, 1000);
+    for (int k = 0; k < 5; k++) group_at(101 + k, 130 + k, 1, 5000 + 700 * k);
+    for (int k = 0; k < 6; k++) group_at(106 + k, 120 + k, 1, 1000);
+    for (int k = 0; k < 6; k++) group_at(112 + k, 120 + k, 1, 1000 - 20000);
+    clear_rows(120, 6);
+    clear_rows(130, 5);
+    for (int k = 0; k < 6; k++) begin
+      flow_write(flow_at(120 + k, 4), make_flow_word(due_at(100, -16000), 20'(6 * 256), 2000, 1'b1));
+      flow_write(flow_at(120 + k, 4), 64'd0, 64'd1 << 59);
+    end
+    for (int k = 0; k < 5; k++) begin
+      flow_write(flow_at(130 + k, 4), make_flow_word(due_at(101 + k, -1000), 20'(4 * 256), 2000, 1'b1));
+      flow_write(flow_at(130 + k, 4), 64'd0, 64'd1 << 59);
+    end
+    flow_write(sentinel, make_flow_word(24'h5A_5A5A, 20'(77 * 256), 1234, 1'b0));
+    map_slot(40, 100);
+    for (int k = 0; k < 5; k++) map_slot(41 + k, 101 + k);
+    for (int k = 0; k < 6; k++) map_slot(46 + k, 106 + k);
+    for (int k = 0; k < 6; k++) map_slot(52 + k, 112 + k);
+    config_check();
+    enable_block();
+
+    // Table pass up to the re-reads
+    mains = 0;
+    for (int i = 0; i < 112; i++) begin
+      int slot;
+      slot = 40;
+      for (int k = 0; k < 5; k++) if (side[k] == i) slot = 41 + k;
+      if (i > 90 && (i - 82) % 4 == 0) slot = 46 + (mains - 1) % 6;
+      if (slot == 40) mains++;
+      request(slot, (i == side[2] + 1) ? 3 : 1);
+    end
+
+    // Late placements
+    for (int i = 0; i < 6; i++) request(52 + late[i], (i == 4) ? 3 : 1);
+
+    // Words at the edges at which side entries go idle
+    placement_log.delete();
+    request_count = 0;
+    for (int k = 0; k < 5; k++) begin
+      enqueue_t word;
+      if (k == 2) continue;
+      while (request_count <= side[k]) @(negedge ports.clk);
+      word.flow = flow_at(130 + k, 4);
+      word.count = 4'd1;
+      timed_words.push_back(word);
+      timed_edges.push_back(last_request_edge + 7);
+    end
+    wait_requests_taken();
+    wait_quiet();
+
+    foreach (placement_log[i])
+      if (placement_log[i].grant.kind > KIND_EXCESS || bank_of(placement_log[i].grant.flow) != 4) begin
+        fail($sformatf("age order case lost placement %0d (slot %0d): %s", i, placement_log[i].slot,
+                       grant_text(placement_log[i].grant)));
+        break;
+      end
+    flow_check(sentinel);
+    rows_check(120, 6);
+    rows_check(130, 5);
+    for (int group = 100; group <= 117; group++) group_check(group);
+  endtask
+
+  task test_age_order();
+    start_block();
+    age_order_case();
+    counters_check();
+  endtask
+
   // Random flows within the booking rule
   task fill_random(int group);
     int rows;
@@ -2558,6 +2650,88 @@ class nerja_bench;
                    count_kind(KIND_DUE), count_kind(KIND_EXCESS), count_kind(KIND_IDLE), count_kind(KIND_IDLE_DISABLED)));
   endtask
 
+  // READ-ONLY REGISTERS
+  // A write to a read-only register ends without apb_pslverr and changes nothing. Each is written with the
+  // complement of its content at a quiet point, and every one of them must then read as before.
+  task read_only_writes();
+    bit [15:0] addresses [$];
+    bit [31:0] content [$];
+    bit [31:0] data;
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit model_error;
+    addresses = '{ADDR_STATUS, ADDR_POS_BREAKS, ADDR_DEPTH_UNDERFLOWS, ADDR_DEPTH_OVERFLOWS, ADDR_INVALID_PERIODS,
+                  ADDR_INVALID_ENQUEUES, ADDR_FLOW_RDATA_LO, ADDR_FLOW_RDATA_HI};
+    foreach (addresses[i]) begin
+      reg_check(addresses[i]);
+      reg_read(addresses[i], data, error);
+      content.push_back(data);
+    end
+
+    foreach (addresses[i]) begin
+      apb_access(1'b1, addresses[i], ~content[i], rdata, error, aborted);
+      model_error = model.reg_write(addresses[i], ~content[i], cycle);
+      if (aborted) fail($sformatf("APB write to read-only %h aborted", addresses[i]));
+      else if (error !== 1'b0 || model_error)
+        fail($sformatf("APB write of %h to read-only %h: pslverr %b, model %b, expected 0", ~content[i], addresses[i],
+                       error, model_error));
+      foreach (addresses[k]) begin
+        reg_read(addresses[k], data, error);
+        if (error || data !== content[k])
+          fail($sformatf("read-only %h gave %h (pslverr %b) after the write to %h, %h before", addresses[k], data, error,
+                         addresses[i], content[k]));
+      end
+    end
+
+    foreach (addresses[i]) reg_check(addresses[i]);
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_FLOW_ID);
+  endtask
+
+  task test_ro_writes();
+    bit [11:0] flow;
+    bit [11:0] full_flow;
+    start_block();
+    setup_group(12, 20, 1);
+    clear_rows(20, 1);
+    flow = flow_at(20, 0);
+    full_flow = flow_at(20, 5);
+    flow_write(flow, make_flow_word(due_at(12, 0), 20'(100 * 256), 1, 1'b1));
+    flow_write(flow_at(20, 3), make_flow_word(due_at(12, 0), 20'd100, 50, 1'b1));
+    flow_write(full_flow, make_flow_word(24'd0, 20'(8 * 256), 16380, 1'b0));
+    map_slot(1, 12);
+    map_slot(2, 12, 1'b0);
+    reg_write(ADDR_SWAP, 32'd1);
+    config_check();
+    request_cycle(1, 1, 3, 20);
+    wait_quiet();
+
+    // Every counter above zero
+    // With LOOKAHEAD_OFF the second of two placements two cycles apart does not see the first grant, so a
+    // flow of depth 1 is granted twice and underflows.
+    enable_block(1'b1);
+    request(1, 40);
+    request(1, 2);
+    request(1, 40, 7);
+    request(2, 20);
+    enqueue({8'd20, 4'd13}, 2);
+    enqueue(full_flow, 8);
+    wait_quiet();
+    if (model.pos_breaks == 16'd0 || model.depth_underflows == 16'd0 || model.depth_overflows == 16'd0 ||
+        model.invalid_periods == 16'd0 || model.invalid_enqueues == 16'd0 || !model.swap_done)
+      fail($sformatf("a read-only register was left at 0: %h %h %h %h %h, swap done %b", model.pos_breaks,
+                     model.depth_underflows, model.depth_overflows, model.invalid_periods, model.invalid_enqueues,
+                     model.swap_done));
+    flow_check(full_flow);
+    disable_block();
+
+    read_only_writes();
+    rows_check(20, 1);
+    group_check(12);
+    counters_check();
+  endtask
+
   task run();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
@@ -2580,6 +2754,8 @@ class nerja_bench;
       "calendar": test_calendar();
       "entries": test_entries();
       "random": test_random();
+      "ro_writes": test_ro_writes();
+      "age_order": test_age_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

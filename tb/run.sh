@@ -46,6 +46,8 @@ runs=(
   "+test=entries +seed=3 +enqueue_interval=3"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=ro_writes"
+  "+test=age_order"
 )
 passed=0
 failed=0

@@ -1,6 +1,6 @@
 diff -ruN a/model/egs_model_pkg.sv b/model/egs_model_pkg.sv
---- a/model/egs_model_pkg.sv	2026-12-21 13:28:09.679839865 +0000
-+++ b/model/egs_model_pkg.sv	2026-12-21 13:28:14.899839364 +0000
+--- a/model/egs_model_pkg.sv	2026-12-21 21:01:49.449075860 +0000
++++ b/model/egs_model_pkg.sv	2026-12-21 21:01:49.450824695 +0000
 @@ -27,6 +27,7 @@
    localparam bit [15:0] ADDR_DEPTH_OVERFLOWS = 16'h0018;
    localparam bit [15:0] ADDR_INVALID_PERIODS = 16'h001C;
@@ -70,16 +70,17 @@ diff -ruN a/model/egs_model_pkg.sv b/model/egs_model_pkg.sv
  
        if (grant.kind <= KIND_EXCESS) begin
          verdict_t verdict;
-@@ -605,6 +622,8 @@
-         flow_id = data[11:0];
-         return 1'b0;
+@@ -607,7 +624,8 @@
        end
-+      // IDLE_FILLS is read only: a write ends without pslverr and changes nothing.
-+      if (word_address == ADDR_IDLE_FILLS) return 1'b0;
+       // Read-only registers
+       if (word_address inside {ADDR_STATUS, ADDR_POS_BREAKS, ADDR_DEPTH_UNDERFLOWS, ADDR_DEPTH_OVERFLOWS,
+-                               ADDR_INVALID_PERIODS, ADDR_INVALID_ENQUEUES, ADDR_FLOW_RDATA_LO, ADDR_FLOW_RDATA_HI})
++                               ADDR_INVALID_PERIODS, ADDR_INVALID_ENQUEUES, ADDR_IDLE_FILLS, ADDR_FLOW_RDATA_LO,
++                               ADDR_FLOW_RDATA_HI})
+         return 1'b0;
        if (word_address == ADDR_FLOW_WDATA_LO) begin
          flow_wdata[31:0] = data;
-         return 1'b0;
-@@ -697,6 +716,7 @@
+@@ -701,6 +719,7 @@
            data = {16'd0, invalid_enqueues};
            mask = 32'hFFFF;
          end

@@ -1,23 +1,25 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-21 13:28:09.680148863 +0000
-+++ b/tb/README.rst	2026-12-21 14:48:25.282417154 +0000
-@@ -12,9 +12,12 @@
+--- a/tb/README.rst	2026-12-21 21:01:49.452546760 +0000
++++ b/tb/README.rst	2026-12-21 21:01:49.454121719 +0000
+@@ -12,10 +12,13 @@
  
  The model holds a word for each of the 4,096 ids of the 12-bit flow field, the
  128 group-state words, both calendar copies, the control registers and the
 -counters. Only the 3,072 ids with an index of 0 to 11 are flows. An enqueue
 -for any other id is dropped and counted in ``INVALID_ENQUEUES``, and a
--``FLOW_CMD`` access to one ends with ``apb_pslverr`` and changes nothing.
+-``FLOW_CMD`` access to one ends with ``apb_pslverr`` and changes nothing. A
+-write to a read-only register ends without ``apb_pslverr`` and changes nothing.
 +counters. ``IDLE_FILLS`` (release 1.1) counts the grants of kinds 2 and 3 as
-+the bench transfers them, wraps at 2^32 and is cleared by core reset alone. A
-+write to it ends without ``apb_pslverr`` and changes nothing. Only the 3,072
-+ids with an index of 0 to 11 are flows. An enqueue for any other id is dropped
-+and counted in ``INVALID_ENQUEUES``, and a ``FLOW_CMD`` access to one ends
-+with ``apb_pslverr`` and changes nothing.
++the bench transfers them, wraps at 2^32 and is cleared by core reset alone.
++Only the 3,072 ids with an index of 0 to 11 are flows. An enqueue for any
++other id is dropped and counted in ``INVALID_ENQUEUES``, and a ``FLOW_CMD``
++access to one ends with ``apb_pslverr`` and changes nothing. A write to a
++read-only register, ``IDLE_FILLS`` among them, ends without ``apb_pslverr``
++and changes nothing.
  
  The model processes placements in request order and takes the cycle in which
  each request was taken, because a bank sees the verdict of an earlier
-@@ -58,6 +61,14 @@
+@@ -59,6 +62,14 @@
  the grant that the model gives without that bank's candidate, and the model
  follows the one seen.
  
@@ -32,7 +34,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Flow words are read through ``FLOW_CMD`` at quiet points and must equal the
  model's. Reads taken under traffic must return a due time that the flow held
  during the access.
-@@ -95,7 +106,9 @@
+@@ -96,7 +107,9 @@
     * - ``workload``
       - 1,200 back-to-back placements over four containers with backlogged
         flows and enqueues alongside, every cycle that ``map_req_ready``
@@ -43,7 +45,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       -
     * - ``latency``
       - isolated requests of every kind (``request_grant_cycles``); the bank
-@@ -133,13 +146,17 @@
+@@ -135,13 +148,17 @@
       - core reset in mid-traffic, with requests answered ``idle_disabled``
         and an enqueue held until enable; reset pulses of 1 to 4 cycles at
         each phase of a ``CTRL`` write, a ``GROUP_CFG`` write and a read; a
@@ -63,20 +65,22 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       -
     * - ``races``
       - a depth write racing each stage of a grant; an enqueue taken before,
-@@ -154,8 +171,10 @@
+@@ -156,9 +173,11 @@
         disabled containers; position breaks; enqueues and ``FLOW_CMD`` reads
         and writes for indices 12 to 15; a row moved between containers with
         its flows disabled for the move and then with them enabled; disable
--       under traffic; unmapped addresses
+-       under traffic; unmapped addresses; a write to every read-only register
+-       (below)
 -     - M1, M3, B3, B5
-+       under traffic; unmapped addresses; ``IDLE_FILLS`` read and written;
-+       grants held by back-pressure; 96 of 256 slots invalid with backlogged
-+       flows, with the block disabled and enabled (below)
++       under traffic; unmapped addresses; a write to every read-only register;
++       ``IDLE_FILLS`` read and written; grants held by back-pressure; 96 of
++       256 slots invalid with backlogged flows, with the block disabled and
++       enabled (below)
 +     - M1, M3, B3, B5, E1, E4
     * - ``entries`` (seed 3, an enqueue every third cycle)
       - 6,000 placements over an eight-row container whose only flows are in
         bank 0, at spacings of 2, 2 and 3 cycles, under an enqueue stream and
-@@ -166,11 +185,24 @@
+@@ -169,7 +188,8 @@
       - R1
     * - ``random`` (seeds 1, 2)
       - random containers, flows, periods, depths, spacing, back-pressure and
@@ -84,6 +88,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       ``LOOKAHEAD_OFF``, with changes at quiet points, checked exactly;
 +       ``IDLE_FILLS`` read under the placements of each phase
       - M4
+    * - ``ro_writes``
+      - every counter, ``STATUS`` and ``FLOW_RDATA`` away from 0, then the
+@@ -178,11 +198,24 @@
+    * - ``age_order``
+      - the age-order case of ``hot_bank`` alone
+      - F7
 +   * - ``idle_lag``
 +     - reads of ``IDLE_FILLS`` at the edge of an increment, with grants
 +       transferred three, two, one and no edges before the read's edge; this
@@ -97,15 +107,47 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     -
  
  R8 and R9 are floorplan and power-grid findings and are covered by the layout
--flow, not by the bench.
-+flow, not by the bench. The runs other than ``idle_lag`` and ``idle_wrap``
-+check ``IDLE_FILLS`` with the other counters wherever they read them.
+ flow, not by the bench. The sign-off bench holds twelve runs at most, so
+ ``ro_writes`` and ``age_order`` run from ``tb/run.sh`` alone, and the sign-off
+-bench reaches their cases at the end of ``calendar`` and ``hot_bank``.
++bench reaches their cases at the end of ``calendar`` and ``hot_bank``. The
++runs other than ``idle_lag`` and ``idle_wrap`` check ``IDLE_FILLS`` with the
++other counters wherever they read them.
  
  Cases for 12 banks
  ------------------
-@@ -230,6 +262,66 @@
+@@ -242,18 +275,18 @@
  that the waiting entries take other places in the table. Every placement of
  a pass must be a due grant of that bank.
+ 
+-Read-only registers (F6). ``STATUS``, the five counters and
+-``FLOW_RDATA_LO`` and ``_HI`` are read only. A write to a read-only counter
+-ends without ``apb_pslverr`` and has no effect (Nerja-EGS interface
++Read-only registers (F6). ``STATUS``, the six counters (``IDLE_FILLS`` among
++them) and ``FLOW_RDATA_LO`` and ``_HI`` are read only. A write to a read-only
++counter ends without ``apb_pslverr`` and has no effect (Nerja-EGS interface
+ specification, Registers). The other three are mapped, so a write to them ends
+-without ``apb_pslverr`` as well, and the register file treats all eight alike.
+-At a quiet point each register is read, written with the complement of what
+-it holds and checked against the expected answer, and all eight must then read
+-as before and as the model gives. In ``ro_writes`` every counter is away from
+-0 first: a position break, a flow of depth 1 granted twice under
++without ``apb_pslverr`` as well, and the register file treats all nine alike.
++At a quiet point each register is read, written with the complement of what it
++holds and checked against the expected answer, and all nine must then read as
++before and as the model gives. In ``ro_writes`` every counter is away from 0
++first: a position break, a flow of depth 1 granted twice under
+ ``LOOKAHEAD_OFF`` (an underflow), an enqueue that saturates a depth, a flow
+-with a period below 1.0 and an enqueue for an invalid id, and ``STATUS`` shows
+-a swap done.
++with a period below 1.0, an enqueue for an invalid id and requests answered
++``idle_disabled`` before the enable, and ``STATUS`` shows a swap done.
+ 
+ Age order of dirty entries (F7). Bank 4 holds the only flows of rows 120 to
+ 125 and of the side rows 130 to 134, and its first 112 placements are those of
+@@ -272,6 +305,66 @@
+ of flow 0x004 must read back as it was written. We found the order with a
+ simulation of bank 4 alone that ran the table pass with random endings.
  
 +Cases for IDLE_FILLS
 +--------------------
@@ -170,7 +212,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Cases seen to fail
  ------------------
  
-@@ -283,6 +375,41 @@
+@@ -336,6 +429,41 @@
  mutation check: mutants 23, 99, 101 and 110 below are caught by
  ``hot_bank`` and ``credit``.
  
@@ -212,52 +254,53 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Bounds of the bench
  -------------------
  
-@@ -325,7 +452,10 @@
+@@ -378,7 +506,10 @@
  -------
  
  ``tb/run.sh`` builds the bench with Verilator from ``tb/nerja_egs_tb.f`` and
--runs all thirteen runs, twelve of which the sign-off bench also runs. Names
-+the probe ``tb/nerja_egs_probe.sv``, and runs all fifteen runs. The sign-off
-+bench runs twelve of them, all but ``entries``, ``idle_lag`` and
-+``idle_wrap``; it holds twelve runs at most and may not reach inside the
-+design. Names
+-runs all fifteen runs, twelve of which the sign-off bench also runs. Names
++the probe ``tb/nerja_egs_probe.sv``, and runs all seventeen runs. The sign-off
++bench runs twelve of them, all but ``entries``, ``ro_writes``, ``age_order``,
++``idle_lag`` and ``idle_wrap``; it holds twelve runs at most and may not reach
++inside the design. Names
  given as arguments (``tb/run.sh calendar rotation``) pick runs from the list.
  ``BENCH_BUILD`` names the build folder, and ``BENCH_PATCH`` applies a patch to
  copies of the sources in that folder. Each run ends with ``BENCH PASS`` or
-@@ -364,8 +494,15 @@
-    * - all thirteen
-      - 19.5
+@@ -421,8 +552,16 @@
+    * - all fifteen
+      - 16.7
  
--The sign-off bench measured 15.9 s of simulation for its twelve runs. The
--table phase takes about 5 s of ``hot_bank``.
-+Release 1.1 took 0.6 s for ``workload``, 0.4 for ``latency``, 5.2 for
-+``hot_bank``, 0.7 for ``one_row``, 0.6 for ``credit``, 1.7 for ``rotation``,
-+1.1 for ``core_reset``, 1.0 for ``apb_reset``, 1.4 for ``races``, 2.3 for
-+``calendar``, 1.0 for ``entries``, 1.0 and 0.7 for ``random``, and 0.06 and
-+0.05 for ``idle_lag`` and ``idle_wrap``: 17.9 s for all fifteen.
+-The sign-off bench measured 14.1 s of simulation for its twelve runs. The
+-table phase takes about 5 s of ``hot_bank`` and the age-order case about 1 s.
++Release 1.1 took 0.6 s for ``workload``, 0.3 for ``latency``, 5.0 for
++``hot_bank``, 0.9 for ``one_row``, 0.5 for ``credit``, 1.6 for ``rotation``,
++1.0 for ``core_reset``, 0.6 for ``apb_reset``, 1.0 for ``races``, 1.7 for
++``calendar``, 0.9 for ``entries``, 0.6 and 0.6 for ``random``, 0.2 for
++``ro_writes``, 0.9 for ``age_order``, and 0.06 and 0.04 for ``idle_lag`` and
++``idle_wrap``: 16.8 s for all seventeen.
 +
-+The sign-off bench measured 15.9 s of simulation for its twelve runs, and 15.0
-+and 16.1 s in two sign-off runs of release 1.1. The table phase takes about
-+5 s of ``hot_bank``.
++The sign-off bench measured 14.1 s of simulation for its twelve runs, and
++11.2 s in a sign-off run of release 1.1. The table phase takes about
++5 s of ``hot_bank`` and the age-order case about 1 s.
  
  Mutation check
  --------------
-@@ -423,3 +560,12 @@
-   (up to 55 in an ``entries`` run) never with entry 6 among them.
+@@ -481,3 +620,12 @@
+   placement left without an entry needs the same full table as mutant 17.
  
- With these four the draw meets its bar of 26.
+ With these three the draw exceeds its bar of 26 by one.
 +
 +Release 1.1 draws the same mutants, at the lines that the ECO moved in
-+``egs_csr.sv`` and ``egs_grant_buf.sv``. It caught 26 of 30 over all modules
-+(bar 26) and 20 of 20 in control logic (bar 14), one of them proved equivalent
-+and replaced, and the four survivors above are the same. No mutant of the draw
-+falls in the ``IDLE_FILLS`` logic; the patches of
-+``tests/cases/eco1_bench_bad`` stand in for that. Coverage of the twelve
-+sign-off runs is 99.8% of lines and 98.7% of branches, with every line and
-+branch of the ``IDLE_FILLS`` logic reached.
++``egs_csr.sv`` and ``egs_grant_buf.sv``. Before the age-order case it caught
++26 of 30 over all modules (bar 26) and 20 of 20 in control logic (bar 14),
++one of them proved equivalent and replaced, with the four survivors of
++release 1.0 at that time. No mutant of the draw falls in the ``IDLE_FILLS``
++logic; the patches of ``tests/cases/eco1_bench_bad`` stand in for that.
++Coverage of the twelve sign-off runs was 99.8% of lines and 98.7% of
++branches, with every line and branch of the ``IDLE_FILLS`` logic reached.
 diff -ruN a/tb/nerja_egs_probe.sv b/tb/nerja_egs_probe.sv
 --- a/tb/nerja_egs_probe.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/nerja_egs_probe.sv	2026-12-21 13:34:59.050919969 +0000
++++ b/tb/nerja_egs_probe.sv	2026-12-21 21:01:49.461986297 +0000
 @@ -0,0 +1,26 @@
 +`timescale 1ns / 1ps
 +
@@ -286,8 +329,8 @@ diff -ruN a/tb/nerja_egs_probe.sv b/tb/nerja_egs_probe.sv
 +
 +bind nerja_egs_tb nerja_egs_probe u_probe ();
 diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
---- a/tb/nerja_egs_tb.sv	2026-12-21 13:28:09.680483380 +0000
-+++ b/tb/nerja_egs_tb.sv	2026-12-21 13:37:54.463317743 +0000
+--- a/tb/nerja_egs_tb.sv	2026-12-21 21:01:49.455647417 +0000
++++ b/tb/nerja_egs_tb.sv	2026-12-21 21:01:49.457260688 +0000
 @@ -22,6 +22,20 @@
    logic apb_pslverr;
  endinterface
@@ -514,7 +557,7 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
      wait_requests_taken();
      require_request_rate = 1'b0;
      span = last_request_edge - first_request_edge;
-@@ -1509,6 +1645,7 @@
+@@ -1510,6 +1646,7 @@
      setup_group(51, 0, 1, 1'b0);
      fill_rows(50, 0.8, 300, 400);
      map_slot(1, 50);
@@ -522,7 +565,7 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
      for (int offset = 0; offset < 2; offset++)
        for (int bank = 0; bank < NUM_BANKS; bank++) flows.push_back(flow_at(200 + offset, bank));
      late_flow = flow_at(200, 3);
-@@ -1516,10 +1653,15 @@
+@@ -1517,10 +1654,15 @@
      enable_block();
  
      // Core reset in mid-traffic
@@ -540,7 +583,7 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
      stream_interval = 0;
      wait_enqueues();
      core_reset_pulse(3);
-@@ -1596,6 +1738,42 @@
+@@ -1597,6 +1739,42 @@
      reg_write(ADDR_GROUP_CFG + 16'(4 * 51), 32'h0_0A0B);
      group_check(51);
      reg_check(ADDR_CTRL);
@@ -583,7 +626,7 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
    endtask
  
    // APB reset at a chosen pclk cycle of a write
-@@ -1707,15 +1885,17 @@
+@@ -1708,15 +1886,17 @@
      fill_rows(70, 0.8, 400, 500);
      clear_rows(220, 1);
      map_slot(1, 70);
@@ -602,7 +645,7 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
      wait_cycles(100);
      request_gap_max = 0;
      for (int offset = 0; offset < 8; offset++) begin
-@@ -1725,6 +1905,29 @@
+@@ -1726,6 +1906,29 @@
        model.group_word[71][16:0] = 17'(32'h0_0200 + offset);
        reg_check(ADDR_GROUP_CFG + 16'(4 * 71));
  
@@ -632,7 +675,7 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
        target = flow_at(220, offset);
        previous = model.flow_word[target];
        first_word = {3'd5, 1'b0, 1'b0, 1'b0, 14'(offset + 1), 20'(offset * 300 + 256), 24'(offset * 77)};
-@@ -2215,12 +2418,23 @@
+@@ -2216,12 +2419,23 @@
      reg_check(ADDR_FLOW_RDATA_LO);
      reg_check(ADDR_FLOW_RDATA_HI);
      reg_check(16'h000C);
@@ -657,7 +700,7 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
      // Writes and swap while disabled again
      map_slot(7, 92, 1'b1, 1'b0);
      reg_check(ADDR_CAL1 + 16'(4 * 7));
-@@ -2228,6 +2442,53 @@
+@@ -2229,6 +2443,53 @@
      reg_check(ADDR_CAL0 + 16'(4 * 9));
      reg_write(ADDR_SWAP, 32'd1);
      reg_check(ADDR_STATUS);
@@ -711,7 +754,7 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
      rows_check(rotated_base, 1);
      rows_check(104, 1);
      rows_check(108, 1);
-@@ -2516,6 +2777,8 @@
+@@ -2608,6 +2869,8 @@
          request(slot % 64, (random_range(0, 99) < 60) ? 1 : random_range(2, 7));
          slot++;
        end
@@ -720,7 +763,7 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
        wait_quiet();
        backpressure_percent = 0;
  
-@@ -2558,6 +2821,157 @@
+@@ -2650,6 +2913,157 @@
                     count_kind(KIND_DUE), count_kind(KIND_EXCESS), count_kind(KIND_IDLE), count_kind(KIND_IDLE_DISABLED)));
    endtask
  
@@ -875,19 +918,43 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
 +    counters_check();
 +  endtask
 +
-   task run();
-     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-     void'($value$plusargs("seed=%d", seed));
-@@ -2580,6 +2994,8 @@
-       "calendar": test_calendar();
-       "entries": test_entries();
+   // READ-ONLY REGISTERS
+   // A write to a read-only register ends without apb_pslverr and changes nothing. Each is written with the
+   // complement of its content at a quiet point, and every one of them must then read as before.
+@@ -2662,7 +3076,7 @@
+     bit aborted;
+     bit model_error;
+     addresses = '{ADDR_STATUS, ADDR_POS_BREAKS, ADDR_DEPTH_UNDERFLOWS, ADDR_DEPTH_OVERFLOWS, ADDR_INVALID_PERIODS,
+-                  ADDR_INVALID_ENQUEUES, ADDR_FLOW_RDATA_LO, ADDR_FLOW_RDATA_HI};
++                  ADDR_INVALID_ENQUEUES, ADDR_IDLE_FILLS, ADDR_FLOW_RDATA_LO, ADDR_FLOW_RDATA_HI};
+     foreach (addresses[i]) begin
+       reg_check(addresses[i]);
+       reg_read(addresses[i], data, error);
+@@ -2719,10 +3133,11 @@
+     enqueue(full_flow, 8);
+     wait_quiet();
+     if (model.pos_breaks == 16'd0 || model.depth_underflows == 16'd0 || model.depth_overflows == 16'd0 ||
+-        model.invalid_periods == 16'd0 || model.invalid_enqueues == 16'd0 || !model.swap_done)
+-      fail($sformatf("a read-only register was left at 0: %h %h %h %h %h, swap done %b", model.pos_breaks,
++        model.invalid_periods == 16'd0 || model.invalid_enqueues == 16'd0 || model.idle_fills == 32'd0 ||
++        !model.swap_done)
++      fail($sformatf("a read-only register was left at 0: %h %h %h %h %h %h, swap done %b", model.pos_breaks,
+                      model.depth_underflows, model.depth_overflows, model.invalid_periods, model.invalid_enqueues,
+-                     model.swap_done));
++                     model.idle_fills, model.swap_done));
+     flow_check(full_flow);
+     disable_block();
+ 
+@@ -2756,6 +3171,8 @@
        "random": test_random();
+       "ro_writes": test_ro_writes();
+       "age_order": test_age_order();
 +      "idle_lag": test_idle_lag();
 +      "idle_wrap": test_idle_wrap();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -2606,6 +3022,7 @@
+@@ -2782,6 +3199,7 @@
  
    // DESIGN
    nerja_egs_ports ports (.clk(clk), .pclk(pclk));
@@ -895,7 +962,7 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
    logic [15:0] scan_out;
  
    // INPUT DRIVERS
-@@ -2693,6 +3110,7 @@
+@@ -2869,6 +3287,7 @@
      ports.apb_pwdata = 32'd0;
      bench = new();
      bench.ports = ports;
@@ -904,8 +971,8 @@ diff -ruN a/tb/nerja_egs_tb.sv b/tb/nerja_egs_tb.sv
      bench.run();
    end
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-21 13:28:09.680594949 +0000
-+++ b/tb/run.sh	2026-12-21 13:35:06.726780548 +0000
+--- a/tb/run.sh	2026-12-21 21:01:49.458842540 +0000
++++ b/tb/run.sh	2026-12-21 21:01:49.460450622 +0000
 @@ -24,7 +24,9 @@
  fi
  
@@ -917,10 +984,10 @@ diff -ruN a/tb/run.sh b/tb/run.sh
      -Mdir "$build/obj" -o nerja_egs_tb > "$build/build.log" 2>&1; then
    echo "testbench build failed, see $build/build.log"
    exit 1
-@@ -46,6 +48,8 @@
-   "+test=entries +seed=3 +enqueue_interval=3"
-   "+test=random +seed=1"
+@@ -48,6 +50,8 @@
    "+test=random +seed=2"
+   "+test=ro_writes"
+   "+test=age_order"
 +  "+test=idle_lag"
 +  "+test=idle_wrap"
  )

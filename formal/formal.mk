@@ -1,0 +1,50 @@
+# FORMAL MUTANT CHECK
+# Each bank mutant of the table in formal/README.rst is built into a copy of
+# the bank under build/formal, set against the bank in the miter and checked
+# to the depth that the table gives. SymbiYosys reads the miter and checks its
+# first steps, and ABC unrolls the same model to the full depth. The check
+# passes when every result is the one in the table.
+FORMAL_DIR := build/formal
+FORMAL_TABLE := formal/README.rst
+FORMAL_SBY := formal/bank_mutants.sby
+FORMAL_ABC ?= yosys-abc
+
+.PHONY: formal_mutants
+
+formal_mutants:
+	@rm -rf $(FORMAL_DIR)
+	@mkdir -p $(FORMAL_DIR)/src/tree/rtl
+	@cp rtl/egs_bank.sv $(FORMAL_DIR)/src/tree/rtl/
+	@patch -s -p1 -d $(FORMAL_DIR)/src/tree < formal/bank_mutants.patch \
+		|| { echo "formal_mutants: FAIL, formal/bank_mutants.patch does not apply to rtl/egs_bank.sv"; exit 1; }
+	@sed 's/^module egs_bank #(/module egs_bank_mutant #(/' $(FORMAL_DIR)/src/tree/rtl/egs_bank.sv \
+		> $(FORMAL_DIR)/src/egs_bank_mutant.sv
+	@awk '/^=+ /{ rule++; next } rule == 2 && NF >= 5' $(FORMAL_TABLE) > $(FORMAL_DIR)/expected.txt
+	@[ -s $(FORMAL_DIR)/expected.txt ] || { echo "formal_mutants: FAIL, no results table in $(FORMAL_TABLE)"; exit 1; }
+	@start=$$(date +%s); failed=0; checked=0; \
+	while read -r mutant bank role depth expected; do \
+		run=$(FORMAL_DIR)/m$$mutant; begin=$$(date +%s); \
+		sby -f -d $$run $(FORMAL_SBY) m$$mutant > $(FORMAL_DIR)/m$$mutant.sby.log 2>&1; \
+		step=$$(sed -n 's/.*failed assertion .* step \([0-9]*\)$$/\1/p' $(FORMAL_DIR)/m$$mutant.sby.log | head -n 1); \
+		if [ -n "$$step" ]; then \
+			result="difference at step $$step"; \
+		elif [ ! -s $$run/model/design_aiger.aig ]; then \
+			result="no model, see $(FORMAL_DIR)/m$$mutant.sby.log"; \
+		else \
+			$(FORMAL_ABC) -c "read_aiger $$run/model/design_aiger.aig; fold; strash; frames -F $$depth -i; fraig; iprove; write_cex -n $$run/cex.txt" \
+				> $$run/abc.log 2>&1; \
+			if grep -q '^UNSATISFIABLE' $$run/abc.log; then \
+				result="no difference"; \
+			elif grep -q '^SATISFIABLE' $$run/abc.log; then \
+				result="difference at step $$(sed -n 's/^# FALSIFYING OUTPUTS: po[0-9]*_\([0-9]*\).*/\1/p' $$run/cex.txt | sed 's/^0*\([0-9]\)/\1/')"; \
+			else \
+				result="no answer, see $$run/abc.log"; \
+			fi; \
+		fi; \
+		checked=$$((checked + 1)); \
+		if [ "$$result" = "$$expected" ]; then verdict=as; else verdict=NOT; failed=$$((failed + 1)); fi; \
+		echo "mutant $$mutant (bank $$bank, $$role) to depth $$depth: $$result, $$verdict recorded ($$(( $$(date +%s) - begin )) s)"; \
+	done < $(FORMAL_DIR)/expected.txt; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$failed -ne 0 ]; then echo "formal_mutants: FAIL, $$failed of $$checked results differ from $(FORMAL_TABLE) ($$seconds s)"; exit 1; fi; \
+	echo "formal_mutants: PASS, $$checked results as recorded in $(FORMAL_TABLE) ($$seconds s)"

@@ -262,12 +262,12 @@ Findings on release 1.1
      - Covered by
    * - F6
      - The model answers a write to a read-only counter with ``apb_pslverr``, where the RTL and the interface specification end it without one, and no run writes those registers.
-     - The model is corrected, and a bench run writes every read-only register.
-     - ``ro_writes``, which fails on the old model (tests/cases/bench_bad)
+     - The model ends such a write without ``apb_pslverr`` and changes nothing. The bench writes every read-only register with the complement of its content and reads it back, at the end of ``calendar`` and in the run ``ro_writes``.
+     - ``calendar`` and ``ro_writes`` fail on the old model (tests/cases/bench_bad); the release 1.1 patches add ``IDLE_FILLS`` to both lists
    * - F7
      - Mutants 17, 21 and 24 survive because no run reaches them.
-     - A directed run for 24, and a formal check of the bank with and without 17 and 21 under the inputs that the specification allows.
-     - The bench, ``make formal_mutants`` and the testbench notes
+     - A directed case makes three dirty entries of bank 4 whose age order closes on itself, entry 6 among them, at the end of ``hot_bank`` and in the run ``age_order``. A formal check of the bank with and without 17 and 21, under the specification's input rules, finds no difference for 17 to 14 steps (bounded, so 17 stays argued) and a difference for 21 at step 12, which moves only the edge at which an enqueue is taken, which the interface leaves free.
+     - The mutation check (27 of 30, 24 caught by ``hot_bank``), a bank-4 copy of mutant 24 that fails ``hot_bank`` and ``age_order`` (tests/cases/bench_bad), ``make formal_mutants`` (seen to fail on a wrong recorded step), the testbench notes
    * - F8
      - The README had grown to 300 lines of release history.
      - The README is short, and the release notes hold the history.

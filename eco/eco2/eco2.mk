@@ -19,11 +19,15 @@ eco2_start: $(ECO2_START_DEF)
 	fi; \
 	echo "eco2_start: PASS, $(ECO2_START_DEF) is the routed layout of release 1.1 ($$expected)"
 
-# The start check on a copy of the start with one wire moved by a database unit.
+# The start check on a copy of the start with one M3 wire moved by a
+# database unit, which must differ from the start.
 eco2_start_bad: $(ECO2_START_DEF)
 	@mkdir -p $(ECO2_DIR)/start_bad
-	sed '0,/^      NEW M3 ( \([0-9]*\)0 /s//      NEW M3 ( \11 /' \
+	awk 'moved == 0 && $$1 == "NEW" && $$2 == "M3" && $$3 == "(" { $$4 = $$4 + 1; $$0 = "      " $$0; moved = 1 } { print }' \
 		$(ECO2_START_DEF) > $(ECO2_DIR)/start_bad/$(DESIGN_TOP).def
+	@if cmp -s $(ECO2_START_DEF) $(ECO2_DIR)/start_bad/$(DESIGN_TOP).def; then \
+		echo "eco2_start_bad: FAIL, the copy of the start is not changed"; exit 1; \
+	fi
 	@if $(MAKE) --no-print-directory eco2_start ECO2_START_DEF=$(ECO2_DIR)/start_bad/$(DESIGN_TOP).def; then \
 		echo "eco2_start_bad: FAIL, the check passed a changed start"; exit 1; \
 	fi; \

@@ -239,4 +239,23 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 20,970 (30 more than r19)
      - r21_release_1_1
-
+   * - r22 clock spacing of release 1.1: measure, load and coupling, four repairs
+     - 9a59028 to a9a73a6 (layout of release 1.1 with ECO 2)
+     - ECO 2 to finish, clock report; trial sign-off of nerja_egs_eco2 (SIGNOFF PASS)
+     - +41.1 (flow), +45.9 (sign-off)
+     - 0
+     - +6.9 (flow), +6.8 (sign-off)
+     - 0
+     - 0 router violations
+     - 20,970 (no cell changed)
+     - r22_clock_spacing
+   * - r23 general ECO round, one buffer on release 1.2
+     - 457ad42 to 2c85864
+     - ECO round (eco, eco_wires, eco_route)
+     - +41.1
+     - 0
+     - +6.9
+     - 0
+     - 0 router violations
+     - 20,970 and one BUFx2
+     - r23_eco_round

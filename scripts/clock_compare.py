@@ -29,6 +29,24 @@ def read_arrivals(path):
     return sinks, tree
 
 
+def net_caps(path):
+    """Net name -> total capacitance in fF, from a SPEF in pF."""
+    names = {}
+    caps = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                words = line.split()
+                caps[names.get(words[1], words[1]).replace("\\", "")] = float(words[2]) * 1000
+            elif not caps and line.startswith("*") and line[1:2].isdigit():
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1]
+    if not caps:
+        raise ValueError(f"{path}: no *D_NET")
+    return caps
+
+
 def leaf_net(path):
     return path[0].split(":")[1] if path and ":" in path[0] else ""
 
@@ -57,6 +75,7 @@ def main():
     parser.add_argument("--eco1", required=True, help="arrivals of release 1.1")
     parser.add_argument("--eco2", help="arrivals of the repaired layout")
     parser.add_argument("--clock-set", required=True, help="names of the clock-set nets")
+    parser.add_argument("--spef", nargs="+", help="the clock report's SPEF of each layout, in the same order")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("--latest", type=int, default=5)
     parser.add_argument("--out", required=True)
@@ -90,6 +109,25 @@ def main():
         lines.append(f"release {name}: {len(values)} registers, earliest {min(values):.1f} ps, latest {max(values):.1f} ps, "
                      f"skew {skew(values):.1f} ps; off the loaded leaves {len(off)}, skew {skew(off):.1f} ps")
 
+    # CLOCK-SET CAPACITANCE
+    if args.spef:
+        if len(args.spef) != len(layouts):
+            print("clock_compare: one SPEF for each layout", file=sys.stderr)
+            return 2
+        try:
+            caps = [net_caps(path) for path in args.spef]
+        except (OSError, ValueError) as error:
+            print(f"clock_compare: {error}", file=sys.stderr)
+            return 2
+        lines.append("clock-set capacitance (fF): " + " ".join(f"release {name}" for name, _ in layouts))
+        for net in sorted(clock_set):
+            values = [cap.get(net) for cap in caps]
+            if None in values:
+                lines.append(f"  {net}: not in every SPEF")
+                continue
+            changes = " ".join(f"{100 * (value - values[0]) / values[0]:+.1f}%" if values[0] else "-" for value in values[1:])
+            lines.append(f"  {net:<24} " + " ".join(f"{value:7.2f}" for value in values) + f"  {changes}")
+
     # AGAINST RELEASE 1.0
     for name, (sinks, _) in layouts[1:]:
         deltas = []
@@ -104,6 +142,27 @@ def main():
                      f"mean {sum(delta for delta, _ in deltas) / len(deltas):+.2f} ps")
         for delta, pin in deltas[-3:][::-1]:
             lines.append(f"  latest change {delta:+.2f} ps {pin}")
+
+    # MEAN CHANGE BY STAGE
+    # Over the registers off the loaded leaves: the root buffer's input (the
+    # port net), the clock-set stages, the other trunks and the leaf.
+    for name, (sinks, tree) in layouts[1:]:
+        totals = {"port": 0.0, "clock set": 0.0, "other trunks": 0.0, "leaf": 0.0}
+        count = 0
+        for pin, (arrival, path) in sinks.items():
+            if pin not in base_sinks or leaf_net(path) in loaded:
+                continue
+            old_stages = {net: (cell, wire) for net, _, cell, wire in stages(pin, *base_sinks[pin], base_tree)}
+            totals["port"] += tree[path[-2]] - base_tree[path[-2]]
+            for index, (net, _, cell, wire) in enumerate(stages(pin, arrival, path, tree)):
+                if net not in old_stages:
+                    continue
+                change = cell + wire - sum(old_stages[net])
+                key = "clock set" if net in clock_set else ("leaf" if index == 0 else "other trunks")
+                totals[key] += change
+            count += 1
+        lines.append(f"release {name}, mean change of the {count} registers off the loaded leaves by stage: "
+                     + ", ".join(f"{key} {value / count:+.2f} ps" for key, value in totals.items()))
 
     # LATEST REGISTERS OF RELEASE 1.1
     eco1_sinks, eco1_tree = layouts[1][1]

@@ -150,4 +150,5 @@ eco2_layout_check: $(ECO2_LAYOUT)/$(DESIGN_TOP).def
 eco2_clock_compare:
 	python3 scripts/clock_compare.py --base $(CHECKS_DIR)/clock/arrivals.txt \
 		--eco1 $(ECO1_CHECKS)/clock/arrivals.txt --eco2 $(ECO2_CHECKS)/clock/arrivals.txt \
-		--clock-set $(ECO2_MEASURE_DIR)/clock_set/clock_set.txt --out $(ECO2_CHECKS)/clock/compare.txt
+		--clock-set $(ECO2_MEASURE_DIR)/clock_set/clock_set.txt --out $(ECO2_CHECKS)/clock/compare.txt \
+		--spef $(CHECKS_DIR)/clock/extracted.spef $(ECO1_CHECKS)/clock/extracted.spef $(ECO2_CHECKS)/clock/extracted.spef

@@ -175,3 +175,25 @@ proc write_names {path names} {
   puts $channel [join [lsort $names] \n]
   close $channel
 }
+
+# SPLICE
+# The new wires of the copy replace those of their nets in the start DEF, and
+# every other line stays as it was. The layout is then read whole and checked
+# by the router and the antenna checker.
+proc splice_held {stage start_def routed_def rerouted_file} {
+  set spliced_def [file join $stage spliced.def]
+  exec python3 $::hold_script splice --def $start_def --routed $routed_def --touched $rerouted_file \
+    --out $spliced_def >@ stdout
+  read_libraries
+  read_physical
+  read_def $spliced_def
+  read_constraints
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  detailed_route -check_only -output_drc [file join $stage drc.rpt] \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] end]
+  check_antennas -report_file [file join $stage antenna.rpt]
+}

@@ -6,7 +6,7 @@ ECO2_STAGES := eco2_wires eco2_route eco2_finish
 eco2_inputs = $(LAYOUT_FLOW)/$(1).tcl tools/layout_eco2.mk scripts/def_hold.py
 layout_inputs.eco2_wires := $(LAYOUT_DIR)/eco1_finish/$(DESIGN_TOP).odb $(LAYOUT_DIR)/eco2_measure/found_nets.txt \
 	$(LAYOUT_FLOW)/held_route.tcl $(call eco2_inputs,eco2_wires)
-layout_inputs.eco2_route := $(LAYOUT_DIR)/eco2_wires/$(DESIGN_TOP).odb $(call eco2_inputs,eco2_route)
+layout_inputs.eco2_route := $(LAYOUT_DIR)/eco2_wires/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/held_route.tcl $(call eco2_inputs,eco2_route)
 layout_inputs.eco2_finish := $(LAYOUT_DIR)/eco2_route/$(DESIGN_TOP).odb $(call eco2_inputs,eco2_finish)
 $(foreach stage,$(ECO2_STAGES),$(eval layout_script.$(stage) := $(stage).tcl))
 
@@ -64,7 +64,8 @@ layout_inputs.eco := $(LAYOUT_DIR)/$(ECO_FROM)/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/
 	$(ECO_ROUND) tools/layout_eco2.mk
 layout_inputs.eco_wires := $(LAYOUT_DIR)/eco/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/eco_wires.tcl $(LAYOUT_FLOW)/held_route.tcl \
 	scripts/def_hold.py
-layout_inputs.eco_route := $(LAYOUT_DIR)/eco_wires/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/eco_route.tcl scripts/def_hold.py
+layout_inputs.eco_route := $(LAYOUT_DIR)/eco_wires/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/eco_route.tcl $(LAYOUT_FLOW)/held_route.tcl \
+	scripts/def_hold.py
 layout_script.eco_wires := eco_wires.tcl
 layout_script.eco_route := eco_route.tcl
 

@@ -210,20 +210,22 @@ level balances its own clock tree against the mean.
      - ``clk``, 12,377 sinks: min, mean, max (ps)
      - ``pclk``, 91 sinks: min, mean, max (ps)
    * - SS 0.63 V 100 C
-     - 241.8, 262.5, 282.5
-     - 70.6, 81.3, 84.0
+     - 240.6, 260.8, 279.8
+     - 70.5, 81.3, 84.0
    * - TT 0.70 V 25 C
-     - 177.8, 193.4, 207.7
+     - 177.1, 192.2, 206.1
      - 52.4, 60.3, 62.6
    * - FF 0.77 V 0 C
-     - 141.6, 154.2, 164.7
+     - 140.0, 153.3, 163.4
      - 42.2, 48.4, 50.5
 
-These are the layout of release 1.1 (run r21), which a clean checkout
+These are the layout of release 1.2 (run r24), which a clean checkout
 rebuilds to the same DEF. Release 1.0 had 12,343 ``clk`` sinks with a mean
-of 261.1, 192.5 and 153.5 ps. In release 1.1 the latest sink is 5.3 ps later
-at SS, 3.8 ps at TT and 2.9 ps at FF, because the leaves that took the 34 new
-flops are slower and the trunks carry the coupling of the new wires.
+of 261.1, 192.5 and 153.5 ps at SS, TT and FF, and release 1.1 a mean of
+262.5, 193.4 and 154.2 ps with its latest sink at 282.5 ps at SS, because the
+leaves that took the 34 new flops are slower and the trunks carried the
+coupling of the new wires. Release 1.2 gave the trunks their spacing back, so
+its latest sink at SS is 2.7 ps earlier than in release 1.1.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -259,3 +259,13 @@ the RTL and flow that the run used.
      - 0 router violations
      - 20,970 and one BUFx2
      - r23_eco_round
+   * - r24 release 1.2, make release from a clean clone, SIGNOFF PASS at three levels
+     - 96a6f3f (RTL 9dda58e with eco/eco1/rtl.patch, layout of release 1.1 with ECO 2)
+     - sign-off with --release of nerja_egs, nerja_egs_eco1 and nerja_egs_eco2, and every check beside them
+     - +45.9
+     - 0
+     - +6.8
+     -
+     - 0 beyond stock rules
+     - 20,970 (no cell changed)
+     - r24_release_1_2

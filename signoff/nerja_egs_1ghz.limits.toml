@@ -1,0 +1,71 @@
+kind = "block"
+kit = "asap7"
+cells = 96000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = "map_*"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "enq_*"
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power.macro_mw]
+fakeram_256x64 = 2.12
+fakeram7_256x32 = 1.18
+fakeregfile_128x64 = 1.42
+
+[[goal]]
+figure = "bench_cycles_per_kplacement"
+max = 2000
+
+[[goal]]
+figure = "bench_request_grant_cycles"
+max = 13
+
+[[goal]]
+figure = "bench_bank_round_trip_cycles"
+max = 9
+
+[[goal]]
+figure = "placements_per_us"
+value = "1000000.0 / (period_ns * bench_cycles_per_kplacement)"
+min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 50266

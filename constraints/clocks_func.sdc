@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 1176.5 [get_ports clk]
+# The period is the grade's.
+create_clock -name clk -period $grade_clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

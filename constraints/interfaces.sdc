@@ -6,6 +6,7 @@ if {![info exists ::ideal_port_drivers]} {
 }
 set_load 4 [all_outputs]
 
+# The budgets are the grade's (grade_*.sdc, sourced by the mode's file).
 # Budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -14,25 +15,25 @@ set apb_outside [at_mean_arrival pclk]
 # MAP INTERFACE
 set map_inputs [get_ports {map_req_valid map_req_data* map_grant_ready}]
 set map_outputs [get_ports {map_req_ready map_grant_valid map_grant_data*}]
-set_input_delay {*}$outside -max 420 $map_inputs
+set_input_delay {*}$outside -max $grade_map_budget $map_inputs
 set_input_delay {*}$outside -min 0 $map_inputs
-set_output_delay {*}$outside -max 420 $map_outputs
+set_output_delay {*}$outside -max $grade_map_budget $map_outputs
 set_output_delay {*}$outside -min 0 $map_outputs
 
 # ENQUEUE INTERFACE
 set enq_inputs [get_ports {enq_valid enq_data*}]
 set enq_outputs [get_ports enq_ready]
-set_input_delay {*}$outside -max 590 $enq_inputs
+set_input_delay {*}$outside -max $grade_enq_budget $enq_inputs
 set_input_delay {*}$outside -min 0 $enq_inputs
-set_output_delay {*}$outside -max 590 $enq_outputs
+set_output_delay {*}$outside -max $grade_enq_budget $enq_outputs
 set_output_delay {*}$outside -min 0 $enq_outputs
 
 # APB INTERFACE
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_input_delay {*}$apb_outside -max 4500 $apb_inputs
+set_input_delay {*}$apb_outside -max $grade_apb_budget $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
-set_output_delay {*}$apb_outside -max 4500 $apb_outputs
+set_output_delay {*}$apb_outside -max $grade_apb_budget $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SCAN INTERFACE

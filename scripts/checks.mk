@@ -106,3 +106,39 @@ ir_budget: $(IR_BUDGET_DIR)/estimate.tsv $(IR_BUDGET_DIR)/workload_SS.tsv $(POWE
 	@$(call ir_budget_step,report); status=$$?; \
 	if [ -f $(IR_BUDGET_DIR)/ir_budget.txt ]; then cat $(IR_BUDGET_DIR)/ir_budget.txt; fi; \
 	grep -h -e "^Error" -e "ir budget" $(IR_BUDGET_DIR)/report.log; exit $$status
+
+# CONSTRAINT TEXT
+# Each mode's constraints as OpenSTA reads them, written back as text and
+# compared with the sums of constraints/released.sha256, so that the files of
+# the released levels state what they stated in release 1.2. SDC_TEXT_PREFIX
+# names other top files to compare with the same sums (the 1 GHz grade's must
+# differ).
+SDC_TEXT_DIR ?= $(CHECKS_DIR)/sdc_text
+SDC_TEXT_PREFIX ?= constraints/nerja_egs
+SDC_TEXT_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN_TOP).v
+
+.PHONY: sdc_text sdc_text_bad
+
+sdc_text: $(SDC_TEXT_NETLIST)
+	@mkdir -p $(SDC_TEXT_DIR)
+	@grep -v '^#' constraints/released.sha256 > $(SDC_TEXT_DIR)/sums
+	@failed=0; \
+	while read -r sum mode file; do \
+		sdc=$(SDC_TEXT_PREFIX)_$$mode.sdc; text=$(SDC_TEXT_DIR)/$$mode.sdc; rm -f $$text; \
+		if ! env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(SDC_TEXT_NETLIST)) DESIGN_TOP=$(DESIGN_TOP) \
+			SDC_FILE=$(abspath $$sdc) SDC_TEXT=$(abspath $$text) \
+			openroad -no_splash -exit scripts/sdc_text.tcl > $(SDC_TEXT_DIR)/$$mode.log 2>&1 || [ ! -s $$text ]; then \
+			echo "sdc_text: FAIL, $$sdc was not read, see $(SDC_TEXT_DIR)/$$mode.log"; failed=1; continue; \
+		fi; \
+		found=$$(sha256sum $$text | cut -d ' ' -f 1); \
+		if [ "$$found" = "$$sum" ]; then echo "sdc_text: $$mode: $$sdc states what $$file stated in release 1.2"; \
+		else echo "sdc_text: $$mode: $$sdc differs from $$file of release 1.2 ($$found)"; failed=1; fi; \
+	done < $(SDC_TEXT_DIR)/sums; \
+	if [ $$failed -ne 0 ]; then echo "sdc_text: FAIL"; exit 1; fi; \
+	echo "sdc_text: PASS"
+
+# The check on the 1 GHz grade's files, which state another period, must fail.
+sdc_text_bad: $(SDC_TEXT_NETLIST)
+	@if $(MAKE) --no-print-directory sdc_text SDC_TEXT_PREFIX=constraints/nerja_egs_1ghz SDC_TEXT_DIR=$(CHECKS_DIR)/sdc_text_bad; then \
+		echo "sdc_text_bad: FAIL, the check passed the grade's constraints"; exit 1; fi; \
+	echo "sdc_text_bad: PASS, the check failed on the grade's constraints"

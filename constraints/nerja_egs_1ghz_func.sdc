@@ -1,0 +1,6 @@
+set constraints_dir [file dirname [info script]]
+source $constraints_dir/grade_1ghz.sdc
+source $constraints_dir/clocks_func.sdc
+source $constraints_dir/derates.sdc
+source $constraints_dir/interfaces.sdc
+source $constraints_dir/exceptions.sdc

@@ -39,7 +39,7 @@ layout_script.eco := eco.tcl
 layout_settings = NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) HOOK_DIR=$(abspath $(LAYOUT_HOOKS)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	FINISH_FROM=$(FINISH_FROM) ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))) \
-	$(foreach name,DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT,$(if $($(name)),$(name)=$($(name))))
+	$(foreach name,DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT FLOW_GRADE,$(if $($(name)),$(name)=$($(name))))
 
 define newline
 

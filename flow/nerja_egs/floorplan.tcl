@@ -67,7 +67,14 @@ set calendar_y [snap_down [expr {$core_notch_y - $calendar_height}] $macro_y_ste
 set group_state_y [snap_down [expr {$calendar_y - $group_state_height - $backing_gap}] $macro_y_step]
 place_macro_snapped [lindex $calendars 0] $calendar_west $calendar_y MY
 place_macro_snapped [lindex $calendars 1] $calendar_east $calendar_y R0
-place_macro_snapped $group_state $calendar_west $group_state_y MY
+# The 1 GHz grade's netlist filled the corner quadrant past the floorplan
+# check's share even with threshold swaps ahead of upsizing, so its group
+# state moves under the second copy, across the same channel.
+if {$flow_grade eq "1ghz"} {
+  place_macro_snapped $group_state $calendar_east $group_state_y R0
+} else {
+  place_macro_snapped $group_state $calendar_west $group_state_y MY
+}
 
 # ROWS, HALOS AND GAPS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -78,8 +85,13 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # keep a wider band clear in front of it.
 guard_pin_column [lindex $group_state 0] $corner_guard_reach
 set box [[lindex $group_state 0] getBBox]
-set pin_edge [um [$box xMax]]
-create_blockage -region [list $pin_edge [um [$box yMin]] [expr {$pin_edge + $group_state_pin_keepout}] [um [$box yMax]]]
+if {[string match *Y* [[lindex $group_state 0] getOrient]]} {
+  set pin_edge [um [$box xMax]]
+  create_blockage -region [list $pin_edge [um [$box yMin]] [expr {$pin_edge + $group_state_pin_keepout}] [um [$box yMax]]]
+} else {
+  set pin_edge [um [$box xMin]]
+  create_blockage -region [list [expr {$pin_edge - $group_state_pin_keepout}] [um [$box yMin]] $pin_edge [um [$box yMax]]]
+}
 block_narrow_gaps
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $edge_keepout

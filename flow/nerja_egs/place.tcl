@@ -18,6 +18,11 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+# The 1 GHz grade's corner quadrant has little room left, so threshold swaps,
+# which keep each cell's footprint, go before any upsizing or buffering.
+if {$flow_grade eq "1ghz"} {
+  repair_timing -setup -setup_margin 0 -sequence vt_swap
+}
 repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement

@@ -13,6 +13,14 @@ set hook_dir [env_or HOOK_DIR ""]
 set threads [env_or THREADS 8]
 set_thread_count $threads
 
+# GRADE
+# FLOW_GRADE=1ghz builds the 1 GHz grade of the same block. Its settings
+# follow those of the stage they belong to.
+set flow_grade [env_or FLOW_GRADE 850]
+if {$flow_grade ni {850 1ghz}} {
+  error "FLOW_GRADE must be 850 or 1ghz, not $flow_grade"
+}
+
 # LIBRARIES
 set flavours [netlist_flavours $netlist]
 set corners {slow SS fast FF}
@@ -24,6 +32,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 set tap_master TAPCELL_ASAP7_75t_[lindex $flavours 0]
 set port_buffer BUFx2_ASAP7_75t_[lindex $flavours 0]
 set macro_power {fakeram_256x64 1.8e-3 fakeram7_256x32 1.0e-3 fakeregfile_128x64 1.2e-3}
+# The SRAM powers are the hand-off sheet's at 850 MHz, scaled by 1000/850
+# and rounded up for the 1 GHz grade.
+if {$flow_grade eq "1ghz"} {
+  set macro_power {fakeram_256x64 2.12e-3 fakeram7_256x32 1.18e-3 fakeregfile_128x64 1.42e-3}
+}
 set supply_voltage 0.7
 set m8_resistance 8.4e-3   ;# ohm per square, from the extraction rules
 set m9_resistance 8.9e-3

@@ -51,6 +51,27 @@ clock_report: $(ROUTED_DEF) $(ROUTED_NETLIST)
 	grep -h -e "^Error" -e "^clock report" $(CLOCK_REPORT_DIR)/clock_report.log; \
 	exit $$status
 
+# CLOCK INSERTION
+# The mean clk insertion at SS, TT and FF, each corner in a session of its
+# own and with ideal port drivers as in the hand-off views. The clock report's
+# extraction reads about 7 ps under the views' on the same layout, so a grade
+# is compared with the clock report of its reference layout, not with that
+# layout's views. Without CLOCK_INSERTION_REFERENCE the figures are only listed.
+CLOCK_INSERTION_REFERENCE ?=
+CLOCK_INSERTION_BOUND_PS ?= 10
+
+.PHONY: clock_insertion
+
+clock_insertion: $(ROUTED_DEF) $(ROUTED_NETLIST)
+	@for corner in SS TT FF; do \
+		mkdir -p $(CLOCK_REPORT_DIR)/$$corner; rm -f $(CLOCK_REPORT_DIR)/$$corner/insertion.txt; \
+		env $(routed_check_settings) REPORT_DIR=$(abspath $(CLOCK_REPORT_DIR))/$$corner CLOCK_CORNER=$$corner CLOCK_IDEAL_DRIVERS=1 \
+			openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
+			> $(CLOCK_REPORT_DIR)/$$corner/clock_report.log 2>&1 & \
+	done; wait
+	python3 scripts/clock_insertion.py $(CLOCK_REPORT_DIR) \
+		$(if $(CLOCK_INSERTION_REFERENCE),--reference $(CLOCK_INSERTION_REFERENCE)) --bound $(CLOCK_INSERTION_BOUND_PS)
+
 # PIN ORDER
 # The port tables of the interface specification, from the routed DEF. The
 # abstract of the hand-off views is held to the same DEF.
@@ -76,14 +97,20 @@ doc/layout.png: $(ROUTED_DEF) scripts/placement_image.py
 	$(PYTHON_EXE) scripts/placement_image.py --def $< $(addprefix --lef ,$(picture_lefs)) --out $@ --pixels 480
 
 # IR BUDGET
+# IR_MACRO_POWER gives other SRAM powers (master and watts, in pairs), and
+# IR_VDD_SHARE_PCT and IR_VSS_SHARE_PCT hold each rail to a share of the limit.
 # The flow's drop estimate beside the workload's, from the power table that
 # sign-off writes, the workload with its cells at twice their power, and the
 # workload's activity, also from sign-off, on the slow corner's cells.
 IR_BUDGET_DIR ?= $(CHECKS_DIR)/ir_budget
 POWER_TABLE ?= build/signoff/nerja_egs/power/instances.tsv
 WORKLOAD_ACTIVITY ?= build/signoff/nerja_egs/activity/activity.tcl
+IR_MACRO_POWER ?=
+IR_VDD_SHARE_PCT ?=
+IR_VSS_SHARE_PCT ?=
 ir_budget_step = env $(routed_check_settings) POWER_TABLE=$(abspath $(POWER_TABLE)) REPORT_DIR=$(abspath $(IR_BUDGET_DIR)) \
-	WORKLOAD_ACTIVITY=$(abspath $(WORKLOAD_ACTIVITY)) $(2) \
+	WORKLOAD_ACTIVITY=$(abspath $(WORKLOAD_ACTIVITY)) MACRO_POWER="$(IR_MACRO_POWER)" \
+	IR_VDD_SHARE_PCT=$(IR_VDD_SHARE_PCT) IR_VSS_SHARE_PCT=$(IR_VSS_SHARE_PCT) $(2) \
 	STEP=$(1) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/ir_budget.tcl > $(IR_BUDGET_DIR)/$(1).log 2>&1
 ir_budget_run = $(call ir_budget_step,$(1),$(2)) || { grep -h -e "^Error" -e "ir budget" $(IR_BUDGET_DIR)/$(1).log; exit 1; }
 

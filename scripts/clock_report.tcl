@@ -5,6 +5,10 @@ set netlist_file $::env(ROUTED_NETLIST)
 set sdc_file $::env(SDC_FILE)
 set out_dir $::env(REPORT_DIR)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set corner [expr {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne "" ? $::env(CLOCK_CORNER) : "SS"}]
+if {$corner ni {SS TT FF}} {
+  error "CLOCK_CORNER must be SS, TT or FF, not $corner"
+}
 set_thread_count $threads
 file mkdir $out_dir
 
@@ -29,7 +33,7 @@ if {![llength $flavours]} {
 foreach flavour $flavours {
   set vt [dict get {_ASAP7_75t_R RVT _ASAP7_75t_L LVT _ASAP7_75t_SL SLVT} $flavour]
   foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${release}.lib*] 0]
+    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*] 0]
   }
 }
 foreach macro $macro_masters {
@@ -45,7 +49,12 @@ write_spef [file join $out_dir extracted.spef]
 read_spef [file join $out_dir extracted.spef]
 
 # CONSTRAINTS
+# The hand-off views give insertion with ideal port drivers, since the top
+# level drives clk with its own tree; CLOCK_IDEAL_DRIVERS=1 measures it so.
 set ::clock_tree_built 1
+if {[info exists ::env(CLOCK_IDEAL_DRIVERS)] && $::env(CLOCK_IDEAL_DRIVERS) eq "1"} {
+  set ::ideal_port_drivers 1
+}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
@@ -193,8 +202,23 @@ dict for {pin arrival} $tree_arrivals {
 }
 close $channel
 
+# INSERTION
+# Mean late arrival at the rising-edge register clock pins, as the hand-off
+# views give it to the top level for balancing.
+set channel [open $out_dir/insertion.txt w]
+foreach clock [all_clocks] {
+  set arrivals [lmap pin [all_registers -rise_clock [get_name $clock] -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+  }]
+  if {[llength $arrivals]} {
+    puts $channel [format "%s %s %d %.1f" $corner [get_name $clock] [llength $arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
+close $channel
+
 # REPORT
-set text [join [concat $lines [list ""] $details] \n]
+set text [join [concat $lines [list "" "corner $corner"] $details] \n]
 puts $text
 set channel [open $out_dir/clock_report.txt w]
 puts $channel $text

@@ -10,7 +10,18 @@ file mkdir $out_dir
 set supply_voltage 0.7
 set slow_supply_voltage 0.63
 set drop_limit_pct 3.0
+# A grade may be held to a smaller share of each rail's limit, so that the
+# top level keeps what an earlier release left it.
+set rail_share_pct [dict create VDD $drop_limit_pct VSS $drop_limit_pct]
+foreach rail {VDD VSS} {
+  if {[info exists ::env(IR_${rail}_SHARE_PCT)] && $::env(IR_${rail}_SHARE_PCT) ne ""} {
+    dict set rail_share_pct $rail $::env(IR_${rail}_SHARE_PCT)
+  }
+}
 set macro_power {fakeram_256x64 1.8e-3 fakeram7_256x32 1.0e-3 fakeregfile_128x64 1.2e-3}
+if {[info exists ::env(MACRO_POWER)] && $::env(MACRO_POWER) ne ""} {
+  set macro_power $::env(MACRO_POWER)
+}
 
 # LAYOUT
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -192,12 +203,19 @@ if {$step eq "report"} {
   foreach row $rows {
     lassign $row name corner volts cells macros vdd vss description
     set verdict ""
-    if {$name ne "estimate" && max($vdd, $vss) > $drop_limit_pct} {
-      set verdict "FAIL over $drop_limit_pct%, "
-      incr failures
+    if {$name ne "estimate"} {
+      foreach rail {VDD VSS} drop [list $vdd $vss] {
+        set bound [dict get $rail_share_pct $rail]
+        if {$drop > $bound} {
+          append verdict "FAIL $rail over $bound%, "
+          incr failures
+        }
+      }
     }
     puts $channel [format "%-10s %-6s %8s %9s %10s %7s %7s  %s%s" $name $corner $volts $cells $macros $vdd $vss $verdict $description]
   }
+  puts $channel [format "bounds: VDD %s%%, VSS %s%% (the limit is %s%% a rail); macros %s" \
+    [dict get $rail_share_pct VDD] [dict get $rail_share_pct VSS] $drop_limit_pct $macro_power]
   close $channel
   puts [string trimright [read [set channel [open [file join $out_dir ir_budget.txt]]]]]
   close $channel

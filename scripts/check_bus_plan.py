@@ -626,7 +626,12 @@ def main():
     parser.add_argument("--doc", required=True, help="the bus plan document")
     parser.add_argument("--write", action="store_true", help="rewrite the document's tables from the measurement")
     parser.add_argument("--run", help="commit named in the written tables; default the checked-out one")
+    parser.add_argument("--grade", help="the grade whose tables these are, when the document holds more than one "
+                        "set (its blocks' marks end in the grade's name in parentheses)")
     args = parser.parse_args()
+    if args.grade:
+        for block, marks in list(BLOCKS.items()):
+            BLOCKS[block] = tuple("%s (%s)" % (mark, args.grade) for mark in marks)
 
     report = Report()
     try:

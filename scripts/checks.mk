@@ -27,14 +27,19 @@ $(BUS_PLAN_DIR)/bus_plan.csv: $(ROUTED_DEF) $(ROUTED_NETLIST) $(BUS_PLAN) $(wild
 		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/bus_plan.tcl > $(@D)/bus_plan.log 2>&1 \
 		|| { grep -e FAIL -e Error $(@D)/bus_plan.log | head -20; rm -f $@; exit 1; }
 
+# BUS_PLAN_GRADE names the grade whose tables the document holds apart.
+BUS_PLAN_GRADE ?=
+bus_plan_grade = $(if $(BUS_PLAN_GRADE),--grade "$(BUS_PLAN_GRADE)")
+
 bus_plan: $(BUS_PLAN_DIR)/bus_plan.csv
-	python3 scripts/check_bus_plan.py --plan $(BUS_PLAN) --csv $< --doc $(BUS_PLAN_DOC)
+	python3 scripts/check_bus_plan.py --plan $(BUS_PLAN) --csv $< --doc $(BUS_PLAN_DOC) $(bus_plan_grade)
 
 # BUS_PLAN_RUN names the commit of the layout in the tables, by default the checked-out one.
 BUS_PLAN_RUN ?=
 
 bus_plan_doc: $(BUS_PLAN_DIR)/bus_plan.csv
-	python3 scripts/check_bus_plan.py --plan $(BUS_PLAN) --csv $< --doc $(BUS_PLAN_DOC) --write $(if $(BUS_PLAN_RUN),--run $(BUS_PLAN_RUN))
+	python3 scripts/check_bus_plan.py --plan $(BUS_PLAN) --csv $< --doc $(BUS_PLAN_DOC) $(bus_plan_grade) --write \
+		$(if $(BUS_PLAN_RUN),--run $(BUS_PLAN_RUN))
 
 # CLOCK SKEW
 # The report runs every time, so that a bound given on the command line is applied.

@@ -55,6 +55,14 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch \
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
   -offset [expr {$mesh_pitch / 4.0}]
 
+# The 1 GHz grade adds M8 straps halfway between the others, which doubles
+# the M8 feeds into the M7 straps, for its SRAMs' higher power. M8 carries no
+# signals, and the M9 straps and pins stay as they are.
+if {$flow_grade eq "1ghz"} {
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch \
+    -offset [expr {$mesh_pitch / 2.0}]
+}
+
 # Vias above M6 need a cut pitch, else the default arrays break the V6 and
 # V8 spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -10,7 +10,7 @@ file mkdir [stage_dir cts]
 # value is nearly three times that.
 set_wire_rc -clock -layer M5
 set detached [detach_macro_clocks $macro_clock_pins]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_leaf_sinks \
   -sink_clustering_max_diameter $clock_leaf_diameter
 attach_macro_clocks $detached

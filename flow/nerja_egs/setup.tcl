@@ -99,6 +99,14 @@ source [file join [file dirname [info script]] bus_plan.tcl]
 # CLOCKS
 set macro_clock_pins {clk rclk wclk}
 set clock_buffers [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ [lindex $flavours 0]}]
+set clock_root_buffer [lindex $clock_buffers end]
+# The 1 GHz grade's tree came out four levels deep above the leaves, against
+# two in release 1.2, and 29 ps later at SS. A BUFx24 at the root brings the
+# mean insertion back within 10 ps of release 1.2's at SS, TT and FF, which
+# the top level's tree is balanced against.
+if {$flow_grade eq "1ghz"} {
+  set clock_root_buffer BUFx24_ASAP7_75t_[lindex $flavours 0]
+}
 set clock_max_skew 25      ;# ps
 # Leaves of 64 sinks left 15 register clock pins at 73 ps of slew at the
 # typical corner, over the 60 ps that sign-off allows; smaller, tighter

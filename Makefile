@@ -35,10 +35,15 @@ test_eco1: eco1_src
 test_eco2: eco1_src
 	signoff run signoff/nerja_egs_eco2.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/test_eco2
 
+# The 1 GHz grade's sources and bench.
+test_1ghz: grade_src
+	signoff run signoff/nerja_egs_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/test_1ghz
+
 # The gate for every landing: sign-off of the sources, the flow through
 # placement, equivalence of the placed netlist, early sign-off of the placed
 # layout and the floorplan check. Every step runs; the last line counts them.
-CI_STEPS := test test_eco1 test_eco2 eco1_bench formal_mutants synth place equiv_placed early layout_check
+CI_STEPS := test test_eco1 test_eco2 test_1ghz eco1_bench formal_mutants synth place equiv_placed early layout_check \
+	grade_place grade_early grade_layout_check sdc_text sdc_text_bad
 
 ci:
 	@passed=0; failed=0; \
@@ -53,16 +58,18 @@ ci:
 # The whole sign-off: release 1.0 rebuilt to GDS, the command in full and the
 # checks beside it; then the ECO of release 1.1 from the checked start, and
 # the metal-only ECO of release 1.2 from its checked start, each with the same
-# for its level. Steps joined by a comma run one after the other, and such
-# lanes joined by a plus run side by side, never two whole sign-off runs at
-# once. Each step's output goes to build/steps and is printed when it ends;
-# the last line counts the steps.
+# for its level; and the 1 GHz grade of release 2.0 with its own flow and the
+# same checks, some held to release 1.2's figures. Steps joined by a comma run
+# one after the other, and such lanes joined by a plus run side by side, never
+# two whole sign-off runs at once. Each step's output goes to build/steps and
+# is printed when it ends; the last line counts the steps.
 SIGNOFF_STEPS := finish \
-	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0+formal_mutants \
-	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff \
+	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0+formal_mutants+sdc_text,sdc_text_bad,grade_finish,grade_views,grade_equiv \
+	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff_1.2 \
 	signoff_eco1_run+scan_check,xcheck,vt_check,bus_plan,clock_report,pin_order,ir_budget,layout_check \
 	signoff_eco2_run+eco1_scan_check+eco1_xcheck+eco1_vt_check+eco1_bus_plan+eco1_clock_report+eco1_pin_order+eco1_ir_budget+eco1_layout_check \
-	eco2_scan_check+eco2_vt_check+eco2_bus_plan+eco2_clock_report,eco2_clock_compare+eco2_pin_order+eco2_ir_budget+eco2_layout_check
+	signoff_1ghz_run+eco2_scan_check+eco2_vt_check+eco2_bus_plan+eco2_clock_report,eco2_clock_compare+eco2_pin_order+eco2_ir_budget+eco2_layout_check+eco2_clock_insertion \
+	grade_scan_check+grade_xcheck+grade_vt_check+grade_bus_plan+grade_clock_report,grade_clock_insertion+grade_pin_order+grade_ir_budget+grade_layout_check+handoff
 STEPS_DIR := build/steps
 
 signoff:
@@ -99,19 +106,27 @@ signoff_eco1_run:
 signoff_eco2_run:
 	signoff run signoff/nerja_egs_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_eco2
 
+signoff_1ghz_run:
+	signoff run signoff/nerja_egs_1ghz.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_1ghz
+
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # HAND-OFF
 # The views and the documents that the top level needs, in one folder.
-# HANDOFF_RELEASE=1.0 or 1.1 collects an earlier release from its own layout.
-HANDOFF_RELEASE ?= 1.2
+# HANDOFF_RELEASE=1.0, 1.1 or 1.2 collects an earlier release from its own
+# layout; release 2.0 is the 1 GHz grade, with the grade's constraints.
+HANDOFF_RELEASE ?= 2.0
 views_dir.1.0 := $(BUILD_DIR)/views
 views_dir.1.1 := $(BUILD_DIR)/views_eco1
 views_dir.1.2 := $(BUILD_DIR)/views_eco2
+views_dir.2.0 := $(GRADE_DIR)/views
 views_target.1.0 := views
 views_target.1.1 := eco1_views
 views_target.1.2 := eco2_views
+views_target.2.0 := grade_views
+mode_sdc = constraints/nerja_egs$(if $(filter 2.0,$(HANDOFF_RELEASE)),_1ghz)_$(1).sdc
+grade_sdc = constraints/grade_$(if $(filter 2.0,$(HANDOFF_RELEASE)),1ghz,850).sdc
 VIEWS_DIR = $(views_dir.$(HANDOFF_RELEASE))
 HANDOFF_DIR = $(BUILD_DIR)/handoff_$(HANDOFF_RELEASE)
 scope.slow := SS 0.63 V 100 C
@@ -126,9 +141,10 @@ handoff_files = \
 		--file $(VIEWS_DIR)/$(DESIGN_TOP).$(corner).spef "extracted parasitics" "$(scope.$(corner))" \
 		--file $(VIEWS_DIR)/$(DESIGN_TOP).$(corner).insertion.txt "clock insertion at the register and SRAM clock pins" "$(scope.$(corner))") \
 	--file $(VIEWS_DIR)/$(DESIGN_TOP).sdc "constraints as written after routing, propagated clocks" func \
-	--file constraints/nerja_egs_func.sdc "mode constraints, sourcing its clocks file, derates, interfaces and exceptions" func \
+	--file $(call mode_sdc,func) "mode constraints, sourcing the grade's file, its clocks file, derates, interfaces and exceptions" func \
+	--file $(grade_sdc) "the grade's clock period and port budgets" "func and shift" \
 	--file constraints/clocks_func.sdc "clocks, scan and test held low" func \
-	--file constraints/nerja_egs_shift.sdc "mode constraints, sourcing its clocks file, derates, interfaces and exceptions" shift \
+	--file $(call mode_sdc,shift) "mode constraints, sourcing the grade's file, its clocks file, derates, interfaces and exceptions" shift \
 	--file constraints/clocks_shift.sdc "shift clocks, scan and test held high" shift \
 	--file constraints/derates.sdc "derates" "func and shift" \
 	--file constraints/interfaces.sdc "port budgets, drivers and loads" "func and shift" \
@@ -137,13 +153,13 @@ handoff_files = \
 	--file doc/bus_plan.rst "bus plan" all \
 	--file doc/integration.rst "integration notes, physical integration" all
 
-.PHONY: handoff handoff_1.0 handoff_1.1 release
+.PHONY: handoff handoff_1.0 handoff_1.1 handoff_1.2 release signoff_1ghz_run test_1ghz
 
 handoff: $(views_target.$(HANDOFF_RELEASE))
 	@[ -n "$(VIEWS_DIR)" ] || { echo "handoff: no release $(HANDOFF_RELEASE)"; exit 1; }
 	python3 scripts/handoff.py --release $(HANDOFF_RELEASE) --out $(HANDOFF_DIR) $(handoff_files)
 
-handoff_1.0 handoff_1.1: handoff_%:
+handoff_1.0 handoff_1.1 handoff_1.2: handoff_%:
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=$*
 
 equiv_placed: $(BUILD_DIR)/place/$(DESIGN_TOP).odb

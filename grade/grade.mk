@@ -46,3 +46,56 @@ ifndef GRADE_SUBMAKE
 $(addprefix grade_,$(GRADE_STAGES)): grade_%: grade_src
 	$(grade_make) $*
 endif
+
+# EQUIVALENCE
+# The grade's routed netlist against the grade's sources.
+.PHONY: grade_equiv
+
+ifndef GRADE_SUBMAKE
+grade_equiv: grade_src
+	$(grade_make) equiv NETLIST=$(GRADE_DIR)/finish/$(DESIGN_TOP).v
+endif
+
+# CHECKS BESIDE SIGN-OFF
+# The release's checks on the grade's layout, in the grade's build folder.
+# The bench runs at the grade's period in the four-state check, the IR budget
+# takes the SRAM powers scaled to 1 GHz and keeps each rail to the share that
+# release 1.2 takes (H2), and the clock insertion is held to release 1.2's
+# at every corner (H4).
+GRADE_MACRO_POWER := fakeram_256x64 2.12e-3 fakeram7_256x32 1.18e-3 fakeregfile_128x64 1.42e-3
+GRADE_IR_VDD_SHARE_PCT := 1.96
+GRADE_IR_VSS_SHARE_PCT := 2.23
+GRADE_CHECKS := scan_check xcheck vt_check bus_plan clock_report clock_insertion pin_order ir_budget
+
+.PHONY: $(addprefix grade_,$(GRADE_CHECKS)) grade_bus_plan_doc
+
+ifndef GRADE_SUBMAKE
+grade_scan_check grade_vt_check grade_clock_report grade_pin_order: grade_%:
+	$(grade_make) $*
+
+grade_xcheck: grade_src
+	$(grade_make) xcheck XCHECK_LIST=$(GRADE_SRC)/nerja_egs_tb.f XCHECK_ARGS=+period_ns=1
+
+grade_bus_plan grade_bus_plan_doc: grade_%:
+	$(grade_make) $* BUS_PLAN_GRADE="1 GHz grade"
+
+grade_clock_insertion:
+	$(grade_make) clock_insertion CLOCK_INSERTION_REFERENCE=$(ECO2_CHECKS)/insertion \
+		CLOCK_REPORT_DIR=$(GRADE_DIR)/checks/insertion
+
+grade_ir_budget:
+	$(grade_make) ir_budget IR_MACRO_POWER="$(GRADE_MACRO_POWER)" \
+		IR_VDD_SHARE_PCT=$(GRADE_IR_VDD_SHARE_PCT) IR_VSS_SHARE_PCT=$(GRADE_IR_VSS_SHARE_PCT) \
+		POWER_TABLE=build/signoff/nerja_egs_1ghz/power/instances.tsv \
+		WORKLOAD_ACTIVITY=build/signoff/nerja_egs_1ghz/activity/activity.tcl
+endif
+
+# EARLY SIGN-OFF
+# The grade's placed layout through the command's early checks.
+.PHONY: grade_early
+
+ifndef GRADE_SUBMAKE
+grade_early: grade_place
+	signoff run signoff/nerja_egs_1ghz.toml --early $(GRADE_DIR)/place/$(DESIGN_TOP).def -j $(SIGNOFF_JOBS) \
+		--out build/signoff/early_1ghz
+endif

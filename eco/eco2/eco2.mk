@@ -111,7 +111,7 @@ ECO2_LAYOUT := $(BUILD_DIR)/eco2_finish
 eco2_layout = ROUTED_DEF=$(ECO2_LAYOUT)/$(DESIGN_TOP).def ROUTED_NETLIST=$(ECO2_LAYOUT)/$(DESIGN_TOP).v CHECKS_DIR=$(ECO2_CHECKS)
 
 .PHONY: eco2_wires_check eco2_scan_check eco2_vt_check eco2_bus_plan eco2_clock_report eco2_pin_order \
-	eco2_ir_budget eco2_layout_check eco2_clock_compare
+	eco2_ir_budget eco2_layout_check eco2_clock_compare eco2_clock_insertion
 
 # Every net whose wiring differs from release 1.1 must be one that the ECO
 # listed, and the supply wiring must be release 1.1's.
@@ -130,6 +130,10 @@ eco2_bus_plan:
 
 eco2_clock_report:
 	$(MAKE) --no-print-directory clock_report $(eco2_layout) CLOCK_REPORT_DIR=$(ECO2_CHECKS)/clock
+
+# The mean insertion of release 1.2 at each corner, the 1 GHz grade's reference.
+eco2_clock_insertion:
+	$(MAKE) --no-print-directory clock_insertion $(eco2_layout) CLOCK_REPORT_DIR=$(ECO2_CHECKS)/insertion
 
 eco2_pin_order:
 	$(MAKE) --no-print-directory pin_order $(eco2_layout) ABSTRACT_LEF=$(BUILD_DIR)/views_eco2/$(DESIGN_TOP).lef

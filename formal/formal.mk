@@ -48,3 +48,43 @@ formal_mutants:
 	seconds=$$(( $$(date +%s) - start )); \
 	if [ $$failed -ne 0 ]; then echo "formal_mutants: FAIL, $$failed of $$checked results differ from $(FORMAL_TABLE) ($$seconds s)"; exit 1; fi; \
 	echo "formal_mutants: PASS, $$checked results as recorded in $(FORMAL_TABLE) ($$seconds s)"
+
+# ENQUEUE CHECK OF THE 1 GHZ GRADE
+# The grade's egs_enq is proved by k-induction in the harness of
+# formal/enq_props.sv, and a copy with mutant 20 of the grade's mutation check
+# must give a counterexample. sby takes both copies from build/formal_enq.
+FORMAL_ENQ_DIR := build/formal_enq
+FORMAL_ENQ_SBY := formal/enq.sby
+
+.PHONY: formal_enq
+
+formal_enq: grade_src
+	@rm -rf $(FORMAL_ENQ_DIR)
+	@mkdir -p $(FORMAL_ENQ_DIR)/rtl $(FORMAL_ENQ_DIR)/mutant/rtl
+	@cp $(GRADE_SRC)/rtl/egs_enq.sv $(FORMAL_ENQ_DIR)/rtl/
+	@cp $(GRADE_SRC)/rtl/egs_enq.sv $(FORMAL_ENQ_DIR)/mutant/rtl/
+	@patch -s -p1 --no-backup-if-mismatch -d $(FORMAL_ENQ_DIR)/mutant < formal/enq_mutant20.patch \
+		|| { echo "formal_enq: FAIL, formal/enq_mutant20.patch does not apply to $(GRADE_SRC)/rtl/egs_enq.sv"; exit 1; }
+	@start=$$(date +%s); failed=""; \
+	begin=$$(date +%s); \
+	sby -f -d $(FORMAL_ENQ_DIR)/prove $(FORMAL_ENQ_SBY) prove > $(FORMAL_ENQ_DIR)/prove.log 2>&1; \
+	proof=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' $(FORMAL_ENQ_DIR)/prove.log | tail -n 1); \
+	proof=$${proof:-NO RESULT}; \
+	echo "proof on the grade's egs_enq: $$proof ($$(( $$(date +%s) - begin )) s)"; \
+	[ "$$proof" = PASS ] || failed="the proof ended $$proof, see $(FORMAL_ENQ_DIR)/prove.log"; \
+	begin=$$(date +%s); \
+	sby -f -d $(FORMAL_ENQ_DIR)/m20 $(FORMAL_ENQ_SBY) m20 > $(FORMAL_ENQ_DIR)/m20.log 2>&1; \
+	mutant=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' $(FORMAL_ENQ_DIR)/m20.log | tail -n 1); \
+	mutant=$${mutant:-NO RESULT}; \
+	where=$$(sed -n 's/.*failed assertion .* at \(enq_props\.sv:[0-9]*\)[^ ]* step \([0-9]*\)$$/\1 at step \2/p' $(FORMAL_ENQ_DIR)/m20.log | head -n 1); \
+	if [ "$$mutant" = FAIL ] && [ -s $(FORMAL_ENQ_DIR)/m20/engine_0/trace.vcd ]; then \
+		echo "mutant 20: counterexample, $$where ($$(( $$(date +%s) - begin )) s)"; \
+	else \
+		echo "mutant 20: $$mutant, no counterexample ($$(( $$(date +%s) - begin )) s)"; \
+		if [ "$$mutant" = PASS ]; then reason="the check passed the mutant"; \
+		else reason="mutant 20 ended $$mutant without a counterexample, see $(FORMAL_ENQ_DIR)/m20.log"; fi; \
+		failed="$${failed:+$$failed; }$$reason"; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ -n "$$failed" ]; then echo "formal_enq: FAIL, $$failed ($$seconds s)"; exit 1; fi; \
+	echo "formal_enq: PASS, proof on the grade's egs_enq and a counterexample for mutant 20 ($$seconds s)"

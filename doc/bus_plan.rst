@@ -186,3 +186,113 @@ commit adecb44.
    ================  ====  ================  ====  ======
 
 .. end generated bus plan
+
+The 1 GHz grade
+---------------
+
+Release 2.0 runs the same buses at 1,000 ps. We derived the plan again for
+that stage before its layout was built, from release 1.2's measured stages.
+
+- Each stage has about 895 ps at SS for logic and wire: 1,000 ps less 25 ps
+  of uncertainty and about 80 ps for the capturing flop's setup and the
+  launching flop's clock-to-output with 5% OCV.
+- Every stage of release 1.2 loses 176.5 ps at the shorter period. The
+  candidate stages into the stations keep 693 to 779 ps, and the verdict
+  stages keep at least 14 ps. The candidate stages from the stations into the
+  tournament, which also hold the tournament's first logic, fall to -23.9 ps
+  (bank 5) and -7.2 ps (bank 9). That stage is the one to close.
+- Moving a region towards the tournament trades slack of the stage in for
+  slack of the stage out. The north and corner regions already stand at the
+  mouths of their channels, next to the tournament's registers. The east
+  region lies east of the second calendar copy, which stands between it and
+  the tournament. West of that copy is the front end channel, in front of the
+  copy's pins, where a region would compete with the pin access. So no region
+  moves, and the grade's synthesis at 1,000 ps and its repairs close the stage.
+- A long run on M6 (11.9 ohm/um, 0.176 fF/um in the kit's wire model) driven
+  and received by BUFx4 (about 22 ps intrinsic delay, 1.3 kohm drive and
+  0.53 fF input at SS) has its least delay per length with a repeater every
+  sqrt(2 R C / (r c)), about 146 um, and on M5 (19.3 ohm/um) about 116 um.
+  The longest run from a station to the tournament in release 1.2 is 143 um,
+  so a run needs one repeater at most. The repairs place it by their slew
+  and capacitance limits, and we apply no spacing rule of our own.
+- The long runs stay on M5 to M7, below the supply mesh on M8, which the
+  grade makes denser, and above the macros.
+
+The grade's floorplan moves the group state under the second calendar copy
+(run r25). That is south of the east region and clear of it, so the regions
+keep their place. On the grade's routed layout every stage holds at 1,000 ps.
+The worst is bank 3's candidate stage into the tournament at +69.1 ps, and
+the longest run from a station to the tournament is 121 um. The tables below
+are ``make grade_bus_plan_doc`` of that layout, and ``make grade_bus_plan``
+holds the grade's layout to them.
+
+.. begin generated bus groups (1 GHz grade)
+
+This table is written by ``scripts/check_bus_plan.py --write`` from the plan
+that the floorplan and the routing hook apply.
+
+.. table:: Bus groups
+
+   ======  ============  =========  ==========  =========  ==========  ======
+   Group   Banks         West (um)  South (um)  East (um)  North (um)  Layers
+   ======  ============  =========  ==========  =========  ==========  ======
+   north   0, 1, 2, 3    78.0       119.0       98.0       129.0       M5-M7
+   corner  4, 5, 6, 7    66.0       90.0        86.0       100.0       M5-M7
+   east    8, 9, 10, 11  139.0      92.0        159.0      102.0       M5-M7
+   ======  ============  =========  ==========  =========  ==========  ======
+
+.. end generated bus groups (1 GHz grade)
+
+.. begin generated bus plan (1 GHz grade)
+
+These tables are written by ``scripts/check_bus_plan.py --write`` from the
+measurement that ``scripts/bus_plan.tcl`` made of the routed design at
+commit bac189b.
+
+.. table:: Candidate buses
+
+   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
+   Bank  Station                x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
+   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
+   0     ``u_cand_station_0``   80.9    126.5   north   yes     M5-M7    2101.5          M5 22.3, M6 57.2, M7 20.4  100.0        79.2                  64.5                        713.6          93.5
+   1     ``u_cand_station_1``   80.1    121.9   north   yes     M5-M7    851.1           M5 13.6, M6 75.4, M7 11.0  100.0        53.6                  57.5                        735.3          84.1
+   2     ``u_cand_station_2``   86.8    126.9   north   yes     M5-M7    1054.1          M5 25.1, M6 59.7, M7 15.2  100.0        46.9                  55.4                        723.6          81.8
+   3     ``u_cand_station_3``   96.5    125.4   north   yes     M5-M7    48.0            M5 22.1, M6 16.9, M7 61.0  100.0        36.0                  36.2                        743.5          69.1
+   4     ``u_cand_station_4``   68.3    95.9    corner  yes     M5-M7    1024.6          M5 30.1, M6 45.5, M7 24.3  100.0        42.5                  79.6                        703.7          105.6
+   5     ``u_cand_station_5``   70.9    91.8    corner  yes     M5-M7    2439.9          M5 42.6, M6 17.6, M7 39.8  100.0        89.2                  121.2                       663.1          94.3
+   6     ``u_cand_station_6``   83.0    93.7    corner  yes     M5-M7    1621.7          M5 50.3, M6 26.8, M7 22.9  100.0        59.8                  72.5                        682.6          114.5
+   7     ``u_cand_station_7``   78.6    98.7    corner  yes     M5-M7    135.9           M5 31.5, M6 26.0, M7 42.5  100.0        31.3                  87.0                        716.5          75.3
+   8     ``u_cand_station_8``   151.6   100.7   east    yes     M5-M7    55.0            M5 30.2, M6 49.5, M7 20.4  100.0        18.1                  34.2                        734.4          141.3
+   9     ``u_cand_station_9``   151.2   93.7    east    yes     M5-M7    2230.7          M5 47.8, M6 13.3, M7 38.9  100.0        74.2                  77.1                        691.5          94.0
+   10    ``u_cand_station_10``  157.0   98.7    east    yes     M5-M7    1517.1          M5 19.0, M6 41.0, M7 40.1  100.0        54.6                  78.4                        705.2          113.8
+   11    ``u_cand_station_11``  156.4   94.2    east    yes     M5-M7    2530.8          M5 38.2, M6 8.8, M7 53.0   100.0        75.4                  112.7                       693.0          111.1
+   ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
+
+.. table:: Verdict buses
+
+   ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
+   Bank  Station                   x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
+   ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
+   0     ``u_verdict_station_0``   84.4    121.2   north   yes     M5-M7    331.0           M5 7.3, M6 56.9, M7 35.8   100.0        99.3                        232.2                 605.0          179.9
+   1     ``u_verdict_station_1``   83.4    120.7   north   yes     M5-M7    221.2           M5 10.4, M6 74.0, M7 15.6  100.0        98.5                        182.2                 605.5          164.2
+   2     ``u_verdict_station_2``   85.1    121.1   north   yes     M5-M7    302.3           M5 10.3, M6 48.4, M7 41.4  100.0        100.9                       223.5                 609.9          191.5
+   3     ``u_verdict_station_3``   95.8    120.8   north   yes     M5-M7    172.7           M5 20.7, M6 45.2, M7 34.2  100.0        113.3                       161.6                 605.8          216.6
+   4     ``u_verdict_station_4``   78.8    93.0    corner  yes     M5-M7    382.3           M5 15.8, M6 47.3, M7 36.9  100.0        115.9                       166.1                 625.4          242.0
+   5     ``u_verdict_station_5``   78.9    92.0    corner  yes     M5-M7    476.5           M5 13.1, M6 35.4, M7 51.5  100.0        116.6                       234.0                 631.0          126.1
+   6     ``u_verdict_station_6``   79.5    92.2    corner  yes     M5-M7    501.4           M5 24.0, M6 36.3, M7 39.8  100.0        118.3                       219.9                 631.0          206.8
+   7     ``u_verdict_station_7``   79.5    96.8    corner  yes     M5-M7    366.6           M5 12.8, M6 48.3, M7 38.9  100.0        144.1                       190.5                 607.2          181.4
+   8     ``u_verdict_station_8``   143.5   95.8    east    yes     M5-M7    638.7           M5 14.8, M6 43.3, M7 41.9  100.0        196.7                       194.5                 588.1          204.9
+   9     ``u_verdict_station_9``   141.3   93.4    east    yes     M5-M7    777.1           M5 13.6, M6 41.7, M7 44.6  100.0        208.3                       244.5                 586.9          197.0
+   10    ``u_verdict_station_10``  145.6   92.8    east    yes     M5-M7    643.0           M5 14.6, M6 46.0, M7 39.3  100.0        208.3                       209.7                 589.2          199.3
+   11    ``u_verdict_station_11``  145.8   93.1    east    yes     M5-M7    675.7           M5 15.3, M6 40.3, M7 44.4  100.0        208.3                       206.3                 589.1          194.2
+   ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
+
+.. table:: Window broadcast
+
+   ================  ====  ================  ====  ======
+   Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
+   ================  ====  ================  ====  ======
+   511.8             8     104.6             0     M2-M7
+   ================  ====  ================  ====  ======
+
+.. end generated bus plan (1 GHz grade)

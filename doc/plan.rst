@@ -679,3 +679,78 @@ spacing that they always had. Three wider repairs (ECO 1's nets kept from every
 clock net, or at twice the rule's spacing) either did not route, or moved
 thousands of release 1.0 wires and left the clock further from release 1.0
 (run r22). Release 1.2 keeps the rule's repair.
+
+Release 2.0: the 1 GHz grade
+----------------------------
+
+Release 2.0 is a faster grade of release 1.2 for a chip whose line side runs
+the core clock at 1.000 ns. It keeps the function and the cycle behaviour of
+release 1.2, the outline, the pins and their order, and the supply pins on
+M9, so the top level takes it without moving anything in its floorplan. One
+placement every two cycles is 500 M positions per second. Its netlist and its
+layout inside the outline are new.
+
+Constraints
+~~~~~~~~~~~
+
+- Each grade's period and port budgets stand in one file, ``grade_850.sdc``
+  for releases 1.0 to 1.2 and ``grade_1ghz.sdc`` for release 2.0, sourced by
+  the mode files of the grade. The other files stay arranged by clock and
+  interface and serve both grades. ``make sdc_text`` writes each mode's
+  constraints back through the timer and checks that the released levels
+  state what they stated in release 1.2.
+- The port budgets stay the sheet's 420 ps (mapper), 590 ps (enqueue) and
+  4.5 ns (APB), because they stand for the neighbours' launch and the top
+  level's wire. Behind an enqueue port that leaves 385 ps of the 1,000 ps.
+  The uncertainty (25 ps setup, 8 ps hold) and the derates are those of
+  release 1.2.
+
+RTL
+~~~
+
+The grade's sources are release 1.2's with two patches in ``grade/``, applied
+by make to a copy after ECO 1's. ``rtl/`` and ``eco/eco1/`` stay as they are.
+
+- Enqueue stage (``grade/enq_stage.patch``). The enqueue input path missed by
+  60 to 82 ps after layout with 438 ps of cells behind the port (run r25), so
+  the port now feeds a register stage alone, and the word is decoded one edge
+  later. The skid buffer gains a third place, and ``enq_ready`` counts the
+  word in the stage, so that a steady flow of one word per cycle keeps it
+  high and no accepted word is lost. The ``drained`` flags are taken from the
+  present state, one edge later than before, and stay low while a word may
+  cross the port or wait in the stage. The interface leaves the edge at which
+  a bank applies a word free, so the interface specification does not change.
+- Answer in reset (``grade/rtl.patch``). At 1 GHz the bench's ``core_reset``
+  run found a ``GROUP_CFG`` write that took effect while its access ended
+  with ``apb_pslverr``. The core had written the word and raised its
+  acknowledge for one ``clk`` cycle before the core reset cleared it, between
+  two ``pclk`` edges, and the bridge then ended the access on the reset flag.
+  The window exists at 850 MHz too, at offsets that the bench does not try.
+  Now only the core ends a launched access: in reset it acknowledges a
+  pending request and holds the acknowledge until the request falls, with an
+  error exactly when the access had no effect. The group state and the
+  calendar make no access while in reset, so the core knows which writes
+  happened. Outside reset every access behaves as before.
+
+Layout
+~~~~~~
+
+- Floorplan. The grade starts from release 1.2's floorplan. At 1,000 ps the
+  synthesized netlist filled the corner quadrant to 60.4% at placement, and
+  threshold swaps ahead of upsizing left it at 60.5%, so the group state moves
+  under the second calendar copy, mirrored, with its pins on the same channel.
+  The corner falls to 58.7% (run r25, ``make grade_layout_check``).
+- Threshold swaps come first in the setup repair at placement. SLVT is used
+  where synthesis and the repairs find that it pays.
+- Power grid. The SRAM powers of the sheet, taken at 850 MHz, are scaled by
+  1,000/850 and rounded up (2.12, 1.18 and 1.42 mW). A second set of M8
+  straps between the others halves the current of each M8 feed into the M7
+  straps, so that the grade's own drop cases stay at or under release 1.2's
+  1.96% on ``VDD`` and 2.23% on ``VSS``. M9 and the supply pins do not move.
+- Clock. The tree is built anew with the clock rule of release 1.0. It came
+  out two levels deeper above the leaves and 29 ps later at SS than release
+  1.2's, which would break the top level's balance, so its root buffer is a
+  BUFx24. The mean ``clk`` insertion is then within 10 ps of release 1.2's at
+  SS, TT and FF (``make grade_clock_insertion``).
+- Buses. The bus plan is derived again for the 1,000 ps stage in the bus plan
+  document, which gives the grade's own tables.

@@ -221,8 +221,8 @@ that stage before its layout was built, from release 1.2's measured stages.
 The grade's floorplan moves the group state under the second calendar copy
 (run r25). That is south of the east region and clear of it, so the regions
 keep their place. On the grade's routed layout every stage holds at 1,000 ps.
-The worst is bank 3's candidate stage into the tournament at +69.1 ps, and
-the longest run from a station to the tournament is 121 um. The tables below
+The worst is bank 2's candidate stage into the tournament at +133.2 ps, and
+the longest run from a station to the tournament is 116 um. The tables below
 are ``make grade_bus_plan_doc`` of that layout, and ``make grade_bus_plan``
 holds the grade's layout to them.
 
@@ -247,25 +247,25 @@ that the floorplan and the routing hook apply.
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit bac189b.
+commit 2678619.
 
 .. table:: Candidate buses
 
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
    Bank  Station                x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``   80.9    126.5   north   yes     M5-M7    2101.5          M5 22.3, M6 57.2, M7 20.4  100.0        79.2                  64.5                        713.6          93.5
-   1     ``u_cand_station_1``   80.1    121.9   north   yes     M5-M7    851.1           M5 13.6, M6 75.4, M7 11.0  100.0        53.6                  57.5                        735.3          84.1
-   2     ``u_cand_station_2``   86.8    126.9   north   yes     M5-M7    1054.1          M5 25.1, M6 59.7, M7 15.2  100.0        46.9                  55.4                        723.6          81.8
-   3     ``u_cand_station_3``   96.5    125.4   north   yes     M5-M7    48.0            M5 22.1, M6 16.9, M7 61.0  100.0        36.0                  36.2                        743.5          69.1
-   4     ``u_cand_station_4``   68.3    95.9    corner  yes     M5-M7    1024.6          M5 30.1, M6 45.5, M7 24.3  100.0        42.5                  79.6                        703.7          105.6
-   5     ``u_cand_station_5``   70.9    91.8    corner  yes     M5-M7    2439.9          M5 42.6, M6 17.6, M7 39.8  100.0        89.2                  121.2                       663.1          94.3
-   6     ``u_cand_station_6``   83.0    93.7    corner  yes     M5-M7    1621.7          M5 50.3, M6 26.8, M7 22.9  100.0        59.8                  72.5                        682.6          114.5
-   7     ``u_cand_station_7``   78.6    98.7    corner  yes     M5-M7    135.9           M5 31.5, M6 26.0, M7 42.5  100.0        31.3                  87.0                        716.5          75.3
-   8     ``u_cand_station_8``   151.6   100.7   east    yes     M5-M7    55.0            M5 30.2, M6 49.5, M7 20.4  100.0        18.1                  34.2                        734.4          141.3
-   9     ``u_cand_station_9``   151.2   93.7    east    yes     M5-M7    2230.7          M5 47.8, M6 13.3, M7 38.9  100.0        74.2                  77.1                        691.5          94.0
-   10    ``u_cand_station_10``  157.0   98.7    east    yes     M5-M7    1517.1          M5 19.0, M6 41.0, M7 40.1  100.0        54.6                  78.4                        705.2          113.8
-   11    ``u_cand_station_11``  156.4   94.2    east    yes     M5-M7    2530.8          M5 38.2, M6 8.8, M7 53.0   100.0        75.4                  112.7                       693.0          111.1
+   0     ``u_cand_station_0``   80.8    126.5   north   yes     M5-M7    2100.2          M5 16.8, M6 57.5, M7 25.7  100.0        74.5                  56.2                        698.5          158.7
+   1     ``u_cand_station_1``   80.1    121.9   north   yes     M5-M7    855.4           M5 11.4, M6 76.4, M7 12.2  100.0        53.1                  48.9                        731.4          147.3
+   2     ``u_cand_station_2``   86.6    126.9   north   yes     M5-M7    1045.4          M5 23.5, M6 59.6, M7 16.9  100.0        48.6                  56.9                        715.5          133.2
+   3     ``u_cand_station_3``   96.4    125.3   north   yes     M5-M7    55.7            M5 25.1, M6 19.9, M7 54.9  100.0        37.3                  37.6                        748.0          139.7
+   4     ``u_cand_station_4``   68.4    95.8    corner  yes     M5-M7    1034.9          M5 26.9, M6 45.8, M7 27.3  100.0        42.4                  75.9                        723.1          141.2
+   5     ``u_cand_station_5``   70.9    91.8    corner  yes     M5-M7    2389.1          M5 36.1, M6 16.2, M7 47.7  100.0        89.0                  115.8                       682.3          140.1
+   6     ``u_cand_station_6``   83.0    93.7    corner  yes     M5-M7    1628.5          M5 46.2, M6 26.1, M7 27.7  100.0        60.0                  65.0                        680.9          168.7
+   7     ``u_cand_station_7``   78.7    98.8    corner  yes     M5-M7    110.7           M5 36.9, M6 29.9, M7 33.2  100.0        19.8                  87.2                        745.8          145.8
+   8     ``u_cand_station_8``   151.4   100.7   east    yes     M5-M7    56.7            M5 39.7, M6 41.1, M7 19.2  100.0        21.3                  36.3                        730.4          160.7
+   9     ``u_cand_station_9``   151.2   93.7    east    yes     M5-M7    2244.8          M5 47.6, M6 13.8, M7 38.6  100.0        74.8                  75.7                        696.3          139.2
+   10    ``u_cand_station_10``  156.9   98.7    east    yes     M5-M7    1530.0          M5 20.4, M6 40.8, M7 38.8  100.0        52.6                  70.8                        692.4          138.6
+   11    ``u_cand_station_11``  156.4   94.2    east    yes     M5-M7    2532.3          M5 31.7, M6 8.9, M7 59.4   100.0        77.2                  106.2                       697.5          151.7
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
@@ -273,18 +273,18 @@ commit bac189b.
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
    Bank  Station                   x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``   84.4    121.2   north   yes     M5-M7    331.0           M5 7.3, M6 56.9, M7 35.8   100.0        99.3                        232.2                 605.0          179.9
-   1     ``u_verdict_station_1``   83.4    120.7   north   yes     M5-M7    221.2           M5 10.4, M6 74.0, M7 15.6  100.0        98.5                        182.2                 605.5          164.2
-   2     ``u_verdict_station_2``   85.1    121.1   north   yes     M5-M7    302.3           M5 10.3, M6 48.4, M7 41.4  100.0        100.9                       223.5                 609.9          191.5
-   3     ``u_verdict_station_3``   95.8    120.8   north   yes     M5-M7    172.7           M5 20.7, M6 45.2, M7 34.2  100.0        113.3                       161.6                 605.8          216.6
-   4     ``u_verdict_station_4``   78.8    93.0    corner  yes     M5-M7    382.3           M5 15.8, M6 47.3, M7 36.9  100.0        115.9                       166.1                 625.4          242.0
-   5     ``u_verdict_station_5``   78.9    92.0    corner  yes     M5-M7    476.5           M5 13.1, M6 35.4, M7 51.5  100.0        116.6                       234.0                 631.0          126.1
-   6     ``u_verdict_station_6``   79.5    92.2    corner  yes     M5-M7    501.4           M5 24.0, M6 36.3, M7 39.8  100.0        118.3                       219.9                 631.0          206.8
-   7     ``u_verdict_station_7``   79.5    96.8    corner  yes     M5-M7    366.6           M5 12.8, M6 48.3, M7 38.9  100.0        144.1                       190.5                 607.2          181.4
-   8     ``u_verdict_station_8``   143.5   95.8    east    yes     M5-M7    638.7           M5 14.8, M6 43.3, M7 41.9  100.0        196.7                       194.5                 588.1          204.9
-   9     ``u_verdict_station_9``   141.3   93.4    east    yes     M5-M7    777.1           M5 13.6, M6 41.7, M7 44.6  100.0        208.3                       244.5                 586.9          197.0
-   10    ``u_verdict_station_10``  145.6   92.8    east    yes     M5-M7    643.0           M5 14.6, M6 46.0, M7 39.3  100.0        208.3                       209.7                 589.2          199.3
-   11    ``u_verdict_station_11``  145.8   93.1    east    yes     M5-M7    675.7           M5 15.3, M6 40.3, M7 44.4  100.0        208.3                       206.3                 589.1          194.2
+   0     ``u_verdict_station_0``   84.7    121.2   north   yes     M5-M7    379.5           M5 10.1, M6 55.6, M7 34.4  100.0        106.0                       239.8                 637.8          174.9
+   1     ``u_verdict_station_1``   83.2    120.6   north   yes     M5-M7    214.4           M5 4.5, M6 72.5, M7 22.9   100.0        105.4                       214.0                 639.8          245.2
+   2     ``u_verdict_station_2``   84.8    121.0   north   yes     M5-M7    286.7           M5 5.6, M6 47.5, M7 46.9   100.0        106.2                       246.5                 626.9          177.1
+   3     ``u_verdict_station_3``   95.8    120.8   north   yes     M5-M7    170.9           M5 6.9, M6 44.8, M7 48.3   100.0        117.7                       174.7                 626.9          261.5
+   4     ``u_verdict_station_4``   78.7    92.9    corner  yes     M5-M7    357.7           M5 5.3, M6 45.0, M7 49.8   100.0        115.8                       177.3                 626.9          186.7
+   5     ``u_verdict_station_5``   78.7    92.2    corner  yes     M5-M7    489.2           M5 17.9, M6 34.2, M7 47.9  100.0        115.9                       271.1                 628.5          165.3
+   6     ``u_verdict_station_6``   79.4    92.2    corner  yes     M5-M7    450.0           M5 8.2, M6 37.1, M7 54.7   100.0        117.9                       226.5                 628.5          235.2
+   7     ``u_verdict_station_7``   79.3    96.9    corner  yes     M5-M7    368.5           M5 4.3, M6 46.7, M7 49.0   100.0        142.4                       203.8                 606.1          214.7
+   8     ``u_verdict_station_8``   144.1   95.8    east    yes     M5-M7    660.8           M5 5.9, M6 40.6, M7 53.5   100.0        200.3                       232.1                 530.0          221.8
+   9     ``u_verdict_station_9``   141.2   93.5    east    yes     M5-M7    744.6           M5 17.8, M6 38.5, M7 43.7  100.0        205.4                       252.1                 529.8          216.6
+   10    ``u_verdict_station_10``  145.3   92.9    east    yes     M5-M7    683.4           M5 5.8, M6 43.1, M7 51.2   100.0        205.4                       211.9                 529.7          240.1
+   11    ``u_verdict_station_11``  145.8   93.2    east    yes     M5-M7    738.8           M5 4.3, M6 37.9, M7 57.8   100.0        205.4                       204.6                 529.6          196.6
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
@@ -292,7 +292,7 @@ commit bac189b.
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   511.8             8     104.6             0     M2-M7
+   491.9             11    147.2             9     M2-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan (1 GHz grade)

@@ -99,3 +99,8 @@ grade_early: grade_place
 	signoff run signoff/nerja_egs_1ghz.toml --early $(GRADE_DIR)/place/$(DESIGN_TOP).def -j $(SIGNOFF_JOBS) \
 		--out build/signoff/early_1ghz
 endif
+
+# LAYOUT PICTURE
+# The placement picture of the grade, drawn from its routed DEF.
+doc/layout_1ghz.png: $(GRADE_DIR)/finish/$(DESIGN_TOP).def scripts/placement_image.py
+	$(PYTHON_EXE) scripts/placement_image.py --def $< $(addprefix --lef ,$(picture_lefs)) --out $@ --pixels 480

@@ -9,6 +9,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Under the second calendar copy only one M5 pair crosses the 1 GHz grade's
+# group state, whose pins were the worst point of both rails at the slow
+# corner (2.01% and 2.21% of 0.63 V). A second pair half a pitch from it
+# feeds the macro's M4 bars from both sides.
+if {$flow_grade eq "1ghz"} {
+  set box [[lindex [insts_of $group_state_master] 0] getBBox]
+  set centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set pair [expr {round(($centre - $core_left - 0.3 - 2.7) / 5.4)}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
+    -offset [expr {0.3 + 2.7 + 5.4 * $pair}]
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps stand over the macro columns and over the east arm's channels,

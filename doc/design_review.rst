@@ -276,3 +276,65 @@ Findings on release 1.1
      - The general ECO stage still took off every signal wire.
      - It routes only the touched nets in the held copy and shares the scripts of ECO 2.
      - Run r23 (one buffer: one net rewired, one added, no other net changed)
+
+Fifth round (the 1 GHz grade)
+-----------------------------
+
+The revision that closes the block at 1.000 ns as a grade of release 1.2 had
+one reading. It found the gap arithmetic, the scaled SRAM powers, the
+throughput goal, the reset stretch and the APB crossing at 1 GHz sound. The
+last of these did not hold: the bench found a race between the core reset and
+an APB write at 1 GHz (F10 below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - Release 1.2's corner quadrant is at 59.6% against the floorplan check's 60%, and the worst stages sit there, so a netlist sized for 1 GHz fails the check before closure starts.
+     - The grade's first synthesis was placed on release 1.2's floorplan: the corner came to 60.4%, and 60.5% with threshold swaps ahead of the setup repair, which adds only 0.2% of area. The group state moved under the second calendar copy in the east arm, mirrored, with its pins on the same channel.
+     - Run r25 (the quadrant tables), ``make grade_layout_check`` (corner 58.7%)
+   * - H2
+     - The grade raises the current 1.176 times on release 1.2's grid, so its own drop cases rise over the 1.96% and 2.23% that leave the top level its share.
+     - A second set of M8 straps between the others, and a second M5 pair over the group state, whose pins were the worst point of both rails at the slow corner. M9 and the pins stay.
+     - ``make grade_ir_budget`` at the scaled powers with both shares as bounds
+   * - H3
+     - Port budgets scaled with the period would fail at the top level, and the enqueue input path misses at 1 GHz.
+     - The sheet's 420 ps and 590 ps stay. The enqueue port feeds a register stage alone, with a third skid place so that ``enq_ready`` holds in a steady flow.
+     - The command's ``sdc``, ``constrained`` and ``slack`` checks of ``nerja_egs_1ghz``, the locked bench on the grade's RTL and netlist, run r26, ``make formal_enq``
+   * - H4
+     - A new tree that comes out later than release 1.2's fails hold at the top level's inputs, and an earlier one eats the mapper's budget.
+     - The grade's tree came out two levels deeper and 29 ps later at SS. A BUFx24 at its root brings it back within the bound at every corner.
+     - ``make grade_clock_insertion`` against release 1.2's layout, the integration notes (both measures)
+
+Findings on the grade
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - F10
+     - A ``GROUP_CFG`` write cut by a core reset takes effect while its access ends with ``apb_pslverr``: the core's one-cycle acknowledge falls between two ``pclk`` edges, and the bridge ends the access on the reset flag. Latent in releases 1.0 to 1.2 at offsets that the bench does not try.
+     - Only the core ends a launched access. In reset it acknowledges a pending request, with an error exactly when the access had no effect, and the group state and calendar make no access in reset.
+     - ``core_reset`` at 1,000 ps (fails without the patch), the four-state check, run r26
+   * - F11
+     - The locked bench sees neither the enqueue rate nor the ``drained`` rule for a word in the new stage, so mutant 20 survives it.
+     - A formal check of the grade's ``egs_enq``.
+     - ``make formal_enq`` (proof, and a counterexample for mutant 20 at step 5)
+   * - F12
+     - The BUFx24 root serves ``pclk`` too, whose mean insertion rises from 81.3 to 111.2 ps at SS.
+     - None. The APB budgets leave 4.5 ns, and the integration notes give the new figures for the top level's ``pclk`` tree.
+     - ``make grade_views``, the integration notes
+   * - F13
+     - The clock report and the views measure insertion with different extraction, 6.6 to 8.4 ps apart on the same layout.
+     - The grade is compared with release 1.2 by the same measure on both layouts (the clock report). The integration notes give the views' figures, which the top level balances against.
+     - ``make eco2_clock_insertion``, ``make grade_clock_insertion``, the integration notes

@@ -18,20 +18,20 @@ nerja_egs,wire_length_um,683290
 nerja_egs_1ghz,bench_bank_round_trip_cycles,7
 nerja_egs_1ghz,bench_cycles_per_kplacement,2000
 nerja_egs_1ghz,bench_request_grant_cycles,10
-nerja_egs_1ghz,cell_area_um2,11855.5
+nerja_egs_1ghz,cell_area_um2,11805.4
 nerja_egs_1ghz,core_area_um2,48315.1
 nerja_egs_1ghz,die_area_um2,50265.6
 nerja_egs_1ghz,excepted_endpoints,2902
 nerja_egs_1ghz,exceptions,10
-nerja_egs_1ghz,hold_slack_ns,0.006372
+nerja_egs_1ghz,hold_slack_ns,0.007525
 nerja_egs_1ghz,max_delays_ns,11
 nerja_egs_1ghz,period_ns,1
 nerja_egs_1ghz,placements_per_us,500
-nerja_egs_1ghz,power_mw,82.7897
-nerja_egs_1ghz,setup_slack_ns,0.030048
+nerja_egs_1ghz,power_mw,82.726
+nerja_egs_1ghz,setup_slack_ns,0.041932
 nerja_egs_1ghz,synth_cells,61180
 nerja_egs_1ghz,timed_endpoints,53946
-nerja_egs_1ghz,wire_length_um,718294
+nerja_egs_1ghz,wire_length_um,719988
 nerja_egs_eco1,bench_bank_round_trip_cycles,7
 nerja_egs_eco1,bench_cycles_per_kplacement,2000
 nerja_egs_eco1,bench_request_grant_cycles,10

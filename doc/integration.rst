@@ -298,3 +298,125 @@ power, so each macro takes its library's clock power and an assumed power
 (1.8 mW per 256x64, 1.0 mW per 256x32 and 1.2 mW for the 128x64) at every
 corner, its leakage is not raised at the slow corner, and SRAM timing is
 derated by 10% at every corner.
+
+The 1 GHz grade (release 2.0)
+-----------------------------
+
+Release 2.0 is the block closed at a core clock of 1.000 ns, with the
+function and cycle behaviour of release 1.2. Its outline, its pins and their
+order, and the supply pins on M9 are those of release 1.2, which its sign-off
+level holds by a frozen check against release 1.2's routed DEF, so a top
+level built around release 1.2 takes its views in place of the old ones. The
+netlist and everything inside the outline are new, and the top level must
+take the grade's timing models, insertion and drop figures below.
+
+Budgets
+~~~~~~~
+
+The port budgets are those of the Nerja-EGS specification at both grades,
+counted from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Left inside at 1.000 ns
+   * - ``map_`` inputs and outputs
+     - 420 ps
+     - 555 ps
+   * - ``enq_`` inputs and outputs
+     - 590 ps
+     - 385 ps
+   * - ``apb_`` inputs and outputs (``pclk``, 100 MHz)
+     - 4.5 ns
+     - 5.5 ns
+
+The setup uncertainty stays 25 ps and the hold uncertainty 8 ps. The enqueue
+ports feed a register stage alone in this grade, so a word is applied one
+edge later than in release 1.2, which the interface specification leaves
+free.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The grade's tree was built anew and its mean ``clk`` insertion was held to
+release 1.2's. ``make grade_clock_insertion`` compares the two layouts by the
+same measure (the clock report's extraction, ideal port drivers) and puts the
+grade 7.9 ps later at SS, 9.0 ps at TT and 9.5 ps at FF, inside the plan's
+10 ps. The views, which the top level balances against, use the flow's own
+extraction and give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, 12,410 sinks: min, mean, max (ps)
+     - Mean against release 1.2 (ps)
+     - ``pclk``, 91 sinks: min, mean, max (ps)
+   * - SS 0.63 V 100 C
+     - 259.2, 270.3, 306.3
+     - +9.5
+     - 110.7, 111.2, 112.3
+   * - TT 0.70 V 25 C
+     - 193.4, 202.9, 227.7
+     - +10.7
+     - 83.6, 84.0, 84.8
+   * - FF 0.77 V 0 C
+     - 155.5, 164.3, 182.7
+     - +11.0
+     - 68.1, 68.7, 69.3
+
+By the views the grade is 10.7 and 11.0 ps later than release 1.2 at TT and
+FF. A top level balanced against release 1.2 must take those figures into its
+``clk`` tree. The ``pclk`` tree shares the grade's root buffer and comes about
+30 ps later than release 1.2's (81.3, 60.3 and 48.4 ps). The worst hold in
+the models' own sessions is +14.3 ps at SS, +8.7 ps at TT and +3.1 ps at FF.
+
+Drop and current
+~~~~~~~~~~~~~~~~
+
+``make grade_ir_budget`` solves the grade's own cases on its routed layout
+with the SRAM powers of the sheet scaled to 1 GHz (2.12 mW per 256x64, 1.18
+mW per 256x32 and 1.42 mW for the 128x64) and holds each to the share that
+release 1.2 takes, 1.96% on ``VDD`` and 2.23% on ``VSS``. The grid gains a
+second set of M8 straps and a second M5 pair over the group state for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Corner and supply
+     - Cells (mW)
+     - Macros (mW)
+     - ``VDD`` (%)
+     - ``VSS`` (%)
+   * - the workload
+     - TT, 0.70 V, 25 C
+     - 8.4
+     - 74.3
+     - 1.25
+     - 1.41
+   * - the workload's cells at twice their power
+     - TT, 0.70 V, 25 C
+     - 16.9
+     - 74.3
+     - 1.80
+     - 1.83
+   * - the workload's activity on the slow corner's cells
+     - SS, 0.63 V, 100 C
+     - 8.5
+     - 74.3
+     - 1.54
+     - 1.75
+
+The grade therefore leaves the top level at least 1.20% on ``VDD`` and 1.17%
+on ``VSS`` up to the M9 pins, more than the 1.04% and 0.77% of release 1.2.
+The workload draws about 118 mA on each rail at 0.70 V.
+
+Power
+~~~~~
+
+Sign-off's workload run gives 82.7 mW at TT for the grade, against 70.25 mW
+for release 1.2, most of it in the macros at the scaled SRAM powers. The
+figures are estimates for the same reasons as release 1.2's.

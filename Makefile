@@ -42,7 +42,7 @@ test_1ghz: grade_src
 # The gate for every landing: sign-off of the sources, the flow through
 # placement, equivalence of the placed netlist, early sign-off of the placed
 # layout and the floorplan check. Every step runs; the last line counts them.
-CI_STEPS := test test_eco1 test_eco2 test_1ghz eco1_bench formal_mutants formal_enq synth place equiv_placed early layout_check \
+CI_STEPS := test test_eco1 test_eco2 test_1ghz eco1_bench formal_mutants formal_enq formal_group_state synth place equiv_placed early layout_check \
 	grade_place grade_early grade_layout_check sdc_text sdc_text_bad
 
 ci:
@@ -64,7 +64,7 @@ ci:
 # two whole sign-off runs at once. Each step's output goes to build/steps and
 # is printed when it ends; the last line counts the steps.
 SIGNOFF_STEPS := finish \
-	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0+formal_mutants,formal_enq+sdc_text,sdc_text_bad,grade_finish,grade_views,grade_equiv \
+	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0+formal_mutants,formal_enq,formal_group_state+sdc_text,sdc_text_bad,grade_finish,grade_views,grade_equiv \
 	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff_1.2 \
 	signoff_eco1_run+scan_check,xcheck,vt_check,bus_plan,clock_report,pin_order,ir_budget,layout_check \
 	signoff_eco2_run+eco1_scan_check+eco1_xcheck+eco1_vt_check+eco1_bus_plan+eco1_clock_report+eco1_pin_order+eco1_ir_budget+eco1_layout_check \

@@ -88,3 +88,46 @@ formal_enq: grade_src
 	seconds=$$(( $$(date +%s) - start )); \
 	if [ -n "$$failed" ]; then echo "formal_enq: FAIL, $$failed ($$seconds s)"; exit 1; fi; \
 	echo "formal_enq: PASS, proof on the grade's egs_enq and a counterexample for mutant 20 ($$seconds s)"
+
+# GROUP STATE CHECK OF THE 1 GHZ GRADE
+# The grade's egs_csr and egs_group_state are proved by k-induction in the
+# harness of formal/group_state_props.sv, and a copy with mutant 95 of the
+# grade's mutation check must give a counterexample.
+FORMAL_GS_DIR := build/formal_group_state
+FORMAL_GS_SBY := formal/group_state.sby
+FORMAL_GS_UNITS := egs_csr.sv egs_group_state.sv
+
+.PHONY: formal_group_state
+
+formal_group_state: grade_src
+	@rm -rf $(FORMAL_GS_DIR)
+	@mkdir -p $(FORMAL_GS_DIR)/rtl $(FORMAL_GS_DIR)/mutant/rtl
+	@for unit in $(FORMAL_GS_UNITS); do \
+		cp $(GRADE_SRC)/rtl/$$unit $(FORMAL_GS_DIR)/rtl/; \
+		cp $(GRADE_SRC)/rtl/$$unit $(FORMAL_GS_DIR)/mutant/rtl/; \
+	done
+	@patch -s -p1 --no-backup-if-mismatch -d $(FORMAL_GS_DIR)/mutant < formal/group_state_mutant95.patch \
+		|| { echo "formal_group_state: FAIL, formal/group_state_mutant95.patch does not apply to $(GRADE_SRC)/rtl/egs_csr.sv"; exit 1; }
+	@start=$$(date +%s); failed=""; \
+	begin=$$(date +%s); \
+	sby -f -d $(FORMAL_GS_DIR)/prove $(FORMAL_GS_SBY) prove > $(FORMAL_GS_DIR)/prove.log 2>&1; \
+	proof=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' $(FORMAL_GS_DIR)/prove.log | tail -n 1); \
+	proof=$${proof:-NO RESULT}; \
+	echo "proof on the grade's egs_csr and egs_group_state: $$proof ($$(( $$(date +%s) - begin )) s)"; \
+	[ "$$proof" = PASS ] || failed="the proof ended $$proof, see $(FORMAL_GS_DIR)/prove.log"; \
+	begin=$$(date +%s); \
+	sby -f -d $(FORMAL_GS_DIR)/m95 $(FORMAL_GS_SBY) m95 > $(FORMAL_GS_DIR)/m95.log 2>&1; \
+	mutant=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' $(FORMAL_GS_DIR)/m95.log | tail -n 1); \
+	mutant=$${mutant:-NO RESULT}; \
+	where=$$(sed -n 's/.*failed assertion .* at \(group_state_props\.sv:[0-9]*\)[^ ]* step \([0-9]*\)$$/\1 at step \2/p' $(FORMAL_GS_DIR)/m95.log | head -n 1); \
+	if [ "$$mutant" = FAIL ] && [ -s $(FORMAL_GS_DIR)/m95/engine_0/trace.vcd ]; then \
+		echo "mutant 95: counterexample, $$where ($$(( $$(date +%s) - begin )) s)"; \
+	else \
+		echo "mutant 95: $$mutant, no counterexample ($$(( $$(date +%s) - begin )) s)"; \
+		if [ "$$mutant" = PASS ]; then reason="the check passed the mutant"; \
+		else reason="mutant 95 ended $$mutant without a counterexample, see $(FORMAL_GS_DIR)/m95.log"; fi; \
+		failed="$${failed:+$$failed; }$$reason"; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ -n "$$failed" ]; then echo "formal_group_state: FAIL, $$failed ($$seconds s)"; exit 1; fi; \
+	echo "formal_group_state: PASS, proof on the grade's egs_csr and egs_group_state and a counterexample for mutant 95 ($$seconds s)"

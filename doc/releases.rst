@@ -4,10 +4,59 @@ Release notes
 Release 1.0 of Nerja-EGS is the signed-off layout of the frozen RTL. Release
 1.1 adds one register by a functional ECO on that layout, and release 1.2
 repairs the clock's spacing by a metal-only ECO on release 1.1, so all three
-have the same outline, pins and abstract. Every release is signed off by one
-``make release`` on a clean clone of its commit, which rebuilds the earlier
-releases too, and its figures are those of that run. The newest release comes
-first.
+have the same outline, pins and abstract. Release 2.0 is the same block closed
+at 1 GHz, a new layout in the same outline with the same pins. Every release
+is signed off by one ``make release`` on a clean clone of its commit, which
+rebuilds the earlier releases too, and its figures are those of that run. The
+newest release comes first.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz grade of release 1.2: the function and the cycle
+behaviour of release 1.2 at a core clock of 1.000 ns, with release 1.2's
+outline, pins, pin order and supply pins, so that a chip whose line side runs
+at 1 GHz takes it without moving anything in its floorplan. The method is in
+the Nerja-EGS specification (Release 2.0: the 1 GHz grade), the gap before any
+change in run r25 and the two RTL changes in run r26.
+
+We signed it off in run r27. One ``make release`` on a clean clone of commit
+88350b0, with an empty build folder, rebuilt releases 1.0, 1.1 and 1.2 byte
+for byte and signed off all four levels with every check beside them. The
+step times and the comparison with release 1.2 are in the run record.
+
+Changes
+~~~~~~~
+
+- Constraints. Each grade's period and port budgets stand in one file
+  (``grade_850.sdc``, ``grade_1ghz.sdc``); the sheet's budgets stay at both
+  grades. ``make sdc_text`` shows that the released levels' constraints state
+  what they stated in release 1.2.
+- RTL, as patches in ``grade/``. A register stage behind the enqueue port,
+  with a third skid place, and an APB access cut by a core reset answered by
+  the core alone, which removes a race that is latent in releases 1.0 to 1.2.
+- Floorplan. The group state moves under the second calendar copy in the
+  east arm, which takes the corner quadrant from 60.4% to 58.7%.
+- Grid. A second set of M8 straps and a second M5 pair over the group state,
+  for the SRAM powers scaled to 1 GHz.
+- Clock. The tree is built anew with a BUFx24 at its root, which holds the
+  mean ``clk`` insertion to release 1.2's.
+- Checks. ``make formal_enq`` stands in for the locked bench on the enqueue
+  stage. The grade's level ``nerja_egs_1ghz`` and its checks run beside the
+  three released levels, and CI runs its bench, placement and early sign-off.
+
+Open
+~~~~
+
+- By the views the mean ``clk`` insertion is 10.7 and 11.0 ps later than
+  release 1.2's at TT and FF, over the plan's 10 ps, while the clock report
+  gives 9.0 and 9.5 ps. The integration notes give both.
+- ``pclk`` comes about 30 ps later than in release 1.2.
+- Mutants 5, 17, 20, 22 and 95 of the grade's draw survive the locked bench.
+  ``make formal_enq`` catches 20 and ``make formal_group_state`` catches 95,
+  a write that the core made in reset after answering with ``apb_pslverr``.
+  Mutant 22 is argued as 17 is, not proved (formal/README.rst).
+- The latent reset race stays in releases 1.0 to 1.2.
 
 Release 1.2
 -----------

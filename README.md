@@ -7,54 +7,56 @@ the position's ODUflex container in a ping-pong level-1 calendar, reads one
 The first due flow wins, else the backlogged flow with the most slack, else
 the position is idle fill. The winner returns to the mapper as a grant and to
 its bank as an exact-rate credit update. The block is flat, on ASAP7, with an
-850 MHz core clock, an asynchronous 100 MHz APB3 clock, 3,072 flows, about
-60,000 cells and 15 SRAM macros, in an L-shaped outline around the line
-framer and mapper.
+asynchronous 100 MHz APB3 clock, 3,072 flows, about 61,000 cells and 15 SRAM
+macros, in an L-shaped outline around the line framer and mapper. Releases
+1.0 to 1.2 run the core clock at 850 MHz, and release 2.0 is the same block
+closed at 1 GHz in the same outline with the same pins.
 
-![Placed layout](doc/layout.png)
+![Placed layout of release 2.0](doc/layout_1ghz.png)
 
-The placed cells of release 1.2, drawn without wires; releases 1.1 and 1.2
-have the same cells in the same places. The macros are blue, the banks green,
-yellow and cyan, and the 582 cells of ECO 1 white. The colour key is in the
+The placed cells of release 2.0, drawn without wires. The macros are blue, the
+banks green, yellow and cyan; the group state is the short macro under the
+second calendar copy in the east arm. Release 1.2's picture is
+[doc/layout.png](doc/layout.png), and the colour key is in the
 [release notes](doc/releases.rst).
 
 ## Status
 
-**Release 1.2 is signed off.** It repairs the clock's spacing by a metal-only
-ECO on the layout of release 1.1: the 49 nets that ECO 1 had routed closer to
-the clock trunks than the clock's rule allows, and 65 nets released around
-them, were routed again, and no cell changed. Run r24, one `make release` on
-a clean clone of commit `96a6f3f`, rebuilt releases 1.0 and 1.1 byte for byte
-and gives SIGNOFF PASS for `nerja_egs`, `nerja_egs_eco1` and
-`nerja_egs_eco2`, with every step passing. Release 1.1 (the register
-`IDLE_FILLS`) was first signed off in run r21 on commit `9ef2e82`, and release
-1.0 in run r19 on commit `212f134`. The RTL is frozen at commit `9dda58e`, and
-releases 1.1 and 1.2 change it only through `eco/eco1/rtl.patch`, which is
-locked beside it. Every item below is given in full in the
-[release notes](doc/releases.rst).
+**Release 2.0, the 1 GHz grade of release 1.2, is signed off.** Run r27,
+one `make release` on a clean clone of commit `88350b0`, rebuilt releases
+1.0, 1.1 and 1.2 byte for byte and gives SIGNOFF PASS for `nerja_egs`,
+`nerja_egs_eco1`, `nerja_egs_eco2` and `nerja_egs_1ghz` at 1.000 ns, with
+every check beside them passing. The grade has the function and cycle
+behaviour of release 1.2, with two patches in `grade/`: a register stage
+behind the enqueue port, and an APB access cut by a core reset answered by the
+core alone (run r26). Release 1.2 was first signed off in run r24 on commit
+`96a6f3f`, release 1.1 in run r21 and release 1.0 in run r19. Every item below
+is given in full in the [release notes](doc/releases.rst).
 
 Closed:
 
-- The command's checks and the checks beside it at all three levels (r24).
-- The clock spacing measure finds nothing on releases 1.0 and 1.2 and 113 shapes of 49 nets on release 1.1 (r22).
-- The design review's fourth round (G1 to G5) and the findings F6 to F9 on release 1.1.
-- The general ECO round routes only the touched nets (r23).
+- The command's checks and the checks beside them at all four levels (r27).
+- The gap at 1 GHz before any change (r25), and the design review's fifth round (H1 to H4).
+- H1: the corner quadrant at 58.7% at placement, with the group state moved to the east arm (r25).
+- H2: the grade's own drop cases at the scaled SRAM powers at or under 1.96% on `VDD` and 2.23% on `VSS` (worst 1.80% and 1.83%).
+- H3: the sheet's port budgets at 1 GHz, the enqueue input path behind a register stage (r26).
+- H4: the mean `clk` insertion within 10 ps of release 1.2's at SS, TT and FF by the clock report (+7.9, +9.0 and +9.5 ps).
+- The bus plan derived again for the 1.000 ns stage, worst stage +133.2 ps.
 
 Open:
 
-- The clock does not come back to release 1.0: 3,434 of 12,283 registers off the loaded leaves arrive within 1 ps of it, and the skew over all registers is 39.2 ps against 35.3 ps, because ECO 1's neighbours beyond the rule's spacing and beside nets without the rule stay (r22).
+- By the hand-off views, which the top level balances against, the grade's mean `clk` insertion is 10.7 and 11.0 ps later than release 1.2's at TT and FF (+9.5 ps at SS). The clock report that the plan names reads 1.5 ps less on the grade than the views, against release 1.2's 6.6 to 6.8 ps, so the two measures disagree on the last picosecond or two. The integration notes give both.
+- The root buffer also makes `pclk` about 30 ps later than in release 1.2 (111.2 ps mean at SS).
+- Releases 1.0 to 1.2 keep a latent race: a write cut by a core reset at some offsets takes effect and ends with `apb_pslverr` (r26). The release RTL is locked, so only the grade is fixed.
+- Five mutants survive the locked bench on the grade's RTL (26 of 30, 19 of 20 in control logic, both over the thresholds). Mutant 20 is caught by `make formal_enq` and 95 by `make formal_group_state`. Mutants 5 and 17 are those of release 1.2 (argued, 17 bounded to 14 steps). Mutant 22 applies release 1.2's mutant 21 to all seven entries of bank 8; its first difference found formally is at step 12, an enqueue credit one edge earlier, which the interface leaves free, and that it never empties the entry table is argued as for 17, not proved.
+- The locked bench checks neither the enqueue rate nor the `drained` rule of the new stage (covered by `make formal_enq` only), and no longer reaches the bridge's immediate refusal during a core reset at 1 GHz.
+- The clock of release 1.2 does not come back to release 1.0: 3,434 of 12,283 registers off the loaded leaves arrive within 1 ps of it (r22).
 - Coupling across layers is neither measured nor kept apart.
 - DRC is judged on the command's sample of 106 of 529 windows, not on the full die.
 - SRAM timing, power and IR drop are estimates, because the SRAM views are typical only and carry no power.
 - Glitch power is left out, because the activity for power comes from a run without cell delays.
-- The drop margin for twice the workload's cell power is argued in r18, not simulated.
-- The flow's own drop report reads 4.62% and 3.92%, with seven times the workload's cell power (r18).
-- Three mutants survive (27 of 30): 5 shows only through SRAM contents that are not trusted after a core reset, 17 is checked formally only to 14 steps, and 21 changes only when an enqueue is taken, which the interface leaves free.
-- The counter's upper bits are checked only by `idle_wrap`, since the sign-off runs count to a few hundred.
-- The release 1.0 bench passes a core that answers reads during core reset without `apb_pslverr`. The release 1.1 bench catches it.
-- The cause of the 1,905 shorts that the old ECO stage reported is unknown (r20).
-- Twelve banks, the fewest the sheet accepts, synthesize to 59,790 cells (59,687 with the counter) against about 48,000 planned.
-- Records r17 and earlier give skews too low and bus slacks too high, because the checks timed without wire parasitics until `296347e`.
+- Twelve banks, the fewest the sheet accepts, synthesize to 61,180 cells at 1 GHz (59,790 at 850 MHz) against about 48,000 planned.
+- From earlier releases, still open: the drop margin for twice the workload's cell power is argued in r18, not simulated; the flow's own drop estimate is not held to the limit; the counter's upper bits are checked only by `idle_wrap`; the release 1.0 bench passes a core that answers reads during core reset without `apb_pslverr`; the cause of the 1,905 shorts of the old ECO stage is unknown (r20); records r17 and earlier give skews too low and bus slacks too high.
 
 ## Targets
 
@@ -100,13 +102,16 @@ the layouts of runs r19 and r21, byte for byte.
 The test command is `make ci`. It runs, in order: sign-off of the sources
 (`make test`: lock, design, bench, coverage and mutants), sign-off of the
 sources of release 1.1 on the patched copy (`make test_eco1`: lock, design
-and bench) and of the metal-only level (`make test_eco2`: lock and design),
-every run of the patched bench (`make eco1_bench`), the formal check of the
-bank mutants (`make formal_mutants`), synthesis, the flow through placement
-(which stops on an unconstrained endpoint, a constraint that names nothing,
-an illegal macro or an unconnected supply), equivalence of the placed netlist
-with the RTL, early sign-off of the placed layout, and the floorplan check. It
-ends with a line `ci: N passed, M failed`.
+and bench), of the metal-only level (`make test_eco2`: lock and design) and
+of the 1 GHz grade (`make test_1ghz`: lock, design and bench at 1.000 ns),
+every run of the patched bench (`make eco1_bench`), the formal checks
+(`make formal_mutants`, `formal_enq`, `formal_group_state`), synthesis, the
+flow through placement (which stops on an unconstrained endpoint, a
+constraint that names nothing, an illegal macro or an unconnected supply),
+equivalence of the placed netlist with the RTL, early sign-off of the placed
+layout and the floorplan check, then the grade's synthesis and placement, its
+early sign-off and floorplan check, and the constraint text check with its
+failing case. It ends with a line `ci: N passed, M failed`.
 
 | Target | What it does |
 |---|---|
@@ -124,15 +129,20 @@ ends with a line `ci: N passed, M failed`.
 | `make eco_route ECO_ROUND=edits.tcl`, `eco_wires_check` | a round of netlist edits on release 1.2 (`ECO_FROM`), routing only the touched nets, and its wiring check |
 | `make formal_mutants` | the formal check of bank mutants against the results in `formal/README.rst` |
 | `make views`, `eco1_views`, `eco2_views` | the hand-off views of releases 1.0, 1.1 and 1.2 in `build/nerja_egs/views/`, `views_eco1/` and `views_eco2/`: GDS, LEF abstract clipped to the L, netlist, SDC, and a Liberty timing model, SPEF and clock insertion for SS, TT and FF, each corner in a session of its own |
-| `make handoff` | the views of release 1.2, the constraints of both modes and the documents the top level needs, with a `manifest.txt` that names the release and gives each file's content, corner or mode, size, SHA-256 and source commit, in `build/nerja_egs/handoff_1.2/`; `HANDOFF_RELEASE=1.0` or `1.1` collects an earlier release |
+| `make handoff` | the views of release 2.0, the constraints of both modes and the documents the top level needs, with a `manifest.txt` that names the release and gives each file's content, corner or mode, size, SHA-256 and source commit, in `build/nerja_egs/handoff_2.0/`; `HANDOFF_RELEASE=1.0`, `1.1` or `1.2` collects an earlier release |
+| `make grade_src`, `grade_synth`, `grade_floorplan` to `grade_finish`, `grade_views`, `grade_equiv` | the 1 GHz grade: its sources (release 1.2's with the patches in `grade/`) in `build/nerja_egs_1ghz/src/`, synthesis at 1.000 ns, each layout stage with `FLOW_GRADE=1ghz`, its views, and equivalence of its routed netlist with its sources, all in `build/nerja_egs_1ghz/` |
+| `make grade_scan_check`, `grade_xcheck`, `grade_vt_check`, `grade_bus_plan`, `grade_clock_report`, `grade_clock_insertion`, `grade_pin_order`, `grade_ir_budget`, `grade_layout_check` | the checks beside sign-off on the grade's layout; the four-state check at 1.000 ns, the insertion against release 1.2's (`make eco2_clock_insertion`), the drop at the SRAM powers scaled to 1 GHz with release 1.2's shares as bounds |
+| `make grade_early` | early sign-off of the grade's placed layout |
+| `make sdc_text`, `sdc_text_bad` | each mode's constraints written back by the timer, against the sums of release 1.2's (`constraints/released.sha256`); the grade's files must differ |
+| `make formal_enq`, `formal_group_state` | formal checks of the grade's enqueue unit and of its group state behind the core, each with a mutant that must fail |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
-| `make test`, `test_eco1`, `test_eco2` | sign-off of the sources of each level |
+| `make test`, `test_eco1`, `test_eco2`, `test_1ghz` | sign-off of the sources of each level |
 | `make ci` | the landing gate above |
-| `make signoff` | all three levels: the flows to GDS, the views and hand-off packages, each level's whole `signoff run` and the checks beside it (`eco1_` and `eco2_` in front for the ECO levels), each step timed |
+| `make signoff` | all four levels: the flows to GDS, the views and hand-off packages, each level's whole `signoff run` and the checks beside it (`eco1_`, `eco2_` and `grade_` in front for the later levels), each step timed |
 | `make release` | `make signoff` with `signoff run --release` |
 | `make pin_order`, `pin_doc` | the pin tables of the interface specification and the abstract against the routed DEF, and the tables rewritten |
 | `make ir_budget` | static drop of the flow's estimate (SS cells at the default activity), the workload (TT), the workload with doubled cell power (TT) and the workload at the slow corner (SS 0.63 V 100 C), after `signoff run` |
-| `make doc/layout.png` | the README picture from a routed DEF |
+| `make doc/layout.png`, `doc/layout_1ghz.png` | the placement pictures of release 1.2 and of the grade from their routed DEFs |
 | `make bus_plan`, `bus_plan_doc` | the routed bus plan against the plan, and its tables in `doc/bus_plan.rst` |
 | `bash tb/run.sh` | the fifteen testbench runs of release 1.0 in Verilator (the sign-off bench runs twelve of them, and reaches the other cases inside `calendar` and `hot_bank`) |
 
@@ -146,10 +156,11 @@ KLayout for the rest. Everything that names those tools lives in `tools/`.
 - [Nerja-EGS specification](doc/plan.rst): pipeline, bank and credit rules, clocking, floorplan and budgets.
 - [Nerja-EGS interface specification](doc/interface.rst): ports, registers, the outcome wherever requests meet on one resource, and the pin order.
 - [Nerja-EGS integration notes](doc/integration.rst): flow numbering, booking, software procedures and reset for the neighbours, and the physical integration for the top level.
-- [Nerja-EGS design review](doc/design_review.rst): the review tables, four rounds, the third for the idle-fill counter (E1 to E5) and the fourth for the clock's spacing (G1 to G5), and the findings F6 to F9 on release 1.1.
-- [Nerja-EGS bus plan](doc/bus_plan.rst): groups, station regions and layers beside the routed result.
+- [Nerja-EGS design review](doc/design_review.rst): the review tables, five rounds, the third for the idle-fill counter (E1 to E5), the fourth for the clock's spacing (G1 to G5) and the fifth for the 1 GHz grade (H1 to H4), the findings F6 to F9 on release 1.1 and F10 to F13 on the grade.
+- [Nerja-EGS bus plan](doc/bus_plan.rst): groups, station regions and layers beside the routed result, and the plan derived again for the 1 GHz grade with its own tables.
 - [Release notes](doc/releases.rst): what each release changed, what it closed and what is open.
 - [Runs](runs/index.rst): one record per run that decided something, and `runs/signoff.csv` with the last recorded sign-off figures.
 - [Testbench](tb/README.rst): the runs and the findings they cover. Its release 1.1 version is in `eco/eco1/tb.patch`.
 - `eco/eco1/`: the patches of release 1.1, the register list of the ECO and the recorded SHA-256 of its start; `eco/eco2/`: the rules of the metal-only ECO and the recorded SHA-256 of its start.
-- [Formal check of bank mutants](formal/README.rst): the input rules and the recorded results.
+- [Formal checks](formal/README.rst): the bank mutants with their input rules and recorded results, and the grade's enqueue unit and group state.
+- `grade/`: the 1 GHz grade's RTL patches, its design file and its make rules; `constraints/grade_1ghz.sdc` holds its period and budgets.

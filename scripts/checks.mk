@@ -142,7 +142,9 @@ ir_budget: $(IR_BUDGET_DIR)/estimate.tsv $(IR_BUDGET_DIR)/workload_SS.tsv $(POWE
 # CONSTRAINT TEXT
 # Each mode's constraints as OpenSTA reads them, written back as text and
 # compared with the sums of constraints/released.sha256, so that the files of
-# the released levels state what they stated in release 1.2. SDC_TEXT_PREFIX
+# the released levels state what they stated in release 1.2. The lines are
+# sorted first, because the timer writes the derates of library cells in no
+# fixed order, and each line sets its own object. SDC_TEXT_PREFIX
 # names other top files to compare with the same sums (the 1 GHz grade's must
 # differ).
 SDC_TEXT_DIR ?= $(CHECKS_DIR)/sdc_text
@@ -162,7 +164,7 @@ sdc_text: $(SDC_TEXT_NETLIST)
 			openroad -no_splash -exit scripts/sdc_text.tcl > $(SDC_TEXT_DIR)/$$mode.log 2>&1 || [ ! -s $$text ]; then \
 			echo "sdc_text: FAIL, $$sdc was not read, see $(SDC_TEXT_DIR)/$$mode.log"; failed=1; continue; \
 		fi; \
-		found=$$(sha256sum $$text | cut -d ' ' -f 1); \
+		found=$$(LC_ALL=C sort $$text | sha256sum | cut -d ' ' -f 1); \
 		if [ "$$found" = "$$sum" ]; then echo "sdc_text: $$mode: $$sdc states what $$file stated in release 1.2"; \
 		else echo "sdc_text: $$mode: $$sdc differs from $$file of release 1.2 ($$found)"; failed=1; fi; \
 	done < $(SDC_TEXT_DIR)/sums; \

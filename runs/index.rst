@@ -269,3 +269,23 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 20,970 (no cell changed)
      - r24_release_1_2
+   * - r25 gap at 1 GHz: release 1.2 timed at 1.000 ns, the grade's first synthesis placed on release 1.2's floorplan
+     - d602c01 to a1005e7
+     - timing of release 1.2's routed layout; synthesis, placement and routing of the grade
+     - -134.1 (release 1.2 at 1.000 ns); -81.7 (grade routed)
+     - -156,309 (release 1.2, 4,067 endpoints)
+     - 0 failing endpoints
+     -
+     -
+     - corner quadrant 60.4%, 58.9% with the group state moved
+     - r25_gap_1ghz
+   * - r26 the grade's RTL changes: enqueue stage, answer in reset
+     - 99b29c5
+     - bench at both periods, routing of the grade
+     - +20.1 (flow, routed)
+     - 0
+     - +9.0
+     -
+     -
+     - 61,195 cells synthesized
+     - r26_grade_rtl

@@ -49,10 +49,32 @@ def table(title, rows, key, order=None):
     return [".. list-table::", "   :header-rows: 1", ""] + lines + [""]
 
 
+def worst_by_group(items):
+    print("corner check group    slack_ps  startpoint -> endpoint")
+    for item in items:
+        corner, _, path = item.partition("=")
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+        if not rows:
+            sys.exit(f"gap_table: {path} lists no endpoint")
+        for check in ("max", "min"):
+            for group in ("reg2reg", "in2reg", "reg2out", "in2out"):
+                chosen = [row for row in rows if row["check"] == check and row["group"] == group]
+                if chosen:
+                    row = min(chosen, key=lambda row: float(row["slack_ps"]))
+                    name = "setup" if check == "max" else "hold"
+                    print(f"{corner:6} {name:5} {group:8} {float(row['slack_ps']):8.1f}  {row['startpoint']} -> {row['endpoint']}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("rows", nargs="+", help="CORNER=FILE, the rows of scripts/gap_table.tcl for each corner")
+    parser.add_argument("--worst", action="store_true",
+                        help="give only the worst endpoint of each path group, for rows listed under a slack above 0")
     args = parser.parse_args()
+    if args.worst:
+        return worst_by_group(args.rows)
     out = []
     for item in args.rows:
         corner, _, path = item.partition("=")

@@ -56,11 +56,14 @@ proc unit_of {name} {
   return [expr {[string match u_* $first] ? $first : "top"}]
 }
 
+# GAP_SLACK_MAX (ps) lists the endpoints under that slack instead of the
+# failing ones, to compare two layouts that both pass.
+set slack_max [expr {[info exists ::env(GAP_SLACK_MAX)] && $::env(GAP_SLACK_MAX) ne "" ? $::env(GAP_SLACK_MAX) : 0.0}]
 set channel [open $out_file w]
 puts $channel [join {check slack_ps group unit startpoint endpoint cell_ps wire_ps sram_ps budget_ps} \t]
 foreach check {max min} {
   set ends [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 0.0 -sort_by_slack]
+    -slack_max $slack_max -sort_by_slack]
   foreach end $ends {
     set start_pin [get_property $end startpoint]
     set end_pin [get_property $end endpoint]

@@ -60,42 +60,45 @@ Open:
 
 ## Targets
 
-Figures come from the release run r24 (`make release` on commit `96a6f3f`),
-which signed off release 1.2 (`nerja_egs_eco2`) and rebuilt and signed off
-releases 1.1 (`nerja_egs_eco1`) and 1.0 (`nerja_egs`) beside it: from the
-command, or from the named check in the same run. Releases 1.0 and 1.1 are
-the layouts of runs r19 and r21, byte for byte.
+Figures come from the release run r27 (`make release` on commit `88350b0`),
+which signed off release 2.0 (`nerja_egs_1ghz`) and rebuilt and signed off
+releases 1.2 (`nerja_egs_eco2`), 1.1 (`nerja_egs_eco1`) and 1.0 (`nerja_egs`)
+beside it: from the command, or from the named check in the same run. Releases
+1.0 to 1.2 are the layouts of runs r19, r21 and r24, byte for byte, and give
+r24's figures.
 
-| Target (SS 0.63 V 100 C, 5% OCV) | Limit | Release 1.2 | Release 1.1 | Release 1.0 | Source |
-|---|---|---|---|---|---|
-| Core clock | 850 MHz (1.1765 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +45.9 ps, worst hold +6.8 ps | +45.2 ps, +6.8 ps | +46.4 ps, +6.8 ps | command |
-| APB clock, scan shift | 100 MHz | timed in both modes; sdc passes | the same | the same | command |
-| Uncertainty | 25 ps setup, 8 ps hold | in the constraints; sdc passes | the same | the same | command |
-| Port budgets | map 420 ps, enq 590 ps, APB 4.5 ns | from the mean clock arrival; sdc passes | the same | the same | command |
-| Request to grant | at most 13 cycles | 10 | 10 | 10 | command, bench `latency` |
-| Bank round trip | at most 9 cycles | 7 | 7 | 7 | command, bench `latency` |
-| Placements | at most 2,000 cycles per 1,000 | 2,000 | 2,000 | 2,000 | command, bench `workload` |
-| Idle fills | count of grants of kinds 2 and 3, lag of 3 edges, wrap at 2^32 | as release 1.1 | as specified, in 17 runs of the patched bench | (no such register) | `make eco1_bench` |
-| Outline | die area at most 50,266 um2 (locked goal) | 50,265.6 um2 | 50,265.6 um2 | 50,265.6 um2 | command |
-| ECO size (goals of each ECO level) | release 1.2: 0 cells added, removed, resized or moved, at most 120 nets rerouted; release 1.1: at most 582 added, 360 removed, 0 moved, 1,800 nets | 0, 0, 0, 0, 114 | 582, 360, 0, 1,776 | | command (frozen) |
-| Clock spacing | no wire of another net closer to the clock set than the clock rule's spacing | nothing found (2 spots at port pins listed, nothing in them) | 113 shapes of 49 nets | nothing found | `make clock_spacing_1.0`, `clock_spacing_1.1`, `eco2_clock_spacing` |
-| Utilization at placement | 60% per quadrant | corner 59.6% | 59.6% | 59.4% | `make layout_check`, `eco1_`, `eco2_layout_check` |
-| SLVT share | at most 28% of cells | 4.8% (3,405 of 71,536) | the same | 4.7% (3,369 of 71,314) | `make vt_check` |
-| Static IR drop | 3% per rail | 1.63% on VDD, 1.75% on VSS (TT, 0.70 V, workload) | the same | 1.62%, 1.75% | command |
-| Static IR drop, own cases | 3% per rail | 1.89% and 2.23% (TT, cells at twice the workload); 1.96% and 2.01% of 0.63 V (SS, the workload's activity) | the same | the same | `make ir_budget` |
-| Power | (reported) | 70.25 mW at TT on the workload run, 63.4 mW of it in the macros (estimate) | 70.25 mW | 70.19 mW | command |
-| Modes | func and shift | both timed at SS, TT and FF; crossings pass | the same | the same | command |
-| Scan | 16 chains, full scan | 16 chains, 12,453 flops (clk chains of 820 to 856, the pclk chain of 91) shift end to end | the same | 12,419 flops, 820 to 822 and 91 | `make scan_check` |
-| Control outputs after reset | never unknown (four-state) | the sources of release 1.1 | none unknown in 109,672 samples of the patched bench | none unknown in 109,025 samples | `make xcheck` |
-| Clock skew | 5% of the period at the port registers | clk 12.1 ps over the port registers at SS; 38.0 ps over all registers | 12.2 ps; 39.2 ps | 11.9 ps; 34.4 ps | command |
-| Clock skew, all registers | 5% of the period (own bound) | clk 39.2 ps over 12,362 registers at SS; SRAMs 18.1 ps | 40.3 ps, SRAMs 20.3 ps | 35.3 ps, SRAMs 15.7 ps | `make clock_report` |
-| Clock against release 1.0 | registers off the loaded leaves within 1 ps (ECO 2's aim, not met) | 3,434 of 12,283, mean +1.20 ps | 0 of 12,283, mean +2.32 ps | | `make eco2_clock_compare` |
-| Bus plan | stations, layers, routed stage slack per bank bus | 24 stations in their regions, long runs 99.0% to 100% on M5 to M7, worst stage +152.6 ps | 100%, +153.1 ps | 100%, +150.9 ps | `make bus_plan` |
-| Hand-off model hold | no input asks the top level for hold margin | worst hold in the models' own sessions +12.2 ps (SS), +7.4 ps (TT), +3.3 ps (FF) | the same | the same | `make views` |
-| Hand-off abstract | agrees with the layout | outline, notch, 189 signal pins, VDD and VSS match the routed DEF | the same | the same | `make pin_order` |
-| Mutation check | 85% of 30, 70% of 20 in control logic | 90% (27 of 30); control logic 100% (20 of 20), drawn from the patched RTL | the same | the same, drawn from the RTL | command |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | the same | 99.4%, 98.6% | command |
-| Cells | about 48,000 planned (sheet), 96,000 (lock) | as release 1.1 | 59,687 synthesized with the counter; 582 added and 360 removed by ECO 1 | 59,790 | command |
+| Target (SS 0.63 V 100 C, 5% OCV) | Limit | Release 2.0 (1 GHz) | Release 1.2 | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|---|---|
+| Core clock | 850 MHz (1.1765 ns); the grade 1 GHz (1.000 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +41.9 ps (SS), worst hold +7.5 ps (FF) | +45.9 ps, +6.8 ps | +45.2 ps, +6.8 ps | +46.4 ps, +6.8 ps | command |
+| APB clock, scan shift | 100 MHz | timed in both modes; sdc passes | the same | the same | the same | command |
+| Uncertainty | 25 ps setup, 8 ps hold | in the constraints; sdc passes | the same | the same | the same | command |
+| Port budgets | map 420 ps, enq 590 ps, APB 4.5 ns | from the mean clock arrival; sdc passes | the same | the same | the same | command |
+| Released constraints | release 1.2's text at releases 1.0 to 1.2 | (the grade's own files) | the same text | the same | the same | `make sdc_text` |
+| Request to grant | at most 13 cycles | 10 | 10 | 10 | 10 | command, bench `latency` |
+| Bank round trip | at most 9 cycles | 7 | 7 | 7 | 7 | command, bench `latency` |
+| Placements | at most 2,000 cycles per 1,000; the grade at least 500 per us | 2,000 cycles, 500 per us | 2,000 (425 per us) | 2,000 | 2,000 | command, bench `workload` |
+| Idle fills | count of grants of kinds 2 and 3, lag of 3 edges, wrap at 2^32 | as release 1.2, in the 12 sign-off runs of the bench at 1.000 ns | as release 1.1 | as specified, in 17 runs of the patched bench | (no such register) | command, `make eco1_bench` |
+| Outline and pins | die area at most 50,266 um2 (locked goal); the grade keeps release 1.2's | 50,265.6 um2; ports, pins, pin order and outline frozen against release 1.2 | 50,265.6 um2 | 50,265.6 um2 | 50,265.6 um2 | command (frozen) |
+| ECO size (goals of each ECO level) | release 1.2: 0 cells added, removed, resized or moved, at most 120 nets rerouted; release 1.1: at most 582 added, 360 removed, 0 moved, 1,800 nets | (a new layout) | 0, 0, 0, 0, 114 | 582, 360, 0, 1,776 |  | command (frozen) |
+| Clock spacing | no wire of another net closer to the clock set than the clock rule's spacing | not measured (a new tree with the rule) | nothing found (2 spots at port pins listed, nothing in them) | 113 shapes of 49 nets | nothing found | `make clock_spacing_1.0`, `clock_spacing_1.1`, `eco2_clock_spacing` |
+| Utilization at placement | 60% per quadrant | north 56.3%, corner 58.7%, east 57.2% | corner 59.6% | 59.6% | 59.4% | `make grade_layout_check`, `layout_check`, `eco1_`, `eco2_layout_check` |
+| SLVT share | at most 28% of cells | 12.3% (9,067 of 73,453) | 4.8% (3,405 of 71,536) | the same | 4.7% (3,369 of 71,314) | `make grade_vt_check`, `vt_check` |
+| Static IR drop | 3% per rail | 1.27% on VDD, 1.47% on VSS (TT, 0.70 V, workload) | 1.63%, 1.75% | the same | 1.62%, 1.75% | command |
+| Static IR drop, own cases | 3% per rail; the grade at most 1.96% VDD and 2.23% VSS at SRAM powers scaled to 1 GHz | 1.80% and 1.83% (TT, cells at twice the workload); 1.54% and 1.75% of 0.63 V (SS) | 1.89% and 2.23%; 1.96% and 2.01% | the same | the same | `make grade_ir_budget`, `ir_budget` |
+| Power | (reported) | 82.73 mW at TT on the workload run, 74.3 mW of it in the macros (estimate) | 70.25 mW | 70.25 mW | 70.19 mW | command |
+| Modes | func and shift | both timed at SS, TT and FF; crossings pass | the same | the same | the same | command |
+| Scan | 16 chains, full scan | 16 chains, 12,486 flops (lengths 91 to 827) shift end to end | 12,453 flops (820 to 856 and 91) | the same | 12,419 flops | `make grade_scan_check`, `scan_check` |
+| Control outputs after reset | never unknown (four-state) | none unknown in 119,706 samples at 1.000 ns | the sources of release 1.1 | none unknown in 109,672 samples | none unknown in 109,025 samples | `make grade_xcheck`, `xcheck` |
+| Clock skew | 5% of the period at the port registers | clk 7.2 ps over the port registers at SS | 12.1 ps | 12.2 ps | 11.9 ps | command |
+| Clock skew, all registers | 5% of the period (own bound) | clk 27.5 ps over 12,395 registers at SS; SRAMs 29.2 ps | 39.2 ps, SRAMs 18.1 ps | 40.3 ps, SRAMs 20.3 ps | 35.3 ps, SRAMs 15.7 ps | `make grade_clock_report`, `clock_report` |
+| Clock insertion against release 1.2 | mean clk within 10 ps at SS, TT and FF (H4) | +7.9, +9.0, +9.5 ps by the clock report; +9.5, +10.7, +11.0 ps by the views | (the reference: 254.0, 185.7, 146.7 ps by the clock report; 260.8, 192.2, 153.3 ps by the views) |  |  | `make grade_clock_insertion`, `grade_views` |
+| Clock against release 1.0 | registers off the loaded leaves within 1 ps (ECO 2's aim, not met) |  | 3,434 of 12,283, mean +1.20 ps | 0 of 12,283, mean +2.32 ps |  | `make eco2_clock_compare` |
+| Bus plan | stations, layers, routed stage slack per bank bus | 24 stations in their regions, long runs 99.97% to 100% on M5 to M7, worst stage +133.2 ps at 1.000 ns | 99.0% to 100%, +152.6 ps | 100%, +153.1 ps | 100%, +150.9 ps | `make grade_bus_plan`, `bus_plan` |
+| Hand-off model hold | no input asks the top level for hold margin | worst hold in the models' own sessions +14.3 ps (SS), +8.7 ps (TT), +3.1 ps (FF) | +12.2, +7.4, +3.3 ps | the same | the same | `make grade_views`, `views` |
+| Hand-off abstract | agrees with the layout | outline, notch, 189 signal pins, VDD and VSS match the routed DEF | the same | the same | the same | `make grade_pin_order`, `pin_order` |
+| Mutation check | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30); control logic 95% (19 of 20), drawn from the grade's RTL; 20 and 95 caught by the formal checks | 90% (27 of 30); 100% (20 of 20) | the same | the same, drawn from the RTL | command, `make formal_enq`, `formal_group_state` |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.4% of branches | 99.8%, 98.9% | the same | 99.4%, 98.6% | command |
+| Cells | about 48,000 planned (sheet), 96,000 (lock) | 61,180 synthesized at 1.000 ns | as release 1.1 | 59,687 synthesized with the counter; 582 added and 360 removed by ECO 1 | 59,790 | command |
 
 ## Building and testing
 

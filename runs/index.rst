@@ -289,3 +289,13 @@ the RTL and flow that the run used.
      -
      - 61,195 cells synthesized
      - r26_grade_rtl
+   * - r27 release 2.0, make release from a clean clone, SIGNOFF PASS at four levels
+     - 88350b0 (release 1.2's sources with the patches in grade/)
+     - sign-off with --release of nerja_egs, nerja_egs_eco1, nerja_egs_eco2 and nerja_egs_1ghz, and every check beside them
+     - +41.9 (at 1.000 ns)
+     - 0
+     - +7.5
+     -
+     - 0 beyond stock rules
+     - 11,805 of cells, 9,410 of macros
+     - r27_release_2_0

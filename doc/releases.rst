@@ -22,8 +22,11 @@ change in run r25 and the two RTL changes in run r26.
 
 We signed it off in run r27. One ``make release`` on a clean clone of commit
 88350b0, with an empty build folder, rebuilt releases 1.0, 1.1 and 1.2 byte
-for byte and signed off all four levels with every check beside them. The
-step times and the comparison with release 1.2 are in the run record.
+for byte and signed off all four levels with every check beside them in 115
+minutes. ``nerja_egs_1ghz`` gives SIGNOFF PASS with 30 checks at 1.000 ns
+(setup +41.9 ps, hold +7.5 ps), the three released levels as in r24, and all
+66 steps pass. The step times and the comparison with release 1.2 are in the
+run record.
 
 Changes
 ~~~~~~~

@@ -45,7 +45,7 @@ Closed:
 
 Open:
 
-- By the hand-off views, which the top level balances against, the grade's mean `clk` insertion is 10.7 and 11.0 ps later than release 1.2's at TT and FF (+9.5 ps at SS). The clock report that the plan names reads 1.5 ps less on the grade than the views, against release 1.2's 6.6 to 6.8 ps, so the two measures disagree on the last picosecond or two. The integration notes give both.
+- By the hand-off views, which the top level balances against, the grade's mean `clk` insertion is 10.7 and 11.0 ps later than release 1.2's at TT and FF (+9.5 ps at SS). The clock report that the plan names gives +7.9, +9.0 and +9.5 ps. The views read 8.1 to 8.4 ps above the clock report on the grade and 6.5 to 6.8 ps on release 1.2, so the two measures differ by about 1.5 ps on the difference. The integration notes give both, and the top level must take the views' figures into its tree.
 - The root buffer also makes `pclk` about 30 ps later than in release 1.2 (111.2 ps mean at SS).
 - Releases 1.0 to 1.2 keep a latent race: a write cut by a core reset at some offsets takes effect and ends with `apb_pslverr` (r26). The release RTL is locked, so only the grade is fixed.
 - Five mutants survive the locked bench on the grade's RTL (26 of 30, 19 of 20 in control logic, both over the thresholds). Mutant 20 is caught by `make formal_enq` and 95 by `make formal_group_state`. Mutants 5 and 17 are those of release 1.2 (argued, 17 bounded to 14 steps). Mutant 22 applies release 1.2's mutant 21 to all seven entries of bank 8; its first difference found formally is at step 12, an enqueue credit one edge earlier, which the interface leaves free, and that it never empties the entry table is argued as for 17, not proved.

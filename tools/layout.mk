@@ -18,9 +18,9 @@ LAYOUT_STAGES := floorplan place cts route finish
 ECO_EDITS ?=
 FINISH_FROM ?= route
 
-layout_common := $(wildcard flow/lib/*.tcl) $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/bus_plan.tcl $(wildcard constraints/*.sdc) \
+layout_common := $(wildcard flow/lib/*.tcl) $(LAYOUT_FLOW)/setup.tcl $(wildcard $(LAYOUT_FLOW)/bus_plan*.tcl) $(wildcard constraints/*.sdc) \
 	$(wildcard $(LAYOUT_HOOKS)/*.tcl) tools/layout.mk
-layout_inputs.floorplan := $(LAYOUT_NETLIST) $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/pdn.tcl
+layout_inputs.floorplan := $(LAYOUT_NETLIST) $(LAYOUT_FLOW)/floorplan.tcl $(wildcard $(LAYOUT_FLOW)/macros_*.tcl) $(LAYOUT_FLOW)/pdn.tcl
 layout_inputs.place := $(LAYOUT_DIR)/floorplan/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/place.tcl
 layout_inputs.cts := $(LAYOUT_DIR)/place/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/clock.tcl
 layout_inputs.route := $(LAYOUT_DIR)/cts/$(DESIGN_TOP).odb $(LAYOUT_FLOW)/route.tcl
@@ -39,7 +39,7 @@ layout_script.eco := eco.tcl
 layout_settings = NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) HOOK_DIR=$(abspath $(LAYOUT_HOOKS)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	FINISH_FROM=$(FINISH_FROM) ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))) \
-	$(foreach name,DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT FLOW_GRADE,$(if $($(name)),$(name)=$($(name))))
+	$(foreach name,DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT FLOW_GRADE FLOW_BANKS,$(if $($(name)),$(name)=$($(name))))
 
 define newline
 

@@ -17,6 +17,7 @@ DESIGN_CLOCKS := clk pclk
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 include grade/grade.mk
+include derivative/derivative.mk
 include formal/formal.mk
 include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk

@@ -325,6 +325,114 @@ Registers and resets.
   first ``clk`` cycle after core reset: the request is answered with
   ``idle_disabled`` and the enqueue waits for enable.
 
+Sixteen-bank derivative
+-----------------------
+
+The sixteen-bank derivative (release 3.0, level ``nerja_egs_16b``) is the
+block of release 2.0 with ``NUM_BANKS`` set to 16, closed at 850 MHz in an L
+outline of its own. A window is 16 flows wide, and the block holds 4,096 flows
+and 19 macros (16 x fakeram_256x64, 2 x fakeram7_256x32, 1 x
+fakeregfile_128x64). The rest of this document holds for it, except for what
+this section gives.
+
+A flow id is still ``{row[7:0], index[3:0]}`` and its bank is
+``(index + row) mod 16``. Every index from 0 to 15 is valid, so the ids run
+densely from 0 to 4,095, and the buffer manager may number flows 0 to 4,095,
+which is the same as ``{row, index}``. No invalid id exists, and the two cases
+that were invalid at 12 banks become ordinary ones:
+
+- An enqueue word with an index of 12 to 15 is taken and applied to its flow
+  like any other.
+- A ``FLOW_CMD`` access to such a flow is performed by its bank and completes
+  without ``apb_pslverr``.
+
+The flow fields of ``map_grant_data`` and ``enq_data`` keep their 12 bits and
+carry indexes 12 to 15 as well. No register moves or changes width. The fields
+below keep their bits, and their range or meaning follows ``NUM_BANKS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Field
+     - Bits
+     - 12 banks
+     - 16 banks
+   * - ``FLOW_ID``
+     - 0x0040
+     - index of the flow id
+     - [3:0]
+     - 0 to 11 valid, 12 to 15 invalid
+     - 0 to 15, all valid
+   * - ``FLOW_CMD``
+     - 0x0044
+     - command
+     - [1:0]
+     - ends with ``apb_pslverr`` and no effect for an index of 12 to 15
+     - performed for every flow id
+   * - ``INVALID_ENQUEUES``
+     - 0x0020
+     - count
+     - [15:0]
+     - enqueue words with an index of 12 to 15, saturating
+     - reads 0, because no word is invalid, so it never counts
+   * - ``GROUP_STATE[c]``
+     - 0x0600 + 4c
+     - rotation
+     - [11:8]
+     - 0 to 11 used, wrapping from 11 to 0. A write of 12 to 15 is accepted and reads back as written, and the next placement takes it as 0
+     - 0 to 15 accepted and used as written, wrapping from 15 to 0
+   * - ``DEPTH_OVERFLOWS``
+     - 0x0018
+     - count
+     - [15:0]
+     - one per saturating enqueue, so at most 12 added per cycle
+     - one per saturating enqueue, so at most 16 added per cycle
+
+A row holds one flow per bank, so a row can now hold 16 of a container's
+flows and a container of *N* flows needs at least ``ceil(N/16)`` rows. The
+booking rule itself does not change (Nerja-EGS specification, Flows, banks and
+containers). No row may be booked above ``1/R`` of the container's rate, so
+*N* equal flows in *R* rows can be booked at most ``N / (R * ceil(N/R))`` of
+it. For example, 13 equal flows at 95% need two rows at 12 banks, where the
+bound is 13/14 = 92.9%. At 16 banks they fit one row, whose bound is 13/13, so
+95% is allowed. Seventeen equal flows need two rows (9 and 8) and can be
+booked at most 17/18 = 94.4%. At 95% the row of 9 would ask for 50.3% of the
+positions against its share of 50%.
+
+The cycle behaviour is that of release 2.0 and does not depend on the bank
+count:
+
+- A grant is valid 10 cycles after its request was taken, and
+  ``map_req_ready`` is low in the cycle after every accepted request (Requests
+  and grants).
+- The bank round trip from read to verdict applied is 7 cycles. A verdict
+  updates the due time at one edge, and a read that merges at that edge sees
+  the update, so forwarding takes one cycle (Nerja-EGS specification, Placement
+  pipeline and Bank rules).
+- Register and flow word accesses behave as in Registers and Where requests
+  meet.
+- An enqueue word is taken into a register stage behind the port and decoded
+  one edge later, as in release 2.0 (Nerja-EGS specification, Release 2.0: the
+  1 GHz grade). It counts from the edge at which its bank applies it (Where
+  requests meet).
+
+Pin order
+~~~~~~~~~
+
+The derivative has the ports of the 12-bank block with the same names, on
+the same sides: the mapper ports on the notch edges, enqueue on the west
+edge, APB, test and scan on the south edge, and the supplies on M9. The
+mapper pins keep the order of release 1.2 on the notch edges. The outline is
+the derivative's own, so the positions are not those of the 12-bank block.
+The tables below are generated from the derivative's routed layout by ``make
+d16_pin_doc`` and checked by ``make d16_pin_order``.
+
+.. begin generated pin order (sixteen-bank derivative)
+
+.. end generated pin order (sixteen-bank derivative)
+
 Pin order
 ---------
 

@@ -80,16 +80,19 @@ clock_insertion: $(ROUTED_DEF) $(ROUTED_NETLIST)
 # PIN ORDER
 # The port tables of the interface specification, from the routed DEF. The
 # abstract of the hand-off views is held to the same DEF.
+# PIN_PART names the generated part of a level other than the 12-bank block.
 PIN_DOC ?= doc/interface.rst
+PIN_PART ?=
 ABSTRACT_LEF ?= $(BUILD_DIR)/views/$(DESIGN_TOP).lef
+pin_part = $(if $(PIN_PART),--part "$(PIN_PART)")
 
 .PHONY: pin_order pin_doc
 
 pin_order: $(ROUTED_DEF) $(ABSTRACT_LEF)
-	python3 scripts/pin_table.py --def $(ROUTED_DEF) --doc $(PIN_DOC) --lef $(ABSTRACT_LEF)
+	python3 scripts/pin_table.py --def $(ROUTED_DEF) --doc $(PIN_DOC) --lef $(ABSTRACT_LEF) $(pin_part)
 
 pin_doc: $(ROUTED_DEF)
-	python3 scripts/pin_table.py --def $< --doc $(PIN_DOC) --write
+	python3 scripts/pin_table.py --def $< --doc $(PIN_DOC) --write $(pin_part)
 
 # LAYOUT PICTURE
 # The placement picture of the README, drawn from the routed DEF.

@@ -17,6 +17,7 @@ def parse_args():
     parser.add_argument("--doc", required=True)
     parser.add_argument("--write", action="store_true", help="rewrite the document, else compare")
     parser.add_argument("--lef", help="abstract to hold to the DEF: outline, obstructions, pins and supplies")
+    parser.add_argument("--part", help="name of the generated part, for a document that holds several")
     return parser.parse_args()
 
 
@@ -566,19 +567,22 @@ def compare_doc(args, text):
     for name, layer, x, y in pins:
         edge, along = edge_of(x, y, notch_x, notch_y)
         edges.setdefault(edge, []).append((name, layer, along))
-    lines = [BEGIN, ""]
+    suffix = f" ({args.part})" if args.part else ""
+    begin, end = BEGIN + suffix, END + suffix
+    lines = [begin, ""]
     for edge in ("notch west", "notch south", "west", "south"):
         ordered = sorted(edges.get(edge, []), key=lambda pin: pin[2])
         lines += table(edge, groups(ordered))
-    lines.append(END)
+    lines.append(end)
     generated = "\n".join(lines)
 
+    # Each marker is a whole line, so that one part's name never matches another's.
     document = open(args.doc).read()
-    if BEGIN not in document or END not in document:
-        print(f"pin order: FAIL, {args.doc} has no generated part")
+    part = re.search(rf"^{re.escape(begin)}$.*?^{re.escape(end)}$", document, re.MULTILINE | re.DOTALL)
+    if part is None:
+        print(f"pin order: FAIL, {args.doc} has no generated part{suffix}")
         return 1
-    head, rest = document.split(BEGIN, 1)
-    tail = rest.split(END, 1)[1]
+    head, tail = document[:part.start()], document[part.end():]
     if args.write:
         open(args.doc, "w").write(head + generated + tail)
         print(f"pin order: wrote {sum(len(pins) for pins in edges.values())} ports into {args.doc}")

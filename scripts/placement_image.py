@@ -14,7 +14,8 @@ GROUPS = [
     ("banks 0-3", re.compile(r"^u_bank_(0|1|2|3)\."), "#3cd23c"),
     ("banks 4-7", re.compile(r"^u_bank_(4|5|6|7)\."), "#e6dc1e"),
     ("banks 8-11", re.compile(r"^u_bank_(8|9|10|11)\."), "#1ed2e6"),
-    ("stations", re.compile(r"^u_(cand|verdict)_station_"), "#e628e6"),
+    ("banks 12-15", re.compile(r"^gen_bank_(12|13|14|15)\.u_bank_"), "#f08c28"),
+    ("stations", re.compile(r"^(gen_bank_\d+\.)?u_(cand|verdict)_station_"), "#e628e6"),
     ("notch corner", re.compile(r"^u_(tournament|front|grant_buf|calendar|group_state)\."), "#f03228"),
     ("control", re.compile(r"^u_(csr|apb_bridge|enq|reset_sync)"), "#1fa04c"),
 ]

@@ -3,7 +3,7 @@
 proc station_insts {bank} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^u_(cand|verdict)_station_${bank}\\." [$inst getName]]} {
+    if {[regexp "^(gen_bank_${bank}\\.)?u_(cand|verdict)_station_${bank}\\." [$inst getName]]} {
       lappend found $inst
     }
   }
@@ -107,7 +107,7 @@ proc driven_nets {inst} {
 proc bus_nets {banks} {
   set patterns {{^u_tournament\.vrd}}
   foreach bank $banks {
-    lappend patterns "^u_bank_${bank}\\.cand_" "^u_(cand|verdict)_station_${bank}\\."
+    lappend patterns "^(gen_bank_${bank}\\.)?u_bank_${bank}\\.cand_" "^(gen_bank_${bank}\\.)?u_(cand|verdict)_station_${bank}\\."
   }
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {

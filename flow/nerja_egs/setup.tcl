@@ -21,6 +21,13 @@ if {$flow_grade ni {850 1ghz}} {
   error "FLOW_GRADE must be 850 or 1ghz, not $flow_grade"
 }
 
+# BANKS
+# FLOW_BANKS=16 builds the sixteen-bank derivative in its own outline.
+set flow_banks [env_or FLOW_BANKS 12]
+if {$flow_banks ni {12 16}} {
+  error "FLOW_BANKS must be 12 or 16, not $flow_banks"
+}
+
 # LIBRARIES
 set flavours [netlist_flavours $netlist]
 set corners {slow SS fast FF}
@@ -43,11 +50,13 @@ set m9_resistance 8.9e-3
 
 # OUTLINE
 # The notch is the upper right part of the bounding box, where the line
-# framer and the mapper sit.
-set die_width [env_or DIE_WIDTH 224.2]
-set die_height [env_or DIE_HEIGHT 224.2]
-set notch_width [env_or NOTCH_WIDTH 112.1]
-set notch_height [env_or NOTCH_HEIGHT 112.1]
+# framer and the mapper sit. The derivative's L is sized for the same share
+# of its own synthesis.
+set die_size [dict get {12 224.2 16 255.8} $flow_banks]
+set die_width [env_or DIE_WIDTH $die_size]
+set die_height [env_or DIE_HEIGHT $die_size]
+set notch_width [env_or NOTCH_WIDTH [expr {$die_size / 2.0}]]
+set notch_height [env_or NOTCH_HEIGHT [expr {$die_size / 2.0}]]
 set core_margin 2.16       ;# a multiple of the row height and of the M4 pitch
 set site_width 0.054
 set row_height 0.27
@@ -74,6 +83,7 @@ set calendar_width 8.36
 set calendar_height 42.0
 set group_state_height 33.6
 set bank_channel 50.0      ;# logic of four banks, spilling out of the mouth
+set north_channel 45.0     ;# logic of three banks, in the derivative's north arm
 set macro_halo 2.0
 set group_state_pin_keepout 4.0
 set edge_keepout 14.0      ;# a macro is flush with the core edge or this far from it
@@ -94,7 +104,7 @@ set notch_pin_gap 0.096
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
-source [file join [file dirname [info script]] bus_plan.tcl]
+source [file join [file dirname [info script]] [dict get {12 bus_plan.tcl 16 bus_plan_16b.tcl} $flow_banks]]
 
 # CLOCKS
 set macro_clock_pins {clk rclk wclk}

@@ -296,3 +296,123 @@ commit 2678619.
    ================  ====  ================  ====  ======
 
 .. end generated bus plan (1 GHz grade)
+
+The sixteen-bank derivative
+---------------------------
+
+The derivative runs sixteen candidate and sixteen verdict buses at 1,176.5 ps
+in its own outline, each with one station, because the grant at 10 cycles
+and the round trip of 7 fix the station count. We derived the plan for its
+floorplan before its layout was built.
+
+- Each stage has about 1,070 ps at SS for logic and wire: 1,176.5 ps less
+  25 ps of uncertainty and about 80 ps for the capturing flop's setup and the
+  launching flop's clock-to-output with 5% OCV. Release 1.2's worst stage
+  kept 152.6 ps at that period. The derivative's farthest bank macro (bank 7,
+  in the corner quadrant's south-west corner) stands 217 um from the centre
+  of the tournament's registers, Manhattan, which costs a few tens of ps of
+  wire more than release 1.2's banks.
+- The banks stand in three groups, one for each part of the L: six in the
+  north arm, four in the corner quadrant and six in the east arm. Each group's
+  stations are bound to one region, about two thirds of the way from the
+  group's candidate registers to the tournament at the notch corner. A region
+  is sized for its group's station cells at about 40% density, 20 x 15 um for
+  six banks (332 cells) and 20 x 10 um for four (221 cells).
+- The north region stands at the mouth of the band between the north arm's
+  inner column and the notch's west edge, where the north banks' logic
+  meets the tournament. The corner region lies north of the corner quadrant's
+  inner column, at its channel's mouth, as in release 1.2. The east region
+  lies under the second calendar copy, between the inner column of the east
+  arm, whose pins face it, and the front end channel.
+- With the kit's wire model and BUFx4 repeaters the least delay per length
+  comes with a repeater every 146 um on M6 and 116 um on M5, as for the 1 GHz
+  grade. We apply no spacing rule of our own, and the repairs place repeaters
+  by their slew and capacitance limits.
+- The long runs stay on M5 to M7, above the macros and below the supply mesh
+  on M8 and M9.
+
+On the derivative's first routed layout every stage holds at 1,176.5 ps with
+one station. The worst is bank 7's candidate stage into the tournament at
++126.7 ps, whose worst path carries 234 um of wire from the station into the
+tournament's first stage, and every bus has at least 99.8% of its long runs
+on M5 to M7. The tables below are ``make d16_bus_plan_doc`` of that layout,
+and ``make d16_bus_plan`` holds the layout to them.
+
+.. begin generated bus groups (sixteen-bank derivative)
+
+This table is written by ``scripts/check_bus_plan.py --write`` from the plan
+that the floorplan and the routing hook apply.
+
+.. table:: Bus groups
+
+   ======  ======================  =========  ==========  =========  ==========  ======
+   Group   Banks                   West (um)  South (um)  East (um)  North (um)  Layers
+   ======  ======================  =========  ==========  =========  ==========  ======
+   north   0, 1, 2, 3, 4, 5        96.0       128.0       116.0      143.0       M5-M7
+   corner  6, 7, 8, 9              66.0       90.0        86.0       100.0       M5-M7
+   east    10, 11, 12, 13, 14, 15  118.0      62.0        138.0      77.0        M5-M7
+   ======  ======================  =========  ==========  =========  ==========  ======
+
+.. end generated bus groups (sixteen-bank derivative)
+
+.. begin generated bus plan (sixteen-bank derivative)
+
+These tables are written by ``scripts/check_bus_plan.py --write`` from the
+measurement that ``scripts/bus_plan.tcl`` made of the routed design at
+commit af74cfa.
+
+.. table:: Candidate buses
+
+   ====  =================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ====================  ==========================  =============  ==============
+   Bank  Station                            x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)                On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
+   ====  =================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ====================  ==========================  =============  ==============
+   0     ``u_cand_station_0``               102.5   141.2   north   yes     M5-M7    4190.5          M5 12.5, M6 37.4, M7 50.1          100.0        117.9                 64.5                        867.4          256.3
+   1     ``u_cand_station_1``               98.4    140.3   north   yes     M5-M7    2923.0          M5 22.1, M6 53.3, M7 24.6          100.0        86.9                  42.4                        865.7          231.8
+   2     ``u_cand_station_2``               100.7   129.7   north   yes     M5-M7    2369.1          M5 16.4, M6 66.3, M7 17.2          100.0        92.2                  102.9                       887.0          164.3
+   3     ``u_cand_station_3``               114.0   140.4   north   yes     M5-M7    1687.2          M5 40.5, M6 0.6, M7 58.9           100.0        55.5                  26.5                        898.9          260.8
+   4     ``u_cand_station_4``               108.7   140.6   north   yes     M5-M7    720.6           M5 58.2, M6 5.6, M7 36.2           100.0        46.0                  31.6                        917.9          242.4
+   5     ``u_cand_station_5``               98.3    134.6   north   yes     M5-M7    98.2            M4 0.2, M5 18.1, M6 59.8, M7 21.9  99.8         20.8                  116.5                       921.9          183.0
+   6     ``u_cand_station_6``               69.2    97.9    corner  yes     M5-M7    973.6           M5 15.6, M6 65.3, M7 19.0          100.0        36.6                  270.2                       912.8          145.5
+   7     ``u_cand_station_7``               68.3    93.6    corner  yes     M5-M7    2406.7          M5 27.2, M6 36.1, M7 36.7          100.0        75.2                  233.9                       906.8          126.7
+   8     ``u_cand_station_8``               83.1    94.1    corner  yes     M5-M7    780.6           M5 13.6, M6 71.0, M7 15.4          100.0        52.9                  170.3                       861.8          150.2
+   9     ``u_cand_station_9``               72.0    91.8    corner  yes     M5-M7    1543.6          M5 50.6, M6 16.1, M7 33.3          100.0        53.7                  198.7                       914.8          141.1
+   10    ``u_cand_station_10``              133.0   68.8    east    yes     M5-M7    374.1           M4 0.1, M5 16.7, M6 50.9, M7 32.2  99.9         27.5                  95.1                        939.8          253.8
+   11    ``u_cand_station_11``              124.9   63.8    east    yes     M5-M7    1148.6          M5 49.9, M6 2.7, M7 47.4           100.0        40.1                  152.1                       911.4          180.1
+   12    ``gen_bank_12.u_cand_station_12``  133.5   74.0    east    yes     M5-M7    2946.6          M5 14.7, M6 72.7, M7 12.6          100.0        89.3                  56.0                        868.6          212.3
+   13    ``gen_bank_13.u_cand_station_13``  129.0   74.7    east    yes     M5-M7    1852.3          M5 20.9, M6 56.8, M7 22.3          100.0        59.1                  56.7                        881.8          211.8
+   14    ``gen_bank_14.u_cand_station_14``  136.1   72.0    east    yes     M5-M7    3843.3          M5 12.7, M6 73.7, M7 13.6          100.0        120.5                 59.8                        859.5          210.3
+   15    ``gen_bank_15.u_cand_station_15``  136.3   66.5    east    yes     M5-M7    3825.5          M5 14.3, M6 60.7, M7 24.9          100.0        135.0                 78.7                        886.4          202.0
+   ====  =================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ====================  ==========================  =============  ==============
+
+.. table:: Verdict buses
+
+   ====  ====================================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
+   Bank  Station                               x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
+   ====  ====================================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
+   0     ``u_verdict_station_0``               100.5   134.3   north   yes     M5-M7    458.8           M5 18.5, M6 44.0, M7 37.5  100.0        195.3                       280.0                 686.3          216.4
+   1     ``u_verdict_station_1``               101.0   134.1   north   yes     M5-M7    283.9           M5 22.6, M6 56.5, M7 21.0  100.0        194.8                       284.3                 686.3          247.6
+   2     ``u_verdict_station_2``               100.0   131.5   north   yes     M5-M7    240.6           M5 12.8, M6 72.0, M7 15.2  100.0        191.6                       212.9                 686.8          220.3
+   3     ``u_verdict_station_3``               107.8   136.0   north   yes     M5-M7    268.6           M5 25.1, M6 30.8, M7 44.2  100.0        205.3                       259.7                 695.9          267.1
+   4     ``u_verdict_station_4``               102.6   134.5   north   yes     M5-M7    210.9           M5 13.4, M6 34.4, M7 52.2  100.0        196.8                       194.6                 696.4          337.9
+   5     ``u_verdict_station_5``               100.4   130.7   north   yes     M5-M7    205.3           M5 11.6, M6 63.6, M7 24.8  100.0        188.9                       247.3                 669.8          340.1
+   6     ``u_verdict_station_6``               78.3    94.1    corner  yes     M5-M7    486.6           M5 23.7, M6 48.3, M7 27.9  100.0        105.9                       186.7                 737.1          264.1
+   7     ``u_verdict_station_7``               77.4    92.6    corner  yes     M5-M7    573.2           M5 23.2, M6 40.3, M7 36.5  100.0        103.3                       239.5                 737.1          297.0
+   8     ``u_verdict_station_8``               80.5    91.4    corner  yes     M5-M7    563.6           M5 18.7, M6 53.5, M7 27.8  100.0        106.9                       238.7                 737.1          315.6
+   9     ``u_verdict_station_9``               77.5    91.2    corner  yes     M5-M7    562.7           M5 24.0, M6 37.1, M7 38.9  100.0        101.4                       233.7                 718.9          312.6
+   10    ``u_verdict_station_10``              123.9   71.3    east    yes     M5-M7    426.5           M5 50.4, M6 9.8, M7 39.8   100.0        176.1                       196.6                 678.2          191.9
+   11    ``u_verdict_station_11``              123.0   71.2    east    yes     M5-M7    499.7           M5 45.7, M6 12.9, M7 41.4  100.0        177.0                       216.2                 678.1          309.8
+   12    ``gen_bank_12.u_verdict_station_12``  123.0   75.8    east    yes     M5-M7    578.5           M5 41.2, M6 25.2, M7 33.6  100.0        165.0                       249.9                 674.9          222.7
+   13    ``gen_bank_13.u_verdict_station_13``  123.8   75.2    east    yes     M5-M7    548.9           M5 39.8, M6 27.5, M7 32.7  100.0        164.5                       335.7                 674.9          214.9
+   14    ``gen_bank_14.u_verdict_station_14``  122.4   75.9    east    yes     M5-M7    644.0           M5 34.9, M6 32.7, M7 32.5  100.0        163.2                       256.7                 675.0          244.5
+   15    ``gen_bank_15.u_verdict_station_15``  124.5   74.0    east    yes     M5-M7    616.9           M5 36.2, M6 29.1, M7 34.6  100.0        167.4                       312.4                 678.5          259.5
+   ====  ====================================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
+
+.. table:: Window broadcast
+
+   ================  ====  ================  ====  ======
+   Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
+   ================  ====  ================  ====  ======
+   530.2             3     184.7             15    M2-M7
+   ================  ====  ================  ====  ======
+
+.. end generated bus plan (sixteen-bank derivative)

@@ -431,6 +431,270 @@ d16_pin_doc`` and checked by ``make d16_pin_order``.
 
 .. begin generated pin order (sixteen-bank derivative)
 
+Notch west edge
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - From (um)
+     - To (um)
+   * - ``clk``
+     - M4
+     - 128.892
+     - 128.892
+   * - ``rst_n``
+     - M4
+     - 129.900
+     - 129.900
+   * - ``map_grant_valid``
+     - M4
+     - 131.868
+     - 131.868
+   * - ``map_grant_ready``
+     - M4
+     - 132.252
+     - 132.252
+   * - ``map_grant_data[0]`` to ``[19]``
+     - M4
+     - 132.636
+     - 139.932
+
+Notch south edge
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - From (um)
+     - To (um)
+   * - ``map_req_valid``
+     - M5
+     - 129.900
+     - 129.900
+   * - ``map_req_ready``
+     - M5
+     - 130.284
+     - 130.284
+   * - ``map_req_data[0]`` to ``[23]``
+     - M5
+     - 130.668
+     - 139.500
+
+West edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - From (um)
+     - To (um)
+   * - ``enq_valid``
+     - M4
+     - 113.100
+     - 113.100
+   * - ``enq_ready``
+     - M4
+     - 113.484
+     - 113.484
+   * - ``enq_data[0]`` to ``[15]``
+     - M4
+     - 113.868
+     - 119.628
+
+South edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - From (um)
+     - To (um)
+   * - ``scan_in[0]``
+     - M5
+     - 21.804
+     - 21.804
+   * - ``scan_out[0]``
+     - M5
+     - 22.188
+     - 22.188
+   * - ``scan_in[1]``
+     - M5
+     - 28.044
+     - 28.044
+   * - ``scan_out[1]``
+     - M5
+     - 28.428
+     - 28.428
+   * - ``scan_in[2]``
+     - M5
+     - 34.284
+     - 34.284
+   * - ``scan_out[2]``
+     - M5
+     - 34.668
+     - 34.668
+   * - ``scan_in[3]``
+     - M5
+     - 40.524
+     - 40.524
+   * - ``scan_out[3]``
+     - M5
+     - 40.908
+     - 40.908
+   * - ``scan_in[4]``
+     - M5
+     - 46.812
+     - 46.812
+   * - ``scan_out[4]``
+     - M5
+     - 47.196
+     - 47.196
+   * - ``scan_in[5]``
+     - M5
+     - 53.052
+     - 53.052
+   * - ``scan_out[5]``
+     - M5
+     - 53.436
+     - 53.436
+   * - ``scan_in[6]``
+     - M5
+     - 59.292
+     - 59.292
+   * - ``scan_out[6]``
+     - M5
+     - 59.676
+     - 59.676
+   * - ``scan_in[7]``
+     - M5
+     - 65.532
+     - 65.532
+   * - ``scan_out[7]``
+     - M5
+     - 65.916
+     - 65.916
+   * - ``pclk``
+     - M5
+     - 95.532
+     - 95.532
+   * - ``presetn``
+     - M5
+     - 95.916
+     - 95.916
+   * - ``apb_psel``
+     - M5
+     - 96.300
+     - 96.300
+   * - ``apb_penable``
+     - M5
+     - 96.684
+     - 96.684
+   * - ``apb_pwrite``
+     - M5
+     - 97.068
+     - 97.068
+   * - ``apb_paddr[0]`` to ``[15]``
+     - M5
+     - 97.452
+     - 103.212
+   * - ``apb_pwdata[0]`` to ``[31]``
+     - M5
+     - 103.596
+     - 115.500
+   * - ``apb_prdata[0]`` to ``[31]``
+     - M5
+     - 115.884
+     - 127.788
+   * - ``apb_pready``
+     - M5
+     - 128.172
+     - 128.172
+   * - ``apb_pslverr``
+     - M5
+     - 128.556
+     - 128.556
+   * - ``scan_en``
+     - M5
+     - 128.940
+     - 128.940
+   * - ``test_mode``
+     - M5
+     - 129.324
+     - 129.324
+   * - ``scan_in[8]``
+     - M5
+     - 189.804
+     - 189.804
+   * - ``scan_out[8]``
+     - M5
+     - 190.188
+     - 190.188
+   * - ``scan_in[9]``
+     - M5
+     - 196.092
+     - 196.092
+   * - ``scan_out[9]``
+     - M5
+     - 196.476
+     - 196.476
+   * - ``scan_in[10]``
+     - M5
+     - 202.332
+     - 202.332
+   * - ``scan_out[10]``
+     - M5
+     - 202.716
+     - 202.716
+   * - ``scan_in[11]``
+     - M5
+     - 208.572
+     - 208.572
+   * - ``scan_out[11]``
+     - M5
+     - 208.956
+     - 208.956
+   * - ``scan_in[12]``
+     - M5
+     - 214.812
+     - 214.812
+   * - ``scan_out[12]``
+     - M5
+     - 215.196
+     - 215.196
+   * - ``scan_in[13]``
+     - M5
+     - 221.100
+     - 221.100
+   * - ``scan_out[13]``
+     - M5
+     - 221.484
+     - 221.484
+   * - ``scan_in[14]``
+     - M5
+     - 227.340
+     - 227.340
+   * - ``scan_out[14]``
+     - M5
+     - 227.724
+     - 227.724
+   * - ``scan_in[15]``
+     - M5
+     - 233.580
+     - 233.580
+   * - ``scan_out[15]``
+     - M5
+     - 233.964
+     - 233.964
+
 .. end generated pin order (sixteen-bank derivative)
 
 Pin order

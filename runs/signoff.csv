@@ -15,6 +15,22 @@ nerja_egs,setup_slack_ns,0.046397
 nerja_egs,synth_cells,59790
 nerja_egs,timed_endpoints,53662
 nerja_egs,wire_length_um,683290
+nerja_egs_16b,bench_bank_round_trip_cycles,7
+nerja_egs_16b,bench_cycles_per_kplacement,2000
+nerja_egs_16b,bench_request_grant_cycles,10
+nerja_egs_16b,cell_area_um2,15147.1
+nerja_egs_16b,core_area_um2,63214
+nerja_egs_16b,die_area_um2,65433.6
+nerja_egs_16b,excepted_endpoints,3566
+nerja_egs_16b,exceptions,10
+nerja_egs_16b,hold_slack_ns,0.008807
+nerja_egs_16b,max_delays_ns,11.1765
+nerja_egs_16b,period_ns,1.1765
+nerja_egs_16b,power_mw,89.0737
+nerja_egs_16b,setup_slack_ns,0.042559
+nerja_egs_16b,synth_cells,79050
+nerja_egs_16b,timed_endpoints,70272
+nerja_egs_16b,wire_length_um,938602
 nerja_egs_1ghz,bench_bank_round_trip_cycles,7
 nerja_egs_1ghz,bench_cycles_per_kplacement,2000
 nerja_egs_1ghz,bench_request_grant_cycles,10

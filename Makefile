@@ -44,7 +44,7 @@ test_1ghz: grade_src
 # placement, equivalence of the placed netlist, early sign-off of the placed
 # layout and the floorplan check. Every step runs; the last line counts them.
 CI_STEPS := test test_eco1 test_eco2 test_1ghz eco1_bench formal_mutants formal_enq formal_group_state synth place equiv_placed early layout_check \
-	grade_place grade_early grade_layout_check sdc_text sdc_text_bad
+	grade_place grade_early grade_layout_check sdc_text sdc_text_bad test_16b d16_place d16_early d16_layout_check
 
 ci:
 	@passed=0; failed=0; \
@@ -64,13 +64,14 @@ ci:
 # one after the other, and such lanes joined by a plus run side by side, never
 # two whole sign-off runs at once. Each step's output goes to build/steps and
 # is printed when it ends; the last line counts the steps.
-SIGNOFF_STEPS := finish \
-	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0+formal_mutants,formal_enq,formal_group_state+sdc_text,sdc_text_bad,grade_finish,grade_views,grade_equiv \
-	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff_1.2 \
+SIGNOFF_STEPS := finish+d16_finish \
+	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0+formal_mutants,formal_enq,formal_group_state+sdc_text,sdc_text_bad,grade_finish,released_def_2.0,released_def_bad,grade_views,grade_equiv+d16_views,d16_equiv \
+	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,released_def_1.2,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff_1.2 \
 	signoff_eco1_run+scan_check,xcheck,vt_check,bus_plan,clock_report,pin_order,ir_budget,layout_check \
 	signoff_eco2_run+eco1_scan_check+eco1_xcheck+eco1_vt_check+eco1_bus_plan+eco1_clock_report+eco1_pin_order+eco1_ir_budget+eco1_layout_check \
 	signoff_1ghz_run+eco2_scan_check+eco2_vt_check+eco2_bus_plan+eco2_clock_report,eco2_clock_compare+eco2_pin_order+eco2_ir_budget+eco2_layout_check+eco2_clock_insertion \
-	grade_scan_check+grade_xcheck+grade_vt_check+grade_bus_plan+grade_clock_report,grade_clock_insertion+grade_pin_order+grade_ir_budget+grade_layout_check+handoff
+	signoff_16b_run+grade_scan_check+grade_xcheck+grade_vt_check+grade_bus_plan+grade_clock_report,grade_clock_insertion+grade_pin_order+grade_ir_budget+grade_layout_check+handoff \
+	d16_scan_check+d16_xcheck+d16_vt_check+d16_bus_plan+d16_clock_report,d16_clock_insertion+d16_pin_order+d16_ir_budget+d16_layout_check
 STEPS_DIR := build/steps
 
 signoff:

@@ -109,3 +109,38 @@ endif
 # The placement picture of the derivative, drawn from its routed DEF.
 doc/layout_16b.png: $(D16_DIR)/finish/$(DESIGN_TOP).def scripts/placement_image.py
 	$(PYTHON_EXE) scripts/placement_image.py --def $< $(addprefix --lef ,$(picture_lefs)) --out $@ --pixels 480
+
+# RELEASED LAYOUTS
+# The routed DEFs of releases 1.2 and 2.0 against the sums of their release
+# runs, so that what the derivative adds to the flow, its patterns and its
+# make leaves the released layouts byte for byte. Releases 1.0 and 1.1 are
+# held by the start checks of the two ECO levels.
+RELEASED_DEFS_SUM := derivative/released_defs.sha256
+RELEASED_DEF.1.2 ?= $(BUILD_DIR)/eco2_finish/$(DESIGN_TOP).def
+RELEASED_DEF.2.0 ?= $(GRADE_DIR)/finish/$(DESIGN_TOP).def
+
+.PHONY: released_def_1.2 released_def_2.0 released_def_bad
+
+released_def_check = expected=$$(grep -v '^\#' $(RELEASED_DEFS_SUM) | awk '$$2 == "$(1)" { print $$1 }'); \
+	found=$$(sha256sum $(RELEASED_DEF.$(1)) | cut -d ' ' -f 1); \
+	if [ -z "$$expected" ]; then echo "released_def_$(1): FAIL, no sum for release $(1) in $(RELEASED_DEFS_SUM)"; exit 1; fi; \
+	if [ "$$found" != "$$expected" ]; then \
+		echo "released_def_$(1): FAIL, $(RELEASED_DEF.$(1)) has SHA-256 $$found, release $(1) has $$expected"; exit 1; \
+	fi; \
+	echo "released_def_$(1): PASS, $(RELEASED_DEF.$(1)) is the routed layout of release $(1) ($$expected)"
+
+released_def_1.2: $(RELEASED_DEF.1.2)
+	@$(call released_def_check,1.2)
+
+released_def_2.0: $(RELEASED_DEF.2.0)
+	@$(call released_def_check,2.0)
+
+# The check on a copy of release 2.0's DEF with one cell moved by a database unit.
+released_def_bad: $(RELEASED_DEF.2.0)
+	@mkdir -p $(D16_DIR)/released_bad
+	sed '0,/ + PLACED ( \([0-9]*\)0 /s// + PLACED ( \11 /' \
+		$(RELEASED_DEF.2.0) > $(D16_DIR)/released_bad/$(DESIGN_TOP).def
+	@if $(MAKE) --no-print-directory released_def_2.0 RELEASED_DEF.2.0=$(D16_DIR)/released_bad/$(DESIGN_TOP).def; then \
+		echo "released_def_bad: FAIL, the check passed a changed layout"; exit 1; \
+	fi; \
+	echo "released_def_bad: PASS, the check failed on the changed layout"

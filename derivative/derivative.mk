@@ -93,11 +93,14 @@ endif
 
 # SIGN-OFF
 # The whole run of the derivative's level, and its early checks on the placed
-# layout.
+# layout. The derivative is not released, so make release does not hold its
+# run to the release bars: D16_SIGNOFF_FLAGS=--release does.
+D16_SIGNOFF_FLAGS ?=
+
 .PHONY: signoff_16b_run d16_early
 
 signoff_16b_run:
-	signoff run signoff/nerja_egs_16b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_16b
+	signoff run signoff/nerja_egs_16b.toml $(D16_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_16b
 
 ifndef D16_SUBMAKE
 d16_early: d16_place

@@ -338,3 +338,39 @@ Findings on the grade
      - The clock report and the views measure insertion with different extraction, 6.6 to 8.4 ps apart on the same layout.
      - The grade is compared with release 1.2 by the same measure on both layouts (the clock report). The integration notes give the views' figures, which the top level balances against.
      - ``make eco2_clock_insertion``, ``make grade_clock_insertion``, the integration notes
+
+Sixth round (the sixteen-bank derivative)
+-----------------------------------------
+
+The revision that takes release 2.0's block to ``NUM_BANKS`` = 16 in an L
+outline of its own had one reading. It found five cases in which the plan, the
+flow or the checks would fail or pass for the wrong reason at 16 banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - A placed bank is about 1,563 to 1,591 um2. Six banks with central logic in one arm of a 258 um outline fill it to 61% or more, over the floorplan check's 60%; six banks alone come to 58.3% to 59.4%.
+     - The central logic (both calendar copies, the group state, the front end, the tournament, the grant buffer) sits in the corner quadrant at the notch corner. The split of six, four and six comes from two trial placements' quadrant tables, and the outline was frozen on the trial at 57.3%, 56.2% and 57.7%.
+     - Run r28 (the trials' quadrant tables), ``make d16_layout_check`` on the routed layout (north 57.2%, corner 56.2%, east 57.6%), run r29
+   * - D2
+     - Banks 12 to 15 are built in generate scopes (``gen_bank_12`` to ``gen_bank_15``), so the flow's station and layer patterns, the bus plan check and the picture miss them.
+     - Every pattern that finds a bank or station by name accepts a scope prefix. At 12 banks it matches nothing new.
+     - The derivative's floorplan stage and ``make d16_bus_plan`` (16 candidate and 16 verdict buses found); the start checks of the two ECO levels and ``make released_def_1.2``, ``released_def_2.0`` (releases 1.0 to 2.0 byte for byte), run r29
+   * - D3
+     - Nothing sets ``NUM_BANKS`` at elaboration, so the command's design, bench, coverage and mutant checks would run a 12-bank RTL against a 19-macro netlist.
+     - The derivative's one RTL change is a patch that sets the default to 16 in the top, and its bench patch sets the model's ``NUM_BANKS``.
+     - The command's ``equiv`` check and ``make d16_equiv`` (the routed netlist against the derivative's RTL, equivalent), the bench on the derivative's RTL in run r29
+   * - D4
+     - The command takes at most twelve bench runs, and the design file lists twelve, so a new run for the enqueue rate or the ``drained`` rule would fail the design check or leave sign-off.
+     - The enqueue rate goes into ``workload`` and the ``drained`` rule for a word in the port stage and the skid into ``races``, in the derivative's bench patch.
+     - The eight broken designs of the derivative's bench cases, each failing the runs listed there (four of the enqueue stage in ``races``, one in ``workload`` and ``races``); the bench in run r29
+   * - D5
+     - The size check fails only above 1.5 times ``cells``, so at 160,000 it passes up to 240,000 cells.
+     - The locked limits add ``size_ratio = 1.0``, a ceiling of 160,000, twice the estimate.
+     - The command's ``size`` check on the derivative's synthesis of 79,050 cells (run r29)

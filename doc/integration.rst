@@ -420,3 +420,93 @@ Power
 Sign-off's workload run gives 82.7 mW at TT for the grade, against 70.25 mW
 for release 1.2, most of it in the macros at the scaled SRAM powers. The
 figures are estimates for the same reasons as release 1.2's.
+
+The sixteen-bank derivative (release 3.0, in progress)
+------------------------------------------------------
+
+The derivative is the block of release 2.0 at 16 banks and 850 MHz, with
+4,096 flows, for a chip that needs the sheet's full count. It is not yet
+released: its first whole sign-off run passes (run r29), and closure and the
+release follow. The figures below are those of its first routed layout, and
+a top level planned on them must take the release's views when they come.
+
+- Outline. A square of 255.8 um with the framer and mapper's notch of
+  127.9 um in the upper-right quarter, 65,433.6 um2 of bounding box, against
+  224.2 um and 112.1 um for the 12-bank block.
+- Pins. The same ports and names as the 12-bank block on the same edges,
+  with the mapper's pins in release 1.2's order along the notch edges. The
+  positions are the derivative's own and are given in its table in the
+  interface specification, which ``make d16_pin_order`` holds to the routed
+  layout and the abstract.
+- Budgets, uncertainty and modes are those of release 1.2 at 850 MHz.
+- Flow ids are dense from 0 to 4,095 and a window is 16 flows wide; the
+  booking rule and the registers whose widths follow ``NUM_BANKS`` are in the
+  interface specification's section for the derivative.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The derivative's tree is new and longer than release 1.2's, since its
+registers spread over a larger L. Its views give, for each corner in a
+session of its own (``make d16_views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, 16,208 sinks: min, mean, max (ps)
+     - ``pclk``, 91 sinks: min, mean, max (ps)
+   * - SS 0.63 V 100 C
+     - 276.1, 299.2, 317.3
+     - 99.9, 106.3, 108.6
+   * - TT 0.70 V 25 C
+     - 203.5, 221.7, 236.8
+     - 74.4, 79.2, 81.1
+   * - FF 0.77 V 0 C
+     - 161.9, 177.3, 190.6
+     - 59.7, 63.8, 65.3
+
+The clock report gives 292.1, 214.8 and 170.5 ps for the mean ``clk``
+insertion (``make d16_clock_insertion``), 6.8 to 7.1 ps under the views, as
+the two measures differ on the earlier releases. The worst hold in the models' own
+sessions is +19.1 ps at SS, +15.0 ps at TT and +7.9 ps at FF.
+
+Drop and current
+~~~~~~~~~~~~~~~~
+
+``make d16_ir_budget`` solves the derivative's own cases on its routed
+layout with the sheet's SRAM powers (32.0 mW for the 19 macros) and holds
+each to release 1.2's shares, 1.96% on ``VDD`` and 2.23% on ``VSS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Corner and supply
+     - Cells (mW)
+     - Macros (mW)
+     - ``VDD`` (%)
+     - ``VSS`` (%)
+   * - the workload
+     - TT, 0.70 V, 25 C
+     - 8.8
+     - 80.3
+     - 1.50
+     - 1.68
+   * - the workload's cells at twice their power
+     - TT, 0.70 V, 25 C
+     - 17.6
+     - 80.3
+     - 1.55
+     - 1.73
+   * - the workload's activity on the slow corner's cells
+     - SS, 0.63 V, 100 C
+     - 8.8
+     - 80.3
+     - 1.86
+     - 2.07
+
+The derivative therefore leaves the top level at least 1.14% on ``VDD`` and
+0.93% on ``VSS`` up to the M9 pins, more than release 1.2's 1.04% and 0.77%.
+Sign-off's workload run gives 89.1 mW at TT, about 127 mA on each rail at
+0.70 V. The SRAM powers are assumed, so these figures are estimates.

@@ -754,3 +754,132 @@ Layout
   SS, TT and FF (``make grade_clock_insertion``).
 - Buses. The bus plan is derived again for the 1,000 ps stage in the bus plan
   document, which gives the grade's own tables.
+
+Release 3.0: the sixteen-bank derivative
+----------------------------------------
+
+The derivative is the block of release 2.0 at ``NUM_BANKS`` = 16, the top of
+the sheet's accepted range, for a chip that needs the sheet's full 4,096 flows
+per line. It runs the core clock at 850 MHz against every target of the
+hand-off sheet, in an L outline of its own, as level ``nerja_egs_16b``. A
+window is 16 flows wide, and the block holds 19 macros: sixteen bank SRAMs
+(256x64), the two calendar copies (256x32) and the group state (128x64
+register file).
+
+Sources
+~~~~~~~
+
+The derivative's sources are release 2.0's (release 1.2's with the grade's
+patches) with one patch in ``derivative/``, which sets the default of
+``NUM_BANKS`` in the top to 16, applied by make to a copy. No other RTL change
+was needed: the block keeps release 2.0's cycle behaviour at every point that
+the interface specification fixes (grant 10 cycles after its request,
+``map_req_ready`` low in the next cycle, the round trip of 7, the one-cycle
+due-time update and its forwarding, the register accesses). Its flow ids are
+dense from 0 to 4,095; the interface specification gives the derivative's
+registers, booking rule and pins in a section of its own.
+
+Sizes
+~~~~~
+
+The first synthesis at 1,176.5 ps gave 79,050 cells, 16,280 registers and
+1,180 clock gates: 12,409.7 um2 of standard cells and 11,970.7 um2 of macros,
+24,380.4 um2 in all (run r28). That is within 1.2% of the plan's estimate of
+about 80,000 cells, so the planned size stands. A bank is 1,388.5 um2 at
+synthesis, 702.2 of macro and 686.3 of cells; the central logic is 2,164 um2,
+984 of it macros.
+
+Outline
+~~~~~~~
+
+At 52% of the core L the synthesis asks for 46,885 um2 of core. A square die of
+255.8 um with a notch of 127.9 um for the framer and mapper and a core margin
+of 2.16 um gives a core L of 46,842 um2 after snapping to rows and sites, so
+the synthesized utilization is 52.05%. The die area, as the command reports
+it, is 65,433.6 um2.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is designed from the data flow. Every bank sends its candidates
+to the tournament at the notch corner and takes the verdicts back, so the
+central logic (both calendar copies, the group state, the front end, the
+tournament and the grant buffer) stands in the corner quadrant, at the notch
+corner beside the mapper pins, and the banks are split over the three parts
+of the L so that their distances to it stay even.
+
+- Split. Six banks stand in the north arm, four in the corner quadrant and six
+  in the east arm. Two trial placements gave quadrant tables of 57.0%, 56.5%
+  and 58.1%, and 57.3%, 56.2% and 57.7% (run r28). The mean over the L is
+  57.0%, so no split puts every quadrant under it; the second trial takes the
+  widest quadrant 0.7 points over the mean, and the outline was frozen on it.
+  On the routed layout the quadrants stand at 57.2%, 56.2% and 57.6%
+  (``make d16_layout_check``).
+- North arm. Two columns of three banks hang from the top edge with their
+  pins east. The west column's logic fills a 45 um channel sized for three
+  banks' cells, and the inner column's the band along the notch's west edge;
+  both open towards the notch corner.
+- Corner quadrant. Two columns of two banks stand on the south edge and face
+  one 50 um channel, as in release 1.2. The calendar copies stand at the notch
+  corner under the north arm's lowest banks and face each other over the front
+  end channel; the first backs onto the inner bank column, with the group
+  state under it.
+- East arm. It is too low for three banks a column, so it holds three columns
+  of two on the south edge: the east pair faces one 50 um channel, and the
+  inner column backs onto the middle one and faces the central logic.
+- Pins. The mapper's pins run along the notch edges in release 1.2's order,
+  grants on the west one and requests on the south one. The enqueue pins
+  stand in the gap between the west edge's columns, as near the middle of the
+  edge as the north arm's lowest bank allows, and the APB and test pins by the
+  south edge between the calendar column and the east arm.
+- Macros face channels of 14 um or more with their pins and keep a 2 um
+  halo, and gaps too narrow for useful rows are blocked, as in release 1.2.
+
+Buses
+~~~~~
+
+Sixteen candidate and sixteen verdict buses each keep one station, because the
+grant at 10 cycles and the round trip of 7 fix the count. The stations of each
+group (north six, corner four, east six) are bound to one region about two
+thirds of the way from the group's candidate registers to the tournament, and
+the long runs go on M5 to M7. On the routed layout the worst stage is bank
+7's candidate stage at +126.7 ps, and every bus has at least 99.8% of its
+long runs on M5 to M7 (``make d16_bus_plan``). The Nerja-EGS bus plan gives
+the derivation and the tables.
+
+Power grid
+~~~~~~~~~~
+
+The derivative keeps release 1.2's grid: M1 and M2 rails, M5 and M6 straps at
+5.4 um, a pair of M7 straps over each macro column and between the east arm's
+columns, placed from the macros' positions, and a mesh of M8 and M9 at 20 um
+with the supply pins on M9. The sheet's SRAM powers give 32.0 mW for
+19 macros (16 x 1.8, 2 x 1.0 and 1.2 mW) against 24.8 mW for release 1.2's 15,
+but over a die 1.30 times larger, and the M7 straps follow the new floorplan's
+macro columns. The pitches hold the block's own drop cases at
+or under release 1.2's shares of the 3% limit, 1.96% on ``VDD`` at the slow
+corner and 2.23% on ``VSS`` with the cells at twice the workload's power, so
+the derivative's top level gives the block the same share: 1.86% on ``VDD``
+(SS 0.63 V) and 1.73% on ``VSS`` (TT, cells doubled) by ``make
+d16_ir_budget``. The SRAM powers are assumed, so the drop is an estimate.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The tree is built with the clock rule of release 1.0, and each SRAM gets a
+leaf buffer of its own. Over all 16,189 ``clk`` registers the arrivals spread
+by 37.9 ps at SS, within 5% of the period (58.8 ps), and the 20 macro clock
+pins' by 23.9 ps (``make d16_clock_report``). The mean ``clk`` insertion is 292.1,
+214.8 and 170.5 ps at SS, TT and FF by the clock report; the integration
+notes give the views' figures, against which the top level balances. Sixteen
+scan chains hold 16,280 flops, one clock each, and shift end to end
+(``make d16_scan_check``).
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen as it stands at commit 380beb5: release 2.0's
+sources with ``derivative/num_banks.patch``, unchanged since commit af74cfa.
+Its outline has a die area of 65,433.6 um2 as the command reports it. Any later RTL change needs a reason from a report,
+a review or a failing run, goes into ``derivative/`` as a patch, and unfreezes
+the outline.

@@ -10,6 +10,19 @@ is signed off by one ``make release`` on a clean clone of its commit, which
 rebuilds the earlier releases too, and its figures are those of that run. The
 newest release comes first.
 
+Release 3.0 (in progress)
+-------------------------
+
+Release 3.0 will be the sixteen-bank derivative: the block of release 2.0 at
+16 banks (4,096 flows, 19 macros) and 850 MHz, in an L outline of its own,
+sign-off level ``nerja_egs_16b``. It is not released. Its RTL is frozen as it
+stands at commit 380beb5 with a die area of 65,433.6 um2, and its first full
+pass to GDS gave SIGNOFF PASS in one whole ``signoff run`` with every check
+beside it passing (run r29). The method is in the Nerja-EGS specification
+(Release 3.0: the sixteen-bank derivative), the trial synthesis and outline in
+run r28, and the open items in the README. Releases 1.0 to 2.0 rebuild byte
+for byte beside it.
+
 Release 2.0
 -----------
 

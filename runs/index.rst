@@ -299,3 +299,23 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 11,805 of cells, 9,410 of macros
      - r27_release_2_0
+   * - r28 sixteen-bank derivative: synthesis, outline, trial placements
+     - af74cfa (release 2.0's sources with derivative/num_banks.patch)
+     - synthesis and placement
+     - +41.1 (placement, trial 2)
+     - 0
+     -
+     -
+     -
+     - 24,380 at synthesis
+     - r28_derivative_synthesis
+   * - r29 sixteen-bank derivative: first full pass, SIGNOFF PASS, RTL freeze
+     - 380beb5
+     - signoff of nerja_egs_16b and the checks beside it
+     - +42.6
+     - 0
+     - +8.8
+     -
+     - 0 beyond stock rules
+     - 15,147 of cells, 12,219 of macros
+     - r29_derivative_first_pass

@@ -22,6 +22,47 @@ second calendar copy in the east arm. Release 1.2's picture is
 
 ## Status
 
+**Release 3.0, the sixteen-bank derivative, is in progress and not yet signed
+off for release.** It is the block of release 2.0 at `NUM_BANKS` = 16 (4,096
+flows, 19 macros) at 850 MHz in an L outline of its own, sign-off level
+`nerja_egs_16b`. Its RTL is frozen as it stands at commit `380beb5` (release
+2.0's sources with `derivative/num_banks.patch`), with a die area of
+65,433.6 um2 as the command reports it. Its first full pass reached GDS, and
+run r29, one whole `signoff run` of the level on a clean clone of `380beb5`,
+gives SIGNOFF PASS with 29 checks passing; the checks beside it pass on the
+same layout. Closure and the release follow: the level has no frozen checks
+yet, and the die area is not yet a locked goal. Its figures are in the
+[derivative's table](#release-30-in-progress) below; the trial synthesis and
+outline are run r28.
+
+![Placed layout of the sixteen-bank derivative](doc/layout_16b.png)
+
+The derivative's placed cells from its routed DEF (commit `380beb5`): banks
+0 to 3 green, 4 to 7 yellow, 8 to 11 cyan and 12 to 15 orange, the stations
+magenta and the notch-corner logic red; macros blue.
+
+Open for release 3.0:
+
+- The five-level `make signoff` has not been run whole. Its parts were run
+  apart at commits `f8e0884` and `380beb5` (r29): releases 1.0 to 2.0 rebuilt
+  byte for byte (the two start checks and the DEF checks of releases 1.2 and
+  2.0), the derivative's flow, whole run and the checks beside it. The four
+  released levels' whole runs were last made in r27.
+- `make ci` took 58 minutes on a clean clone of `f8e0884` (22 of 22 steps, r29),
+  on a machine shared with a whole sign-off run; its three early sign-off
+  runs take 6 to 10 minutes each, and it is over its 20-minute aim.
+- The formal bank check of the mutants runs on the 12-bank bank, with the
+  miter's read index held to 0 to 11; banks 12 to 15 are the same module and
+  are not checked apart.
+- Three mutants survive the derivative's bench (27 of 30 caught, 20 of 20 in
+  control logic): 5, 17 and 23 of its draw, the places of release 1.2's 5,
+  17 and 21, argued in the testbench document's derivative section.
+- The derivative's hand-off package (`make handoff`) is not yet collected;
+  its views are built by `make d16_views`.
+- Everything open for release 2.0 below that concerns the same RTL, the SRAM
+  estimates, DRC sampling, coupling and glitch power holds for the
+  derivative too.
+
 **Release 2.0, the 1 GHz grade of release 1.2, is signed off.** Run r27,
 one `make release` on a clean clone of commit `88350b0`, rebuilt releases
 1.0, 1.1 and 1.2 byte for byte and gives SIGNOFF PASS for `nerja_egs`,
@@ -100,6 +141,35 @@ r24's figures.
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.4% of branches | 99.8%, 98.9% | the same | 99.4%, 98.6% | command |
 | Cells | about 48,000 planned (sheet), 96,000 (lock) | 61,180 synthesized at 1.000 ns | as release 1.1 | 59,687 synthesized with the counter; 582 added and 360 removed by ECO 1 | 59,790 | command |
 
+## Release 3.0 in progress
+
+The sixteen-bank derivative's figures, from run r29 (commit `380beb5`): the
+command's whole run of `nerja_egs_16b` and the named checks on the same routed
+layout. The trial synthesis and outline are run r28 (commit `af74cfa`).
+
+| Target (SS 0.63 V 100 C, 5% OCV) | Limit | Derivative | Source |
+|---|---|---|---|
+| Core clock | 850 MHz (1.1765 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +42.6 ps (SS), worst hold +8.8 ps (FF) | command |
+| Placed timing | within about 5% of the period at placement | +41.1 ps at SS after placement | flow, r28 and r29 |
+| Request to grant, round trip, placements | 13 cycles, 9 cycles, 2,000 per 1,000 | 10, 7, 2,000 | command, bench on the derivative's RTL |
+| Outline | L at 52% of the core from synthesis | 255.8 um square, notch 127.9 um, 52.05% at synthesis; die area 65,433.6 um2 (the freeze's figure) | command, r28 |
+| Utilization at placement | 60% per quadrant, near 57% at the freeze | north 57.2%, corner 56.2%, east 57.6% | `make d16_layout_check` |
+| Cells | 160,000 (lock, `size_ratio` 1.0) | 79,050 synthesized (78,849 logic cells counted) | command |
+| Static IR drop | 3% per rail | 1.54% on VDD, 1.73% on VSS (TT, workload) | command |
+| Static IR drop, own cases | at most 1.96% VDD (slow corner) and 2.23% VSS (cells doubled) | 1.86% (SS) and 1.73% (TT, cells doubled); worst VSS 2.07% (SS) | `make d16_ir_budget` |
+| Power | (reported) | 89.07 mW at TT, 80.29 mW of it in the macros (estimate) | command |
+| Scan | 16 chains | 16 chains, 16,280 flops (lengths 91 to 1,080) shift end to end | `make d16_scan_check` |
+| Control outputs after reset | never unknown | none unknown in 122,625 samples | `make d16_xcheck` |
+| SLVT share | at most 28% | 5.6% (5,241 of 94,101) | `make d16_vt_check` |
+| Clock skew | 5% of the period | port registers 14.8 ps (command); all 16,189 registers 37.9 ps, macros 23.9 ps | command, `make d16_clock_report` |
+| Clock insertion | (given to the top level) | mean clk 299.2, 221.7, 177.3 ps at SS, TT, FF by the views; 292.1, 214.8, 170.5 by the clock report | `make d16_views`, `d16_clock_insertion` |
+| Bus plan | one station per bus | 32 stations in their regions, worst stage +126.7 ps, long runs at least 99.8% on M5 to M7 | `make d16_bus_plan` |
+| Pins and abstract | the interface specification's derivative table | match the routed DEF, 189 signal pins | `make d16_pin_order` |
+| Equivalence | routed netlist and RTL | equivalent | command, `make d16_equiv` |
+| Mutation check | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | command |
+| Coverage | 90% of lines and branches | 99.14%, 98.69% | command |
+| DRC | clean | 0 violations on the command's sample of 136 of 676 windows | command |
+
 ## Building and testing
 
 The test command is `make ci`. It runs, in order: sign-off of the sources
@@ -113,8 +183,10 @@ flow through placement (which stops on an unconstrained endpoint, a
 constraint that names nothing, an illegal macro or an unconnected supply),
 equivalence of the placed netlist with the RTL, early sign-off of the placed
 layout and the floorplan check, then the grade's synthesis and placement, its
-early sign-off and floorplan check, and the constraint text check with its
-failing case. It ends with a line `ci: N passed, M failed`.
+early sign-off and floorplan check, the constraint text check with its
+failing case, and the sixteen-bank derivative's sources and bench (`make
+test_16b`: lock, design and bench), its flow through placement, its early
+sign-off and its floorplan check. It ends with a line `ci: N passed, M failed`.
 
 | Target | What it does |
 |---|---|
@@ -136,13 +208,18 @@ failing case. It ends with a line `ci: N passed, M failed`.
 | `make grade_src`, `grade_synth`, `grade_floorplan` to `grade_finish`, `grade_views`, `grade_equiv` | the 1 GHz grade: its sources (release 1.2's with the patches in `grade/`) in `build/nerja_egs_1ghz/src/`, synthesis at 1.000 ns, each layout stage with `FLOW_GRADE=1ghz`, its views, and equivalence of its routed netlist with its sources, all in `build/nerja_egs_1ghz/` |
 | `make grade_scan_check`, `grade_xcheck`, `grade_vt_check`, `grade_bus_plan`, `grade_clock_report`, `grade_clock_insertion`, `grade_pin_order`, `grade_ir_budget`, `grade_layout_check` | the checks beside sign-off on the grade's layout; the four-state check at 1.000 ns, the insertion against release 1.2's (`make eco2_clock_insertion`), the drop at the SRAM powers scaled to 1 GHz with release 1.2's shares as bounds |
 | `make grade_early` | early sign-off of the grade's placed layout |
+| `make d16_src`, `d16_synth`, `d16_floorplan` to `d16_finish`, `d16_views`, `d16_equiv` | the sixteen-bank derivative: its sources (release 2.0's with the patches in `derivative/`) in `build/nerja_egs_16b/src/`, synthesis, each layout stage with `FLOW_BANKS=16`, its views, and equivalence of its routed netlist with its sources, all in `build/nerja_egs_16b/` |
+| `make test_16b`, `d16_early`, `signoff_16b_run` | the derivative's sources and bench, early sign-off of its placed layout, and its whole `signoff run` (`D16_SIGNOFF_FLAGS` for its flags) |
+| `make d16_scan_check`, `d16_xcheck`, `d16_vt_check`, `d16_bus_plan`, `d16_clock_report`, `d16_clock_insertion`, `d16_pin_order`, `d16_ir_budget`, `d16_layout_check` | the checks beside sign-off on the derivative's layout, the drop with release 1.2's shares as bounds |
+| `make released_def_1.2`, `released_def_2.0`, `released_def_bad` | the rebuilt routed DEFs of releases 1.2 and 2.0 against their release sums (`derivative/released_defs.sha256`), and the check on a copy with one cell moved, which must fail |
+| `make doc/layout_16b.png` | the derivative's placement picture from its routed DEF |
 | `make sdc_text`, `sdc_text_bad` | each mode's constraints written back by the timer, against the sums of release 1.2's (`constraints/released.sha256`); the grade's files must differ |
 | `make formal_enq`, `formal_group_state` | formal checks of the grade's enqueue unit and of its group state behind the core, each with a mutant that must fail |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make test`, `test_eco1`, `test_eco2`, `test_1ghz` | sign-off of the sources of each level |
 | `make ci` | the landing gate above |
-| `make signoff` | all four levels: the flows to GDS, the views and hand-off packages, each level's whole `signoff run` and the checks beside it (`eco1_`, `eco2_` and `grade_` in front for the later levels), each step timed |
-| `make release` | `make signoff` with `signoff run --release` |
+| `make signoff` | all five levels: the flows to GDS, the views and hand-off packages, each level's whole `signoff run` and the checks beside it (`eco1_`, `eco2_`, `grade_` and `d16_` in front for the later levels), the released DEF checks, each step timed |
+| `make release` | `make signoff` with `signoff run --release` for the four released levels |
 | `make pin_order`, `pin_doc` | the pin tables of the interface specification and the abstract against the routed DEF, and the tables rewritten |
 | `make ir_budget` | static drop of the flow's estimate (SS cells at the default activity), the workload (TT), the workload with doubled cell power (TT) and the workload at the slow corner (SS 0.63 V 100 C), after `signoff run` |
 | `make doc/layout.png`, `doc/layout_1ghz.png` | the placement pictures of release 1.2 and of the grade from their routed DEFs |
@@ -156,10 +233,10 @@ KLayout for the rest. Everything that names those tools lives in `tools/`.
 
 ## Documents
 
-- [Nerja-EGS specification](doc/plan.rst): pipeline, bank and credit rules, clocking, floorplan and budgets.
+- [Nerja-EGS specification](doc/plan.rst): pipeline, bank and credit rules, clocking, floorplan and budgets, and the sections of each later release, the sixteen-bank derivative last.
 - [Nerja-EGS interface specification](doc/interface.rst): ports, registers, the outcome wherever requests meet on one resource, and the pin order.
 - [Nerja-EGS integration notes](doc/integration.rst): flow numbering, booking, software procedures and reset for the neighbours, and the physical integration for the top level.
-- [Nerja-EGS design review](doc/design_review.rst): the review tables, five rounds, the third for the idle-fill counter (E1 to E5), the fourth for the clock's spacing (G1 to G5) and the fifth for the 1 GHz grade (H1 to H4), the findings F6 to F9 on release 1.1 and F10 to F13 on the grade.
+- [Nerja-EGS design review](doc/design_review.rst): the review tables, six rounds, the third for the idle-fill counter (E1 to E5), the fourth for the clock's spacing (G1 to G5), the fifth for the 1 GHz grade (H1 to H4) and the sixth for the sixteen-bank derivative (D1 to D5), the findings F6 to F9 on release 1.1 and F10 to F13 on the grade.
 - [Nerja-EGS bus plan](doc/bus_plan.rst): groups, station regions and layers beside the routed result, and the plan derived again for the 1 GHz grade with its own tables.
 - [Release notes](doc/releases.rst): what each release changed, what it closed and what is open.
 - [Runs](runs/index.rst): one record per run that decided something, and `runs/signoff.csv` with the last recorded sign-off figures.
@@ -167,3 +244,4 @@ KLayout for the rest. Everything that names those tools lives in `tools/`.
 - `eco/eco1/`: the patches of release 1.1, the register list of the ECO and the recorded SHA-256 of its start; `eco/eco2/`: the rules of the metal-only ECO and the recorded SHA-256 of its start.
 - [Formal checks](formal/README.rst): the bank mutants with their input rules and recorded results, and the grade's enqueue unit and group state.
 - `grade/`: the 1 GHz grade's RTL patches, its design file and its make rules; `constraints/grade_1ghz.sdc` holds its period and budgets.
+- `derivative/`: the sixteen-bank derivative's RTL and bench patches, its design file, its make rules and the sums of the released DEFs; `tests/cases/bench16_bad/` holds the broken designs that its bench must fail.

@@ -165,7 +165,10 @@ CI
 22 of 22 steps in 3,464 s (58 minutes), on a machine shared with the whole
 run above and the drop check. The early sign-off runs took 455 s (release
 1.0), 388 s (the grade) and 618 s (the derivative). CI is over its 20-minute
-aim.
+aim. A second run on a clean clone of commit af5f0fe (this record's commit,
+which changes only documents and the derivative's run flags after f8e0884)
+with nothing else running passed 22 of 22 steps in 3,158 s (53 minutes); its
+early sign-off runs took 331, 393 and 474 s.
 
 Not run
 -------

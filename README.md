@@ -48,9 +48,10 @@ Open for release 3.0:
   byte for byte (the two start checks and the DEF checks of releases 1.2 and
   2.0), the derivative's flow, whole run and the checks beside it. The four
   released levels' whole runs were last made in r27.
-- `make ci` took 58 minutes on a clean clone of `f8e0884` (22 of 22 steps, r29),
-  on a machine shared with a whole sign-off run; its three early sign-off
-  runs take 6 to 10 minutes each, and it is over its 20-minute aim.
+- `make ci` is over its 20-minute aim: 53 minutes on a clean clone of
+  `af5f0fe` with nothing else running, 58 on `f8e0884` beside a whole
+  sign-off run (22 of 22 steps each, r29). The three early sign-off runs take
+  6 to 8 minutes each and the sources' mutants most of the rest.
 - The formal bank check of the mutants runs on the 12-bank bank, with the
   miter's read index held to 0 to 11; banks 12 to 15 are the same module and
   are not checked apart.

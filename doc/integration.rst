@@ -64,14 +64,17 @@ least 48 ``clk`` cycles inside the block.
      - low from two to three ``clk`` edges after ``rst_n`` falls
      - high about 50 ``clk`` cycles after ``rst_n`` rises
    * - ``map_grant_valid``
-     - low, and requests taken before the reset get no grant
+     - low from two to three ``clk`` edges after ``rst_n`` falls, and requests taken before the reset get no grant
      - one ``idle_disabled`` grant per request until ``CTRL.ENABLE`` is set
    * - ``enq_ready``
-     - low
+     - low from two to three ``clk`` edges after ``rst_n`` falls
      - low until ``CTRL.ENABLE`` is set
    * - APB
      - every access ends with ``apb_pslverr`` and has no effect
      - accesses complete as usual (``CTRL`` and the counters read 0)
+
+In releases 1.0 to 1.2, ``map_grant_valid`` and ``enq_ready`` fall one edge
+later than the table gives (release notes, errata of releases 1.0 to 1.2).
 
 An APB reset alone ends the access in progress and leaves the scheduler
 running. An access that had reached the core completes there once, and its

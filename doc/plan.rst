@@ -316,8 +316,8 @@ A verdict that names the bank's flow as winner changes its word at P11:
 
 A flow with a period below 1.0 is never a candidate, and each placement in
 which an enabled flow of that kind was examined is counted
-(``INVALID_PERIODS``). Disabled flows are never candidates and their words are
-never changed by the scheduler.
+(``INVALID_PERIODS``). Disabled flows are never candidates. The verdict of a
+grant given before its flow was disabled is applied as usual.
 
 Tournament
 ----------

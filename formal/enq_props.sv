@@ -31,20 +31,21 @@ module enq_props (
     logic                 invalid_enq;
 
     egs_enq #(.NUM_BANKS(NUM_BANKS)) u_enq (
-        .clk          (clk),
-        .rst          (rst),
-        .enable       (enable),
-        .hold         (hold),
-        .enq_valid    (enq_valid),
-        .enq_ready    (enq_ready),
-        .enq_data     (enq_data),
-        .push         (push),
-        .push_row     (push_row),
-        .push_count   (push_count),
-        .credit_pop   (credit_pop),
-        .credit_merge (credit_merge),
-        .drained      (drained),
-        .invalid_enq  (invalid_enq)
+        .clk            (clk),
+        .rst            (rst),
+        .rst_registered (rst),
+        .enable         (enable),
+        .hold           (hold),
+        .enq_valid      (enq_valid),
+        .enq_ready      (enq_ready),
+        .enq_data       (enq_data),
+        .push           (push),
+        .push_row       (push_row),
+        .push_count     (push_count),
+        .credit_pop     (credit_pop),
+        .credit_merge   (credit_merge),
+        .drained        (drained),
+        .invalid_enq    (invalid_enq)
     );
 
     function automatic logic [3:0] bank_of(input logic [7:0] row, input logic [3:0] index);

@@ -101,7 +101,7 @@ Serious findings
    * - S4
      - An enqueue of 3 frames waits in its bank's queue, software disables the flow and writes depth 0, and the APB write goes first, so the depth ends at 3 with no frames behind it.
      - high
-     - An APB flow access completes after every enqueue word accepted before it, and ``enq_ready`` stays low while it is pending.
+     - An APB flow access completes after every earlier enqueue word for a flow of its bank, and ``enq_ready`` stays low while it is pending.
      - ``races``
 
 Minor findings

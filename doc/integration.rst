@@ -35,7 +35,8 @@ Software procedures
   if the depth was 0.
 - A write that sets ``enable`` from 0 to 1 also sets ``empty``. When the old
   word is not known, as after power-up or core reset, the write that enables a
-  flow sets ``empty`` itself.
+  flow sets ``empty`` itself. Software sets ``empty`` only in a write that
+  enables the flow.
 - Software writes ``GROUP_STATE`` only while the container is disabled.
 - To move a row to another container, software disables each flow of the row,
   writes the ``GROUP_CFG`` words that change the row's owner, and then enables

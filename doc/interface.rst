@@ -102,7 +102,8 @@ Requests and grants
   and while the grant FIFO (eight grants) could not hold the grants in flight.
 - Every accepted request gives exactly one grant, and grants leave in request
   order. Without back-pressure on ``map_grant_ready`` the grant is valid 10 cycles
-  after the request was taken.
+  after the request was taken. After a stall, each grant waiting in the FIFO is
+  valid from the edge that transfers the one before it.
 - ``req_pos`` must advance by one per request. A break is counted in
   ``POS_BREAKS``; the grant is given as usual. ``req_pos[5:0]`` comes back in the
   grant.
@@ -134,9 +135,11 @@ request spacing, unless ``LOOKAHEAD_OFF`` is set.
 Enqueue
 -------
 
-A word adds ``count`` frames to the flow's depth, which saturates at 16,383. A
-saturation sets the flow's ``overflow`` flag and is counted in
-``DEPTH_OVERFLOWS``. A word for an invalid flow id (index 12 to 15) is
+A word adds ``count`` frames to the flow's depth. A word that would take the
+depth above 16,383 leaves it at 16,383. Such a saturation sets the flow's
+``overflow`` flag and is counted in ``DEPTH_OVERFLOWS``. Words for one flow
+that meet in a bank's queue are merged and applied as one, so they count once.
+A word for an invalid flow id (index 12 to 15) is
 accepted, dropped and counted in ``INVALID_ENQUEUES``. The buffer manager
 numbers flows as ``{row, index}``, never as 0 to 3,071 (Nerja-EGS
 specification, Flows, banks and containers).
@@ -151,7 +154,8 @@ applied in the order they were accepted.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. An access to an unmapped address
+Registers are 32 bits wide at word addresses. Bits that the table does not
+name read 0, and writes to them are ignored. An access to an unmapped address
 ends with ``apb_pslverr``. While the core is in reset, every access ends with
 ``apb_pslverr`` and has no effect. An access holds ``apb_pready`` low until the
 core has performed it.
@@ -170,7 +174,7 @@ core has performed it.
    * - 0x0004
      - ``STATUS``
      - RO
-     - [0] active calendar copy, [1] swap pending, [2] swap done (set when a swap takes effect, cleared by the next ``SWAP`` write)
+     - [0] active calendar copy, [1] swap pending, [2] swap done (set when a swap takes effect, cleared by the next swap request); 0 after core reset
    * - 0x0008
      - ``SWAP``
      - WO
@@ -206,7 +210,7 @@ core has performed it.
    * - 0x0044
      - ``FLOW_CMD``
      - WO
-     - 1: read the flow word, 2: masked write; the access completes when the bank has done it, and ends with ``apb_pslverr`` and no effect for an invalid id (index 12 to 15)
+     - 1: read the flow word, 2: masked write; the access completes when the bank has done it, and ends with ``apb_pslverr`` and no effect for any other value and for an invalid id (index 12 to 15)
    * - 0x0048, 0x004C
      - ``FLOW_WDATA_LO``, ``_HI``
      - RW
@@ -236,8 +240,9 @@ core has performed it.
      - RW
      - calendar copy 1, slot s
 
-The counters count from 0 after core reset. A write to a read-only counter
-ends without ``apb_pslverr`` and has no effect. The SRAMs are not cleared by any
+The counters count from 0 after core reset. A write to a read-only register
+ends without ``apb_pslverr`` and has no effect, and a read of ``SWAP`` or
+``FLOW_CMD`` returns 0. The SRAMs are not cleared by any
 reset: software writes every calendar slot, container and flow word it uses.
 
 Idle fills
@@ -279,8 +284,8 @@ meet on one flow word.
   whose bank read follows that edge sees the frames. The exact edge depends on
   port traffic, so a test may only rely on it after the bank's queue has
   drained.
-- An APB access to a flow word completes after every enqueue word accepted
-  before it, and ``enq_ready`` stays low while it is pending, so a depth write
+- An APB access to a flow word completes after every earlier enqueue word for
+  a flow of its bank, and ``enq_ready`` stays low while it is pending, so a depth write
   never lands before an earlier enqueue of the same flow.
 - A masked write takes effect at one edge. Placements whose bank read follows
   it see the new word; verdicts of earlier placements are applied to the new
@@ -288,7 +293,8 @@ meet on one flow word.
 - Software writes ``depth`` only while the flow is disabled. Otherwise a grant in
   flight counts against the new depth (and is counted as an underflow if the
   depth was 0).
-- A write that sets ``enable`` from 0 to 1 also sets ``empty``.
+- A write that sets ``enable`` from 0 to 1 also sets ``empty``. Software sets
+  ``empty`` only in a write that enables the flow.
 
 Container word. The scheduler's update and an APB write of ``GROUP_CFG`` write
 disjoint bits, so neither is lost. No reset clears the group state, so software
@@ -307,7 +313,8 @@ Calendar.
 - While the block is disabled, a write to either copy writes both.
 - A swap requested while enabled takes effect at the next request for slot 0,
   so a calendar cycle never mixes tables. ``STATUS`` shows it pending and then
-  done. A swap requested while disabled takes effect at once.
+  done. A swap requested while disabled, or still pending when the block is
+  disabled, takes effect at once.
 - Reads of either copy are always allowed. The order between a read and a
   request in flight is free.
 
@@ -387,8 +394,8 @@ below keep their bits, and their range or meaning follows ``NUM_BANKS``.
      - 0x0018
      - count
      - [15:0]
-     - one per saturating enqueue, so at most 12 added per cycle
-     - one per saturating enqueue, so at most 16 added per cycle
+     - one per saturating application of a bank's queue entry, so at most 12 added per cycle
+     - one per saturating application of a bank's queue entry, so at most 16 added per cycle
 
 A row holds one flow per bank, so a row can now hold 16 of a container's
 flows and a container of *N* flows needs at least ``ceil(N/16)`` rows. The

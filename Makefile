@@ -25,8 +25,11 @@ include scripts/checks.mk
 # CHECKS
 SIGNOFF_JOBS ?= 8
 
+# Release 1.0's sources and bench are locked, so its coverage and mutants are
+# measured in the whole run of make signoff. The grade and the derivative can
+# still take RTL mends, so their sources are measured on every landing.
 test:
-	signoff run signoff/nerja_egs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
+	signoff run signoff/nerja_egs.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/test
 
 # The ECO level's sources and bench, on the patched copy.
 test_eco1: eco1_src
@@ -38,35 +41,55 @@ test_eco2: eco1_src
 
 # The 1 GHz grade's sources and bench.
 test_1ghz: grade_src
-	signoff run signoff/nerja_egs_1ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/test_1ghz
+	signoff run signoff/nerja_egs_1ghz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test_1ghz
+
+# STEP GROUPS
+# Groups run one after the other. In a group, steps joined by a comma run one
+# after the other, and such lanes joined by a plus run side by side. Each
+# step's output goes to the steps folder and is printed when the step ends;
+# the last line counts the steps, and every step runs.
+define run_groups
+	@rm -rf $(2); mkdir -p $(2); \
+	run_step() { \
+		echo "== $(3) step $$1 started"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$1 > $(2)/$$1.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+		sed "s/^/[$$1] /" $(2)/$$1.log; \
+		echo "$$verdict" > $(2)/$$1.verdict; \
+		echo "== $(3) step $$1 $$verdict in $$(( $$(date +%s) - start )) s"; \
+	}; \
+	for group in $(1); do \
+		for lane in $$(echo $$group | tr '+' ' '); do \
+			( for step in $$(echo $$lane | tr ',' ' '); do run_step $$step; done ) & \
+		done; \
+		wait; \
+	done; \
+	passed=$$(grep -l '^passed' $(2)/*.verdict | wc -l); \
+	failed=$$(grep -l '^FAILED' $(2)/*.verdict | wc -l); \
+	echo "$(3): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
 
 # The gate for every landing: sign-off of the sources, the flow through
-# placement, equivalence of the placed netlist, early sign-off of the placed
-# layout and the floorplan check. Every step runs; the last line counts them.
-CI_STEPS := test test_eco1 test_eco2 test_1ghz eco1_bench formal_mutants formal_enq formal_group_state synth place equiv_placed early layout_check \
-	grade_place grade_early grade_layout_check sdc_text sdc_text_bad test_16b d16_place d16_early d16_layout_check
+# placement, equivalence of the placed netlist with its level's sources, early
+# sign-off of the placed layout and the floorplan check, for release 1.0, the
+# grade and the derivative in three lanes. The sources of every level are
+# written first, since the lanes share them.
+CI_STEPS := d16_src \
+	test,test_eco1,test_eco2,eco1_bench,formal_mutants,formal_enq,formal_group_state,synth,sdc_text,sdc_text_bad,place,equiv_placed,early,layout_check+test_1ghz,grade_place,grade_equiv_placed,grade_early,grade_layout_check+test_16b,d16_place,d16_equiv_placed,d16_early,d16_layout_check
+CI_STEPS_DIR := build/steps_ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "== ci step $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "== ci step $$step FAILED"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call run_groups,$(CI_STEPS),$(CI_STEPS_DIR),ci)
 
 # The whole sign-off: release 1.0 rebuilt to GDS, the command in full and the
 # checks beside it; then the ECO of release 1.1 from the checked start, and
 # the metal-only ECO of release 1.2 from its checked start, each with the same
-# for its level; and the 1 GHz grade of release 2.0 with its own flow and the
-# same checks, some held to release 1.2's figures. Steps joined by a comma run
-# one after the other, and such lanes joined by a plus run side by side, never
-# two whole sign-off runs at once. Each step's output goes to build/steps and
-# is printed when it ends; the last line counts the steps.
+# for its level; the 1 GHz grade with its own flow and the same checks, some
+# held to release 1.2's figures; and the derivative likewise. Never two whole
+# sign-off runs run at once.
 SIGNOFF_STEPS := finish+d16_finish \
-	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0+formal_mutants,formal_enq,formal_group_state+sdc_text,sdc_text_bad,grade_finish,released_def_2.0,released_def_bad,grade_views,grade_equiv+d16_views,d16_equiv \
-	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,released_def_1.2,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff_1.2 \
+	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0+formal_mutants,formal_enq,formal_group_state+sdc_text,sdc_text_bad,grade_finish,grade_views,grade_equiv+d16_views,d16_equiv \
+	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,released_def_1.2,released_def_bad,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff_1.2 \
 	signoff_eco1_run+scan_check,xcheck,vt_check,bus_plan,clock_report,pin_order,ir_budget,layout_check \
 	signoff_eco2_run+eco1_scan_check+eco1_xcheck+eco1_vt_check+eco1_bus_plan+eco1_clock_report+eco1_pin_order+eco1_ir_budget+eco1_layout_check \
 	signoff_1ghz_run+eco2_scan_check+eco2_vt_check+eco2_bus_plan+eco2_clock_report,eco2_clock_compare+eco2_pin_order+eco2_ir_budget+eco2_layout_check+eco2_clock_insertion \
@@ -75,24 +98,7 @@ SIGNOFF_STEPS := finish+d16_finish \
 STEPS_DIR := build/steps
 
 signoff:
-	@rm -rf $(STEPS_DIR); mkdir -p $(STEPS_DIR); \
-	run_step() { \
-		echo "== signoff step $$1 started"; start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$1 > $(STEPS_DIR)/$$1.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
-		sed "s/^/[$$1] /" $(STEPS_DIR)/$$1.log; \
-		echo "$$verdict" > $(STEPS_DIR)/$$1.verdict; \
-		echo "== signoff step $$1 $$verdict in $$(( $$(date +%s) - start )) s"; \
-	}; \
-	for group in $(SIGNOFF_STEPS); do \
-		for lane in $$(echo $$group | tr '+' ' '); do \
-			( for step in $$(echo $$lane | tr ',' ' '); do run_step $$step; done ) & \
-		done; \
-		wait; \
-	done; \
-	passed=$$(grep -l '^passed' $(STEPS_DIR)/*.verdict | wc -l); \
-	failed=$$(grep -l '^FAILED' $(STEPS_DIR)/*.verdict | wc -l); \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+	$(call run_groups,$(SIGNOFF_STEPS),$(STEPS_DIR),signoff)
 
 # SIGNOFF_FLAGS=--release holds the run to the release bars.
 SIGNOFF_FLAGS ?=
@@ -117,18 +123,18 @@ release:
 # HAND-OFF
 # The views and the documents that the top level needs, in one folder.
 # HANDOFF_RELEASE=1.0, 1.1 or 1.2 collects an earlier release from its own
-# layout; release 2.0 is the 1 GHz grade, with the grade's constraints.
-HANDOFF_RELEASE ?= 2.0
+# layout; release 2.1 is the 1 GHz grade, with the grade's constraints.
+HANDOFF_RELEASE ?= 2.1
 views_dir.1.0 := $(BUILD_DIR)/views
 views_dir.1.1 := $(BUILD_DIR)/views_eco1
 views_dir.1.2 := $(BUILD_DIR)/views_eco2
-views_dir.2.0 := $(GRADE_DIR)/views
+views_dir.2.1 := $(GRADE_DIR)/views
 views_target.1.0 := views
 views_target.1.1 := eco1_views
 views_target.1.2 := eco2_views
-views_target.2.0 := grade_views
-mode_sdc = constraints/nerja_egs$(if $(filter 2.0,$(HANDOFF_RELEASE)),_1ghz)_$(1).sdc
-grade_sdc = constraints/grade_$(if $(filter 2.0,$(HANDOFF_RELEASE)),1ghz,850).sdc
+views_target.2.1 := grade_views
+mode_sdc = constraints/nerja_egs$(if $(filter 2.1,$(HANDOFF_RELEASE)),_1ghz)_$(1).sdc
+grade_sdc = constraints/grade_$(if $(filter 2.1,$(HANDOFF_RELEASE)),1ghz,850).sdc
 VIEWS_DIR = $(views_dir.$(HANDOFF_RELEASE))
 HANDOFF_DIR = $(BUILD_DIR)/handoff_$(HANDOFF_RELEASE)
 scope.slow := SS 0.63 V 100 C

@@ -47,7 +47,7 @@ $(addprefix d16_,$(D16_STAGES)): d16_%: d16_src
 
 # The derivative's sources and bench.
 test_16b: d16_src
-	signoff run signoff/nerja_egs_16b.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/test_16b
+	signoff run signoff/nerja_egs_16b.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test_16b
 endif
 
 # EQUIVALENCE
@@ -115,9 +115,11 @@ doc/layout_16b.png: $(D16_DIR)/finish/$(DESIGN_TOP).def scripts/placement_image.
 
 # RELEASED LAYOUTS
 # The routed DEFs of releases 1.2 and 2.0 against the sums of their release
-# runs, so that what the derivative adds to the flow, its patterns and its
-# make leaves the released layouts byte for byte. Releases 1.0 and 1.1 are
-# held by the start checks of the two ECO levels.
+# runs, so that what later levels add to the flow, its patterns and its make
+# leaves the released layouts byte for byte. Releases 1.0 and 1.1 are held by
+# the start checks of the two ECO levels. Release 2.0's check holds only on
+# the grade's sources of that release, before the grade's RTL mends, so make
+# signoff runs it no more.
 RELEASED_DEFS_SUM := derivative/released_defs.sha256
 RELEASED_DEF.1.2 ?= $(BUILD_DIR)/eco2_finish/$(DESIGN_TOP).def
 RELEASED_DEF.2.0 ?= $(GRADE_DIR)/finish/$(DESIGN_TOP).def
@@ -138,12 +140,12 @@ released_def_1.2: $(RELEASED_DEF.1.2)
 released_def_2.0: $(RELEASED_DEF.2.0)
 	@$(call released_def_check,2.0)
 
-# The check on a copy of release 2.0's DEF with one cell moved by a database unit.
-released_def_bad: $(RELEASED_DEF.2.0)
+# The check on a copy of release 1.2's DEF with one cell moved by a database unit.
+released_def_bad: $(RELEASED_DEF.1.2)
 	@mkdir -p $(D16_DIR)/released_bad
 	sed '0,/ + PLACED ( \([0-9]*\)0 /s// + PLACED ( \11 /' \
-		$(RELEASED_DEF.2.0) > $(D16_DIR)/released_bad/$(DESIGN_TOP).def
-	@if $(MAKE) --no-print-directory released_def_2.0 RELEASED_DEF.2.0=$(D16_DIR)/released_bad/$(DESIGN_TOP).def; then \
+		$(RELEASED_DEF.1.2) > $(D16_DIR)/released_bad/$(DESIGN_TOP).def
+	@if $(MAKE) --no-print-directory released_def_1.2 RELEASED_DEF.1.2=$(D16_DIR)/released_bad/$(DESIGN_TOP).def; then \
 		echo "released_def_bad: FAIL, the check passed a changed layout"; exit 1; \
 	fi; \
 	echo "released_def_bad: PASS, the check failed on the changed layout"

@@ -1,4 +1,4 @@
-# THE 1 GHZ GRADE (release 2.0)
+# THE 1 GHZ GRADE (release 2.1)
 # The function and cycle behaviour of release 1.2 (the sources of release 1.0
 # with the ECO 1 patches) closed at a core clock of 1.000 ns in the same
 # outline with the same pins. Its own changes are the patches of this folder,

@@ -140,3 +140,30 @@ proc attach_macro_clocks {detached} {
     incr index
   }
 }
+
+# ROOT DELAY
+# One buffer between the clock port and the root buffer, which delays the
+# whole tree by one stage. Its net keeps the port net's rule.
+proc insert_root_delay {port_name cell} {
+  set block [ord::get_db_block]
+  set port_net [$block findNet $port_name]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set root_iterm $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "the clock port $port_name drives [llength $loads] pins, not the root buffer alone"
+  }
+  lassign [$root_iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $cell -load_pins $loads -location [list [um $x] [um $y]] \
+    -buffer_name clkbuf_delay_$port_name -net_name clknet_delay_$port_name
+  set net [$root_iterm getNet]
+  $net setSigType CLOCK
+  if {[$port_net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$port_net getNonDefaultRule]
+  }
+  puts "clock: [[[$net getFirstOutput] getInst] getName] ($cell) ahead of the root buffer of $port_name"
+}

@@ -10,10 +10,17 @@ file mkdir [stage_dir cts]
 # value is nearly three times that.
 set_wire_rc -clock -layer M5
 set detached [detach_macro_clocks $macro_clock_pins]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+set tree_options {}
+if {$clock_tree_buffer ne ""} {
+  lappend tree_options -tree_buf $clock_tree_buffer
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options \
   -max_skew $clock_max_skew -sink_clustering_size $clock_leaf_sinks \
   -sink_clustering_max_diameter $clock_leaf_diameter
 attach_macro_clocks $detached
+if {$clock_root_delay ne ""} {
+  insert_root_delay clk $clock_root_delay
+}
 set_propagated_clock [all_clocks]
 
 # REPAIR

@@ -114,8 +114,16 @@ set clock_root_buffer [lindex $clock_buffers end]
 # two in release 1.2, and 29 ps later at SS. A BUFx24 at the root brings the
 # mean insertion back within 10 ps of release 1.2's at SS, TT and FF, which
 # the top level's tree is balanced against.
+# The grade's placement after its RTL mends gave a tree two levels deeper
+# still and 26 ps later than release 1.2's at SS. A BUFx12f trunk takes it to
+# six or seven levels and 11 ps early at SS, and a buffer ahead of the root
+# then holds the mean insertion within 10 ps of release 1.2's at SS, TT and FF.
+set clock_tree_buffer ""
+set clock_root_delay ""
 if {$flow_grade eq "1ghz"} {
   set clock_root_buffer BUFx24_ASAP7_75t_[lindex $flavours 0]
+  set clock_tree_buffer BUFx12f_ASAP7_75t_[lindex $flavours 0]
+  set clock_root_delay BUFx12f_ASAP7_75t_[lindex $flavours 0]
 }
 set clock_max_skew 25      ;# ps
 # Leaves of 64 sinks left 15 register clock pins at 73 ps of slew at the

@@ -221,8 +221,8 @@ that stage before its layout was built, from release 1.2's measured stages.
 The grade's floorplan moves the group state under the second calendar copy
 (run r25). That is south of the east region and clear of it, so the regions
 keep their place. On the grade's routed layout every stage holds at 1,000 ps.
-The worst is bank 2's candidate stage into the tournament at +133.2 ps, and
-the longest run from a station to the tournament is 116 um. The tables below
+The worst is bank 2's candidate stage into the tournament at +70.5 ps, and
+the longest run from a station to the tournament is 97 um. The tables below
 are ``make grade_bus_plan_doc`` of that layout, and ``make grade_bus_plan``
 holds the grade's layout to them.
 
@@ -247,25 +247,25 @@ that the floorplan and the routing hook apply.
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit 2678619.
+commit 31eeaf3.
 
 .. table:: Candidate buses
 
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
    Bank  Station                x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``   80.8    126.5   north   yes     M5-M7    2100.2          M5 16.8, M6 57.5, M7 25.7  100.0        74.5                  56.2                        698.5          158.7
-   1     ``u_cand_station_1``   80.1    121.9   north   yes     M5-M7    855.4           M5 11.4, M6 76.4, M7 12.2  100.0        53.1                  48.9                        731.4          147.3
-   2     ``u_cand_station_2``   86.6    126.9   north   yes     M5-M7    1045.4          M5 23.5, M6 59.6, M7 16.9  100.0        48.6                  56.9                        715.5          133.2
-   3     ``u_cand_station_3``   96.4    125.3   north   yes     M5-M7    55.7            M5 25.1, M6 19.9, M7 54.9  100.0        37.3                  37.6                        748.0          139.7
-   4     ``u_cand_station_4``   68.4    95.8    corner  yes     M5-M7    1034.9          M5 26.9, M6 45.8, M7 27.3  100.0        42.4                  75.9                        723.1          141.2
-   5     ``u_cand_station_5``   70.9    91.8    corner  yes     M5-M7    2389.1          M5 36.1, M6 16.2, M7 47.7  100.0        89.0                  115.8                       682.3          140.1
-   6     ``u_cand_station_6``   83.0    93.7    corner  yes     M5-M7    1628.5          M5 46.2, M6 26.1, M7 27.7  100.0        60.0                  65.0                        680.9          168.7
-   7     ``u_cand_station_7``   78.7    98.8    corner  yes     M5-M7    110.7           M5 36.9, M6 29.9, M7 33.2  100.0        19.8                  87.2                        745.8          145.8
-   8     ``u_cand_station_8``   151.4   100.7   east    yes     M5-M7    56.7            M5 39.7, M6 41.1, M7 19.2  100.0        21.3                  36.3                        730.4          160.7
-   9     ``u_cand_station_9``   151.2   93.7    east    yes     M5-M7    2244.8          M5 47.6, M6 13.8, M7 38.6  100.0        74.8                  75.7                        696.3          139.2
-   10    ``u_cand_station_10``  156.9   98.7    east    yes     M5-M7    1530.0          M5 20.4, M6 40.8, M7 38.8  100.0        52.6                  70.8                        692.4          138.6
-   11    ``u_cand_station_11``  156.4   94.2    east    yes     M5-M7    2532.3          M5 31.7, M6 8.9, M7 59.4   100.0        77.2                  106.2                       697.5          151.7
+   0     ``u_cand_station_0``   81.1    126.6   north   yes     M5-M7    2100.2          M5 17.9, M6 56.9, M7 25.2  100.0        75.8                  63.3                        684.8          135.8
+   1     ``u_cand_station_1``   80.1    122.0   north   yes     M5-M7    810.4           M5 10.7, M6 81.2, M7 8.0   100.0        54.3                  43.1                        731.1          134.0
+   2     ``u_cand_station_2``   86.5    126.5   north   yes     M5-M7    1101.9          M5 25.3, M6 56.3, M7 18.4  100.0        50.6                  52.5                        697.3          70.5
+   3     ``u_cand_station_3``   96.4    125.4   north   yes     M5-M7    309.5           M5 22.9, M6 34.2, M7 42.9  100.0        55.3                  47.8                        694.8          75.7
+   4     ``u_cand_station_4``   68.6    97.6    corner  yes     M5-M7    1309.9          M5 25.0, M6 51.9, M7 23.2  100.0        52.2                  61.9                        706.0          115.0
+   5     ``u_cand_station_5``   68.7    92.5    corner  yes     M5-M7    2289.5          M5 33.7, M6 16.1, M7 50.1  100.0        107.0                 96.2                        665.1          102.3
+   6     ``u_cand_station_6``   75.3    91.9    corner  yes     M5-M7    1246.2          M5 42.8, M6 38.3, M7 18.9  100.0        70.5                  96.5                        684.6          152.9
+   7     ``u_cand_station_7``   77.7    98.8    corner  yes     M5-M7    64.8            M5 38.3, M6 25.3, M7 36.4  100.0        24.1                  39.7                        735.3          186.2
+   8     ``u_cand_station_8``   143.2   95.9    east    yes     M5-M7    945.6           M5 33.3, M6 45.9, M7 20.7  100.0        67.4                  62.2                        742.3          126.8
+   9     ``u_cand_station_9``   152.3   94.3    east    yes     M5-M7    1649.6          M5 29.9, M6 11.9, M7 58.2  100.0        72.9                  67.3                        738.8          118.1
+   10    ``u_cand_station_10``  156.4   99.7    east    yes     M5-M7    1072.0          M5 17.7, M6 56.8, M7 25.4  100.0        55.2                  45.6                        745.8          154.3
+   11    ``u_cand_station_11``  156.7   95.2    east    yes     M5-M7    199.9           M5 47.8, M6 27.8, M7 24.4  100.0        32.8                  69.0                        751.6          153.0
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
@@ -273,18 +273,18 @@ commit 2678619.
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
    Bank  Station                   x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``   84.7    121.2   north   yes     M5-M7    379.5           M5 10.1, M6 55.6, M7 34.4  100.0        106.0                       239.8                 637.8          174.9
-   1     ``u_verdict_station_1``   83.2    120.6   north   yes     M5-M7    214.4           M5 4.5, M6 72.5, M7 22.9   100.0        105.4                       214.0                 639.8          245.2
-   2     ``u_verdict_station_2``   84.8    121.0   north   yes     M5-M7    286.7           M5 5.6, M6 47.5, M7 46.9   100.0        106.2                       246.5                 626.9          177.1
-   3     ``u_verdict_station_3``   95.8    120.8   north   yes     M5-M7    170.9           M5 6.9, M6 44.8, M7 48.3   100.0        117.7                       174.7                 626.9          261.5
-   4     ``u_verdict_station_4``   78.7    92.9    corner  yes     M5-M7    357.7           M5 5.3, M6 45.0, M7 49.8   100.0        115.8                       177.3                 626.9          186.7
-   5     ``u_verdict_station_5``   78.7    92.2    corner  yes     M5-M7    489.2           M5 17.9, M6 34.2, M7 47.9  100.0        115.9                       271.1                 628.5          165.3
-   6     ``u_verdict_station_6``   79.4    92.2    corner  yes     M5-M7    450.0           M5 8.2, M6 37.1, M7 54.7   100.0        117.9                       226.5                 628.5          235.2
-   7     ``u_verdict_station_7``   79.3    96.9    corner  yes     M5-M7    368.5           M5 4.3, M6 46.7, M7 49.0   100.0        142.4                       203.8                 606.1          214.7
-   8     ``u_verdict_station_8``   144.1   95.8    east    yes     M5-M7    660.8           M5 5.9, M6 40.6, M7 53.5   100.0        200.3                       232.1                 530.0          221.8
-   9     ``u_verdict_station_9``   141.2   93.5    east    yes     M5-M7    744.6           M5 17.8, M6 38.5, M7 43.7  100.0        205.4                       252.1                 529.8          216.6
-   10    ``u_verdict_station_10``  145.3   92.9    east    yes     M5-M7    683.4           M5 5.8, M6 43.1, M7 51.2   100.0        205.4                       211.9                 529.7          240.1
-   11    ``u_verdict_station_11``  145.8   93.2    east    yes     M5-M7    738.8           M5 4.3, M6 37.9, M7 57.8   100.0        205.4                       204.6                 529.6          196.6
+   0     ``u_verdict_station_0``   83.1    121.1   north   yes     M5-M7    423.4           M5 9.6, M6 50.1, M7 40.2   100.0        79.2                        224.9                 679.5          174.0
+   1     ``u_verdict_station_1``   84.5    120.8   north   yes     M5-M7    279.5           M5 2.1, M6 71.6, M7 26.3   100.0        79.8                        188.8                 679.5          123.5
+   2     ``u_verdict_station_2``   85.5    122.6   north   yes     M5-M7    339.8           M5 4.3, M6 45.1, M7 50.6   100.0        77.5                        235.7                 646.8          171.1
+   3     ``u_verdict_station_3``   95.1    123.6   north   yes     M5-M7    233.1           M5 10.2, M6 41.2, M7 48.6  100.0        77.5                        187.4                 646.8          119.4
+   4     ``u_verdict_station_4``   81.2    96.8    corner  yes     M5-M7    380.5           M5 14.0, M6 48.9, M7 37.1  100.0        108.7                       232.8                 606.0          141.6
+   5     ``u_verdict_station_5``   81.1    94.2    corner  yes     M5-M7    483.1           M5 11.0, M6 40.2, M7 48.8  100.0        112.0                       217.8                 606.0          171.4
+   6     ``u_verdict_station_6``   81.4    93.4    corner  yes     M5-M7    476.0           M5 16.7, M6 34.0, M7 49.3  100.0        111.2                       309.6                 606.0          143.9
+   7     ``u_verdict_station_7``   81.3    99.0    corner  yes     M5-M7    321.0           M5 13.1, M6 50.7, M7 36.3  100.0        116.0                       219.0                 645.5          172.9
+   8     ``u_verdict_station_8``   140.7   100.2   east    yes     M5-M7    425.5           M5 12.0, M6 62.7, M7 25.3  100.0        159.2                       198.0                 639.6          200.3
+   9     ``u_verdict_station_9``   146.3   94.0    east    yes     M5-M7    584.5           M5 10.2, M6 49.5, M7 40.3  100.0        171.6                       270.1                 600.2          140.0
+   10    ``u_verdict_station_10``  147.8   93.9    east    yes     M5-M7    540.8           M5 10.2, M6 57.2, M7 32.6  100.0        173.6                       248.1                 600.2          151.4
+   11    ``u_verdict_station_11``  147.9   93.6    east    yes     M5-M7    489.2           M5 11.4, M6 57.4, M7 31.2  100.0        174.4                       193.8                 600.2          191.3
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
@@ -292,7 +292,7 @@ commit 2678619.
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   491.9             11    147.2             9     M2-M7
+   460.2             11    123.0             3     M2-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan (1 GHz grade)
@@ -331,11 +331,10 @@ floorplan before its layout was built.
 - The long runs stay on M5 to M7, above the macros and below the supply mesh
   on M8 and M9.
 
-On the derivative's first routed layout every stage holds at 1,176.5 ps with
-one station. The worst is bank 7's candidate stage into the tournament at
-+126.7 ps, whose worst path carries 234 um of wire from the station into the
-tournament's first stage, and every bus has at least 99.8% of its long runs
-on M5 to M7. The tables below are ``make d16_bus_plan_doc`` of that layout,
+On the derivative's routed layout every stage holds at 1,176.5 ps with one
+station. The worst is bank 8's candidate stage into the tournament at
++134.3 ps, the longest run from a station to the tournament is 199 um (bank
+7), and every bus has at least 99.4% of its long runs on M5 to M7. The tables below are ``make d16_bus_plan_doc`` of that layout,
 and ``make d16_bus_plan`` holds the layout to them.
 
 .. begin generated bus groups (sixteen-bank derivative)
@@ -359,60 +358,60 @@ that the floorplan and the routing hook apply.
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit af74cfa.
+commit 3cdfa35.
 
 .. table:: Candidate buses
 
-   ====  =================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ====================  ==========================  =============  ==============
-   Bank  Station                            x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)                On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
-   ====  =================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``               102.5   141.2   north   yes     M5-M7    4190.5          M5 12.5, M6 37.4, M7 50.1          100.0        117.9                 64.5                        867.4          256.3
-   1     ``u_cand_station_1``               98.4    140.3   north   yes     M5-M7    2923.0          M5 22.1, M6 53.3, M7 24.6          100.0        86.9                  42.4                        865.7          231.8
-   2     ``u_cand_station_2``               100.7   129.7   north   yes     M5-M7    2369.1          M5 16.4, M6 66.3, M7 17.2          100.0        92.2                  102.9                       887.0          164.3
-   3     ``u_cand_station_3``               114.0   140.4   north   yes     M5-M7    1687.2          M5 40.5, M6 0.6, M7 58.9           100.0        55.5                  26.5                        898.9          260.8
-   4     ``u_cand_station_4``               108.7   140.6   north   yes     M5-M7    720.6           M5 58.2, M6 5.6, M7 36.2           100.0        46.0                  31.6                        917.9          242.4
-   5     ``u_cand_station_5``               98.3    134.6   north   yes     M5-M7    98.2            M4 0.2, M5 18.1, M6 59.8, M7 21.9  99.8         20.8                  116.5                       921.9          183.0
-   6     ``u_cand_station_6``               69.2    97.9    corner  yes     M5-M7    973.6           M5 15.6, M6 65.3, M7 19.0          100.0        36.6                  270.2                       912.8          145.5
-   7     ``u_cand_station_7``               68.3    93.6    corner  yes     M5-M7    2406.7          M5 27.2, M6 36.1, M7 36.7          100.0        75.2                  233.9                       906.8          126.7
-   8     ``u_cand_station_8``               83.1    94.1    corner  yes     M5-M7    780.6           M5 13.6, M6 71.0, M7 15.4          100.0        52.9                  170.3                       861.8          150.2
-   9     ``u_cand_station_9``               72.0    91.8    corner  yes     M5-M7    1543.6          M5 50.6, M6 16.1, M7 33.3          100.0        53.7                  198.7                       914.8          141.1
-   10    ``u_cand_station_10``              133.0   68.8    east    yes     M5-M7    374.1           M4 0.1, M5 16.7, M6 50.9, M7 32.2  99.9         27.5                  95.1                        939.8          253.8
-   11    ``u_cand_station_11``              124.9   63.8    east    yes     M5-M7    1148.6          M5 49.9, M6 2.7, M7 47.4           100.0        40.1                  152.1                       911.4          180.1
-   12    ``gen_bank_12.u_cand_station_12``  133.5   74.0    east    yes     M5-M7    2946.6          M5 14.7, M6 72.7, M7 12.6          100.0        89.3                  56.0                        868.6          212.3
-   13    ``gen_bank_13.u_cand_station_13``  129.0   74.7    east    yes     M5-M7    1852.3          M5 20.9, M6 56.8, M7 22.3          100.0        59.1                  56.7                        881.8          211.8
-   14    ``gen_bank_14.u_cand_station_14``  136.1   72.0    east    yes     M5-M7    3843.3          M5 12.7, M6 73.7, M7 13.6          100.0        120.5                 59.8                        859.5          210.3
-   15    ``gen_bank_15.u_cand_station_15``  136.3   66.5    east    yes     M5-M7    3825.5          M5 14.3, M6 60.7, M7 24.9          100.0        135.0                 78.7                        886.4          202.0
-   ====  =================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ====================  ==========================  =============  ==============
+   ====  =================================  ======  ======  ======  ======  =======  ==============  ================================  ===========  ====================  ==========================  =============  ==============
+   Bank  Station                            x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)               On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
+   ====  =================================  ======  ======  ======  ======  =======  ==============  ================================  ===========  ====================  ==========================  =============  ==============
+   0     ``u_cand_station_0``               101.2   141.0   north   yes     M5-M7    4032.2          M5 19.6, M6 44.8, M7 35.7         100.0        124.5                 84.0                        853.1          198.3
+   1     ``u_cand_station_1``               98.0    137.9   north   yes     M5-M7    3146.1          M5 18.0, M6 56.2, M7 25.8         100.0        117.2                 101.9                       838.6          200.4
+   2     ``u_cand_station_2``               101.4   129.1   north   yes     M5-M7    2172.8          M4 0.2, M5 5.7, M6 85.5, M7 8.6   99.8         80.5                  39.7                        843.3          246.9
+   3     ``u_cand_station_3``               114.3   139.6   north   yes     M5-M7    1613.1          M5 50.3, M6 2.3, M7 47.4          100.0        77.2                  33.4                        907.2          266.5
+   4     ``u_cand_station_4``               108.3   141.4   north   yes     M5-M7    956.9           M5 56.4, M6 3.7, M7 39.9          100.0        36.2                  61.6                        911.7          206.2
+   5     ``u_cand_station_5``               100.1   132.5   north   yes     M5-M7    113.7           M4 0.5, M5 9.3, M6 36.8, M7 53.4  99.5         24.4                  38.8                        919.7          213.9
+   6     ``u_cand_station_6``               69.3    95.0    corner  yes     M5-M7    1725.4          M5 15.8, M6 62.4, M7 21.8         100.0        58.3                  196.3                       880.7          149.3
+   7     ``u_cand_station_7``               69.8    91.4    corner  yes     M5-M7    2540.1          M5 38.6, M6 33.2, M7 28.2         100.0        74.9                  199.1                       892.4          177.2
+   8     ``u_cand_station_8``               71.6    98.6    corner  yes     M5-M7    212.9           M5 5.5, M6 70.4, M7 24.1          100.0        24.1                  178.3                       926.9          134.3
+   9     ``u_cand_station_9``               82.8    93.4    corner  yes     M5-M7    2820.9          M5 38.9, M6 25.8, M7 35.4         100.0        100.9                 156.2                       898.0          136.2
+   10    ``u_cand_station_10``              125.0   75.6    east    yes     M5-M7    487.5           M5 38.2, M6 26.6, M7 35.2         100.0        38.5                  89.9                        887.0          225.4
+   11    ``u_cand_station_11``              127.7   63.3    east    yes     M5-M7    391.7           M5 55.6, M6 8.2, M7 36.2          100.0        25.6                  126.5                       920.1          239.4
+   12    ``gen_bank_12.u_cand_station_12``  134.5   73.1    east    yes     M5-M7    2005.6          M5 20.2, M6 46.2, M7 33.6         100.0        74.2                  62.2                        879.2          233.4
+   13    ``gen_bank_13.u_cand_station_13``  134.3   65.4    east    yes     M5-M7    3909.1          M5 11.7, M6 62.6, M7 25.7         100.0        128.9                 115.6                       855.7          171.7
+   14    ``gen_bank_14.u_cand_station_14``  134.1   75.7    east    yes     M5-M7    3235.4          M5 8.7, M6 82.3, M7 9.0           100.0        98.7                  61.1                        871.1          207.3
+   15    ``gen_bank_15.u_cand_station_15``  136.5   67.0    east    yes     M5-M7    3967.2          M5 10.8, M6 73.9, M7 15.3         100.0        128.4                 90.3                        864.3          177.1
+   ====  =================================  ======  ======  ======  ======  =======  ==============  ================================  ===========  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
 
-   ====  ====================================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
-   Bank  Station                               x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
-   ====  ====================================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``               100.5   134.3   north   yes     M5-M7    458.8           M5 18.5, M6 44.0, M7 37.5  100.0        195.3                       280.0                 686.3          216.4
-   1     ``u_verdict_station_1``               101.0   134.1   north   yes     M5-M7    283.9           M5 22.6, M6 56.5, M7 21.0  100.0        194.8                       284.3                 686.3          247.6
-   2     ``u_verdict_station_2``               100.0   131.5   north   yes     M5-M7    240.6           M5 12.8, M6 72.0, M7 15.2  100.0        191.6                       212.9                 686.8          220.3
-   3     ``u_verdict_station_3``               107.8   136.0   north   yes     M5-M7    268.6           M5 25.1, M6 30.8, M7 44.2  100.0        205.3                       259.7                 695.9          267.1
-   4     ``u_verdict_station_4``               102.6   134.5   north   yes     M5-M7    210.9           M5 13.4, M6 34.4, M7 52.2  100.0        196.8                       194.6                 696.4          337.9
-   5     ``u_verdict_station_5``               100.4   130.7   north   yes     M5-M7    205.3           M5 11.6, M6 63.6, M7 24.8  100.0        188.9                       247.3                 669.8          340.1
-   6     ``u_verdict_station_6``               78.3    94.1    corner  yes     M5-M7    486.6           M5 23.7, M6 48.3, M7 27.9  100.0        105.9                       186.7                 737.1          264.1
-   7     ``u_verdict_station_7``               77.4    92.6    corner  yes     M5-M7    573.2           M5 23.2, M6 40.3, M7 36.5  100.0        103.3                       239.5                 737.1          297.0
-   8     ``u_verdict_station_8``               80.5    91.4    corner  yes     M5-M7    563.6           M5 18.7, M6 53.5, M7 27.8  100.0        106.9                       238.7                 737.1          315.6
-   9     ``u_verdict_station_9``               77.5    91.2    corner  yes     M5-M7    562.7           M5 24.0, M6 37.1, M7 38.9  100.0        101.4                       233.7                 718.9          312.6
-   10    ``u_verdict_station_10``              123.9   71.3    east    yes     M5-M7    426.5           M5 50.4, M6 9.8, M7 39.8   100.0        176.1                       196.6                 678.2          191.9
-   11    ``u_verdict_station_11``              123.0   71.2    east    yes     M5-M7    499.7           M5 45.7, M6 12.9, M7 41.4  100.0        177.0                       216.2                 678.1          309.8
-   12    ``gen_bank_12.u_verdict_station_12``  123.0   75.8    east    yes     M5-M7    578.5           M5 41.2, M6 25.2, M7 33.6  100.0        165.0                       249.9                 674.9          222.7
-   13    ``gen_bank_13.u_verdict_station_13``  123.8   75.2    east    yes     M5-M7    548.9           M5 39.8, M6 27.5, M7 32.7  100.0        164.5                       335.7                 674.9          214.9
-   14    ``gen_bank_14.u_verdict_station_14``  122.4   75.9    east    yes     M5-M7    644.0           M5 34.9, M6 32.7, M7 32.5  100.0        163.2                       256.7                 675.0          244.5
-   15    ``gen_bank_15.u_verdict_station_15``  124.5   74.0    east    yes     M5-M7    616.9           M5 36.2, M6 29.1, M7 34.6  100.0        167.4                       312.4                 678.5          259.5
-   ====  ====================================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
+   ====  ====================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ==========================  ====================  =============  ==============
+   Bank  Station                               x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)                On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
+   ====  ====================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ==========================  ====================  =============  ==============
+   0     ``u_verdict_station_0``               98.9    135.9   north   yes     M5-M7    276.8           M5 41.1, M6 45.5, M7 13.4          100.0        167.2                       292.6                 760.3          342.7
+   1     ``u_verdict_station_1``               99.8    135.8   north   yes     M5-M7    320.6           M4 0.1, M5 12.3, M6 59.3, M7 28.3  99.9         170.0                       256.3                 760.3          266.8
+   2     ``u_verdict_station_2``               99.0    134.9   north   yes     M5-M7    210.8           M5 8.4, M6 76.0, M7 15.6           100.0        163.5                       221.4                 760.6          279.8
+   3     ``u_verdict_station_3``               113.2   137.0   north   yes     M5-M7    216.4           M5 10.4, M6 9.7, M7 79.9           100.0        186.4                       262.9                 759.6          246.3
+   4     ``u_verdict_station_4``               105.5   136.4   north   yes     M5-M7    194.0           M5 25.0, M6 28.4, M7 46.6          100.0        176.9                       219.2                 769.1          251.1
+   5     ``u_verdict_station_5``               102.5   134.8   north   yes     M5-M7    119.4           M5 23.8, M6 35.9, M7 40.3          100.0        172.4                       170.8                 759.8          287.4
+   6     ``u_verdict_station_6``               78.9    98.5    corner  yes     M5-M7    477.4           M4 0.2, M5 7.9, M6 41.9, M7 50.0   99.8         131.1                       193.4                 804.4          387.0
+   7     ``u_verdict_station_7``               78.9    96.7    corner  yes     M5-M7    505.1           M5 17.2, M6 36.8, M7 46.0          100.0        135.7                       269.3                 841.9          243.6
+   8     ``u_verdict_station_8``               78.1    98.3    corner  yes     M5-M7    393.6           M4 0.1, M5 5.2, M6 40.6, M7 54.2   99.9         132.3                       139.7                 841.9          323.3
+   9     ``u_verdict_station_9``               82.9    98.0    corner  yes     M5-M7    547.2           M5 11.4, M6 29.4, M7 59.2          100.0        126.2                       240.8                 799.8          250.0
+   10    ``u_verdict_station_10``              122.5   71.4    east    yes     M5-M7    356.4           M5 49.0, M6 15.2, M7 35.8          100.0        163.9                       164.9                 759.1          323.0
+   11    ``u_verdict_station_11``              122.7   69.8    east    yes     M5-M7    417.3           M5 41.4, M6 7.0, M7 51.6           100.0        167.5                       195.5                 764.3          211.3
+   12    ``gen_bank_12.u_verdict_station_12``  121.7   75.4    east    yes     M5-M7    477.7           M5 38.4, M6 27.4, M7 34.2          100.0        151.1                       246.4                 766.0          258.8
+   13    ``gen_bank_13.u_verdict_station_13``  123.3   71.4    east    yes     M5-M7    552.7           M5 35.6, M6 28.8, M7 35.6          100.0        160.0                       266.8                 759.2          238.4
+   14    ``gen_bank_14.u_verdict_station_14``  123.0   73.8    east    yes     M5-M7    500.5           M5 33.5, M6 30.6, M7 35.9          100.0        156.7                       283.4                 759.4          205.4
+   15    ``gen_bank_15.u_verdict_station_15``  123.8   72.6    east    yes     M5-M7    581.8           M5 32.4, M6 33.5, M7 34.1          100.0        157.5                       288.7                 759.3          211.8
+   ====  ====================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
 
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   530.2             3     184.7             15    M2-M7
+   585.0             0     212.8             14    M2-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan (sixteen-bank derivative)

@@ -308,7 +308,7 @@ an APB write at 1 GHz (F10 below).
      - The command's ``sdc``, ``constrained`` and ``slack`` checks of ``nerja_egs_1ghz``, the locked bench on the grade's RTL and netlist, run r26, ``make formal_enq``
    * - H4
      - A new tree that comes out later than release 1.2's fails hold at the top level's inputs, and an earlier one eats the mapper's budget.
-     - The grade's tree came out two levels deeper and 29 ps later at SS. A BUFx24 at its root brings it back within the bound at every corner.
+     - The grade's tree came out deeper and 20 to 26 ps later. A BUFx24 root, a BUFx12f trunk and one BUFx12f between the port and the root bring it within the bound at every corner.
      - ``make grade_clock_insertion`` against release 1.2's layout, the integration notes (both measures)
 
 Findings on the grade
@@ -331,8 +331,8 @@ Findings on the grade
      - A formal check of the grade's ``egs_enq``.
      - ``make formal_enq`` (proof, and a counterexample for mutant 20 at step 5)
    * - F12
-     - The BUFx24 root serves ``pclk`` too, whose mean insertion rises from 81.3 to 111.2 ps at SS.
-     - None. The APB budgets leave 4.5 ns, and the integration notes give the new figures for the top level's ``pclk`` tree.
+     - The grade's root and trunk buffers serve ``pclk`` too. With release 2.0's tree its mean insertion rose from 81.3 to 111.2 ps at SS; release 2.1's gives 85.5 ps.
+     - None. The APB budgets leave 4.5 ns, and the integration notes give the figures for the top level's ``pclk`` tree.
      - ``make grade_views``, the integration notes
    * - F13
      - The clock report and the views measure insertion with different extraction, 6.6 to 8.4 ps apart on the same layout.

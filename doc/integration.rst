@@ -74,8 +74,8 @@ least 48 ``clk`` cycles inside the block.
      - every access ends with ``apb_pslverr`` and has no effect
      - accesses complete as usual (``CTRL`` and the counters read 0)
 
-In releases 1.0 to 1.2, ``map_grant_valid`` and ``enq_ready`` fall one edge
-later than the table gives (release notes, errata of releases 1.0 to 1.2).
+In releases 1.0 to 2.0, ``map_grant_valid`` and ``enq_ready`` fall one edge
+later than the table gives (release notes, errata of releases 1.0 to 2.0).
 
 An APB reset alone ends the access in progress and leaves the scheduler
 running. An access that had reached the core completes there once, and its
@@ -303,11 +303,12 @@ power, so each macro takes its library's clock power and an assumed power
 corner, its leakage is not raised at the slow corner, and SRAM timing is
 derated by 10% at every corner.
 
-The 1 GHz grade (release 2.0)
+The 1 GHz grade (release 2.1)
 -----------------------------
 
-Release 2.0 is the block closed at a core clock of 1.000 ns, with the
-function and cycle behaviour of release 1.2. Its outline, its pins and their
+Release 2.1 is the block closed at a core clock of 1.000 ns, with the
+function and cycle behaviour of release 1.2 and the three mends of the
+errata of releases 1.0 to 2.0 (release notes). It replaces release 2.0. Its outline, its pins and their
 order, and the supply pins on M9 are those of release 1.2, which its sign-off
 level holds by a frozen check against release 1.2's routed DEF, so a top
 level built around release 1.2 takes its views in place of the old ones. The
@@ -347,7 +348,7 @@ Clock insertion
 The grade's tree was built anew and its mean ``clk`` insertion was held to
 release 1.2's. ``make grade_clock_insertion`` compares the two layouts by the
 same measure (the clock report's extraction, ideal port drivers) and puts the
-grade 7.9 ps later at SS, 9.0 ps at TT and 9.5 ps at FF, inside the plan's
+grade 5.1 ps later at SS, 7.3 ps at TT and 9.2 ps at FF, inside the plan's
 10 ps. The views, which the top level balances against, use the flow's own
 extraction and give:
 
@@ -359,23 +360,23 @@ extraction and give:
      - Mean against release 1.2 (ps)
      - ``pclk``, 91 sinks: min, mean, max (ps)
    * - SS 0.63 V 100 C
-     - 259.2, 270.3, 306.3
-     - +9.5
-     - 110.7, 111.2, 112.3
+     - 252.7, 267.5, 286.9
+     - +6.7
+     - 81.5, 85.5, 87.5
    * - TT 0.70 V 25 C
-     - 193.4, 202.9, 227.7
-     - +10.7
-     - 83.6, 84.0, 84.8
+     - 188.7, 201.3, 218.8
+     - +9.1
+     - 62.5, 65.0, 66.7
    * - FF 0.77 V 0 C
-     - 155.5, 164.3, 182.7
+     - 152.3, 164.3, 181.1
      - +11.0
-     - 68.1, 68.7, 69.3
+     - 51.4, 53.4, 55.0
 
-By the views the grade is 10.7 and 11.0 ps later than release 1.2 at TT and
-FF. A top level balanced against release 1.2 must take those figures into its
-``clk`` tree. The ``pclk`` tree shares the grade's root buffer and comes about
-30 ps later than release 1.2's (81.3, 60.3 and 48.4 ps). The worst hold in
-the models' own sessions is +14.3 ps at SS, +8.7 ps at TT and +3.1 ps at FF.
+By the views the grade is 11.0 ps later than release 1.2 at FF. A top level
+balanced against release 1.2 must take those figures into its ``clk`` tree.
+The ``pclk`` tree comes 4 to 5 ps later than release 1.2's (81.3, 60.3 and
+48.4 ps). The worst hold in the models' own sessions is +19.7 ps at SS,
++9.9 ps at TT and +5.9 ps at FF.
 
 Drop and current
 ~~~~~~~~~~~~~~~~
@@ -397,42 +398,47 @@ second set of M8 straps and a second M5 pair over the group state for it.
      - ``VSS`` (%)
    * - the workload
      - TT, 0.70 V, 25 C
-     - 8.4
+     - 8.3
      - 74.3
-     - 1.25
+     - 1.39
      - 1.41
    * - the workload's cells at twice their power
      - TT, 0.70 V, 25 C
-     - 16.9
+     - 16.5
      - 74.3
-     - 1.80
-     - 1.83
+     - 2.17
+     - 2.17
    * - the workload's activity on the slow corner's cells
      - SS, 0.63 V, 100 C
-     - 8.5
+     - 8.2
      - 74.3
-     - 1.54
-     - 1.75
+     - 1.58
+     - 1.74
 
-The grade therefore leaves the top level at least 1.20% on ``VDD`` and 1.17%
-on ``VSS`` up to the M9 pins, more than the 1.04% and 0.77% of release 1.2.
-The workload draws about 118 mA on each rail at 0.70 V.
+The case with the cells at twice their power misses the ``VDD`` share by
+0.21 points. Its worst point is the clock leaf buffer ``clkbuf_leaf_3_clk``
+at (65.9, 51.0) um, at the end of a short row beside a macro. The grade
+therefore leaves the top level 0.83% on each rail up to the M9 pins in that
+case, against release 1.2's 1.04% on ``VDD`` and 0.77% on ``VSS``, and at
+least 1.26% in the others. The workload draws about 118 mA on each rail at
+0.70 V.
 
 Power
 ~~~~~
 
-Sign-off's workload run gives 82.7 mW at TT for the grade, against 70.25 mW
+Sign-off's workload run gives 82.6 mW at TT for the grade, against 70.25 mW
 for release 1.2, most of it in the macros at the scaled SRAM powers. The
 figures are estimates for the same reasons as release 1.2's.
 
 The sixteen-bank derivative (release 3.0, in progress)
 ------------------------------------------------------
 
-The derivative is the block of release 2.0 at 16 banks and 850 MHz, with
+The derivative is the block of release 2.1 at 16 banks and 850 MHz, with
 4,096 flows, for a chip that needs the sheet's full count. It is not yet
-released: its first whole sign-off run passes (run r29), and closure and the
-release follow. The figures below are those of its first routed layout, and
-a top level planned on them must take the release's views when they come.
+released: its whole sign-off run passes on the layout with the RTL mends
+(run r30), and closure and the release follow. The figures below are those of
+that layout, and a top level planned on them must take the release's views
+when they come.
 
 - Outline. A square of 255.8 um with the framer and mapper's notch of
   127.9 um in the upper-right quarter, 65,433.6 um2 of bounding box, against
@@ -461,19 +467,24 @@ session of its own (``make d16_views``):
      - ``clk``, 16,208 sinks: min, mean, max (ps)
      - ``pclk``, 91 sinks: min, mean, max (ps)
    * - SS 0.63 V 100 C
-     - 276.1, 299.2, 317.3
-     - 99.9, 106.3, 108.6
+     - 284.8, 310.1, 332.1
+     - 138.8, 151.8, 156.7
    * - TT 0.70 V 25 C
-     - 203.5, 221.7, 236.8
-     - 74.4, 79.2, 81.1
+     - 211.0, 228.5, 243.6
+     - 102.6, 112.0, 115.7
    * - FF 0.77 V 0 C
-     - 161.9, 177.3, 190.6
-     - 59.7, 63.8, 65.3
+     - 168.3, 181.9, 194.9
+     - 81.7, 89.3, 92.3
 
-The clock report gives 292.1, 214.8 and 170.5 ps for the mean ``clk``
-insertion (``make d16_clock_insertion``), 6.8 to 7.1 ps under the views, as
-the two measures differ on the earlier releases. The worst hold in the models' own
-sessions is +19.1 ps at SS, +15.0 ps at TT and +7.9 ps at FF.
+The clock report gives 302.8, 221.8 and 175.6 ps for the mean ``clk``
+insertion (``make d16_clock_insertion``), 6.3 to 7.3 ps under the views, as
+the two measures differ on the earlier releases. The worst hold in the
+models' own sessions is +8.0 ps at SS, +3.8 ps at TT and -1.0 ps at FF. The
+FF miss is the APB input ``apb_pwdata[3]`` into the bridge, which the model
+times with an ideal input transition. With the sheet's driver (BUFx2) the
+command gives the same path +8.6 ps, so a top level that drives the APB
+inputs through at least a BUFx2 meets it. The miss stays open for the
+derivative's release.
 
 Drop and current
 ~~~~~~~~~~~~~~~~
@@ -493,24 +504,24 @@ each to release 1.2's shares, 1.96% on ``VDD`` and 2.23% on ``VSS``:
      - ``VSS`` (%)
    * - the workload
      - TT, 0.70 V, 25 C
-     - 8.8
+     - 8.9
      - 80.3
-     - 1.50
+     - 1.51
      - 1.68
    * - the workload's cells at twice their power
      - TT, 0.70 V, 25 C
-     - 17.6
+     - 17.8
      - 80.3
-     - 1.55
-     - 1.73
+     - 1.81
+     - 1.88
    * - the workload's activity on the slow corner's cells
      - SS, 0.63 V, 100 C
-     - 8.8
+     - 8.9
      - 80.3
      - 1.86
      - 2.07
 
 The derivative therefore leaves the top level at least 1.14% on ``VDD`` and
 0.93% on ``VSS`` up to the M9 pins, more than release 1.2's 1.04% and 0.77%.
-Sign-off's workload run gives 89.1 mW at TT, about 127 mA on each rail at
+Sign-off's workload run gives 89.2 mW at TT, about 127 mA on each rail at
 0.70 V. The SRAM powers are assumed, so these figures are estimates.

@@ -690,6 +690,10 @@ M9, so the top level takes it without moving anything in its floorplan. One
 placement every two cycles is 500 M positions per second. Its netlist and its
 layout inside the outline are new.
 
+Release 2.1 is the same grade with three RTL mends, whose faults the release
+notes list as errata of releases 1.0 to 2.0, laid out again. What follows
+holds for both, and the clock tree is release 2.1's.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -747,18 +751,24 @@ Layout
   straps between the others halves the current of each M8 feed into the M7
   straps, so that the grade's own drop cases stay at or under release 1.2's
   1.96% on ``VDD`` and 2.23% on ``VSS``. M9 and the supply pins do not move.
-- Clock. The tree is built anew with the clock rule of release 1.0. It came
-  out two levels deeper above the leaves and 29 ps later at SS than release
-  1.2's, which would break the top level's balance, so its root buffer is a
-  BUFx24. The mean ``clk`` insertion is then within 10 ps of release 1.2's at
-  SS, TT and FF (``make grade_clock_insertion``).
+  Release 2.1's layout misses the ``VDD`` share with the cells at twice their
+  power (2.17%, at a clock leaf buffer at the end of a short row beside a
+  macro), which is open.
+- Clock. The tree is built anew with the clock rule of release 1.0. With the
+  builder's own trunk it comes out deeper than release 1.2's and 20 to 26 ps
+  later, which would break the top level's balance. Its root buffer is a
+  BUFx24 and its trunk runs on BUFx12f, which makes it shallower and about
+  11 ps early at SS, and one BUFx12f between the ``clk`` port and the root
+  delays the whole tree by one stage. The mean ``clk`` insertion is then
+  within 10 ps of release 1.2's at SS, TT and FF (``make
+  grade_clock_insertion``).
 - Buses. The bus plan is derived again for the 1,000 ps stage in the bus plan
   document, which gives the grade's own tables.
 
 Release 3.0: the sixteen-bank derivative
 ----------------------------------------
 
-The derivative is the block of release 2.0 at ``NUM_BANKS`` = 16, the top of
+The derivative is the block of release 2.1 at ``NUM_BANKS`` = 16, the top of
 the sheet's accepted range, for a chip that needs the sheet's full 4,096 flows
 per line. It runs the core clock at 850 MHz against every target of the
 hand-off sheet, in an L outline of its own, as level ``nerja_egs_16b``. A
@@ -769,10 +779,10 @@ register file).
 Sources
 ~~~~~~~
 
-The derivative's sources are release 2.0's (release 1.2's with the grade's
+The derivative's sources are release 2.1's (release 1.2's with the grade's
 patches) with one patch in ``derivative/``, which sets the default of
 ``NUM_BANKS`` in the top to 16, applied by make to a copy. No other RTL change
-was needed: the block keeps release 2.0's cycle behaviour at every point that
+was needed: the block keeps release 2.1's cycle behaviour at every point that
 the interface specification fixes (grant 10 cycles after its request,
 ``map_req_ready`` low in the next cycle, the round trip of 7, the one-cycle
 due-time update and its forwarding, the register accesses). Its flow ids are
@@ -878,8 +888,11 @@ scan chains hold 16,280 flops, one clock each, and shift end to end
 RTL freeze
 ~~~~~~~~~~
 
-The derivative's RTL is frozen as it stands at commit 380beb5: release 2.0's
-sources with ``derivative/num_banks.patch``, unchanged since commit af74cfa.
-Its outline has a die area of 65,433.6 um2 as the command reports it. Any later RTL change needs a reason from a report,
-a review or a failing run, goes into ``derivative/`` as a patch, and unfreezes
-the outline.
+The derivative's RTL is frozen as it stands at commit 3cdfa35: release 2.1's
+sources, which are release 2.0's with the grade's three RTL mends, with
+``derivative/num_banks.patch``. The mends came from failing cases and leave
+the outline, whose die area is 65,433.6 um2 as the command reports it, and
+the placement stays inside the quadrant bound (north 57.7%, corner 55.4%,
+east 57.7%). Any later RTL change needs a reason from a report, a review or
+a failing run, goes into ``derivative/`` or ``grade/`` as a patch, and
+unfreezes the outline.

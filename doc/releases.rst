@@ -5,10 +5,11 @@ Release 1.0 of Nerja-EGS is the signed-off layout of the frozen RTL. Release
 1.1 adds one register by a functional ECO on that layout, and release 1.2
 repairs the clock's spacing by a metal-only ECO on release 1.1, so all three
 have the same outline, pins and abstract. Release 2.0 is the same block closed
-at 1 GHz, a new layout in the same outline with the same pins. Every release
-is signed off by one ``make release`` on a clean clone of its commit, which
-rebuilds the earlier releases too, and its figures are those of that run. The
-newest release comes first.
+at 1 GHz, a new layout in the same outline with the same pins, and release
+2.1 is that grade with three RTL mends, laid out again. Releases 1.0 to 2.0
+were each signed off by one ``make release`` on a clean clone of their
+commit, which rebuilds the earlier releases too, and their figures are those
+of that run. The newest release comes first.
 
 Release 3.0 (in progress)
 -------------------------
@@ -16,15 +17,79 @@ Release 3.0 (in progress)
 Release 3.0 will be the sixteen-bank derivative: the block of release 2.0 at
 16 banks (4,096 flows, 19 macros) and 850 MHz, in an L outline of its own,
 sign-off level ``nerja_egs_16b``. It is not released. Its RTL is frozen as it
-stands at commit 380beb5 with a die area of 65,433.6 um2, and its first full
-pass to GDS gave SIGNOFF PASS in one whole ``signoff run`` with every check
-beside it passing (run r29). The method is in the Nerja-EGS specification
-(Release 3.0: the sixteen-bank derivative), the trial synthesis and outline in
-run r28, and the open items in the README. Releases 1.0 to 2.0 rebuild byte
-for byte beside it.
+stands at commit 3cdfa35, with release 2.1's mends, and a die area of
+65,433.6 um2. Its layout with the mends gave SIGNOFF PASS in one whole
+``signoff run`` (run r30, after the first pass of run r29). The checks beside
+it pass except one: its fast timing model asks 1.0 ps of hold margin at
+``apb_pwdata[3]`` with an ideal input transition. The method is in the
+Nerja-EGS specification (Release 3.0: the sixteen-bank derivative), the trial
+synthesis and outline in run r28, and the open items in the README. Releases
+1.0 to 1.2 rebuild byte for byte beside it.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the three mends of the errata below, in
+``grade/verdict_reset.patch``, laid out again in the same outline with the
+same pins, pin order and supply pins. A flow disabled under traffic now gives
+up the frames of the grants in flight, a due time written far ahead is no
+longer floored, and ``enq_ready`` and ``map_grant_valid`` fall with
+``map_req_ready`` in core reset. Everything else that the interface
+specification fixes is unchanged, the grant at 10 cycles, the round trip of
+7 and one placement every two cycles among it.
+
+We signed it off in run r30. One whole ``signoff run`` of ``nerja_egs_1ghz``
+on the layout of commit 31eeaf3 gives SIGNOFF PASS with 29 checks at
+1.000 ns (setup +40.0 ps, hold +8.3 ps), the ``frozen`` check against release
+1.2's outline, pins and pin order among them. Every check beside it passes
+but the grade's own drop case with doubled cell power, listed below.
+Releases 1.0 to 1.2 rebuild byte for byte at that commit. The whole run with
+``--release`` on the same layout has not been completed.
+
+Changes
+~~~~~~~
+
+- RTL. ``grade/verdict_reset.patch`` mends ``egs_bank``, ``egs_enq`` and
+  ``egs_grant_buf``. The specification's credit rules and the integration
+  notes' reset table give the mended behaviour.
+- Bench. ``grade/bench.patch`` applies verdicts to disabled flows in the
+  model and adds the cases ``verdict_disable``, ``floor_ahead`` and
+  ``reset_ports``, which sign-off reaches at the end of ``races``, ``credit``
+  and ``core_reset``. Each fails with its mend undone
+  (``tests/cases/mends_bad``).
+- Clock. The trunk runs on BUFx12f and one BUFx12f stands between the
+  ``clk`` port and the BUFx24 root, which hold the mean insertion within
+  10 ps of release 1.2's (+5.1, +7.3 and +9.2 ps at SS, TT and FF by the
+  clock report). ``pclk`` now comes 4 to 5 ps after release 1.2's, against
+  about 30 ps in release 2.0.
+- Checks. CI measures coverage and mutants on the grade's sources and proves
+  its placed netlist equal to them.
+
+Open
+~~~~
+
+- H2 is missed in one case. With the workload's cells at twice their power,
+  ``make grade_ir_budget`` gives 2.17% on ``VDD`` against release 1.2's share
+  of 1.96%, at a clock leaf buffer at the end of a short row beside a macro
+  (release 2.0: 1.80%). The workload gives 1.39% and the slow corner 1.58%,
+  and the command's 3% passes. A repair needs a new layout.
+- By the views the mean ``clk`` insertion is 11.0 ps later than release
+  1.2's at FF (+6.7 and +9.1 ps at SS and TT), over the plan's 10 ps, while
+  the clock report gives +9.2 ps. The integration notes give both.
+- Mutants 5, 16, 19, 21 and 95 of the grade's draw survive the bench (26 of
+  30, 19 of 20 in control logic). ``make formal_enq`` catches 19 and ``make
+  formal_group_state`` catches 95. The others are release 1.2's 5, 17 and 21,
+  argued in the testbench document.
+- ``make release`` was not run whole for this release. Releases 1.0 to 1.2
+  were rebuilt byte for byte beside it (run r30), and their whole runs are
+  those of run r27.
 
 Release 2.0
 -----------
+
+Release 2.1 replaces release 2.0, whose RTL has the three faults of the
+errata below. Its routed DEF rebuilds only from commit 43d7213 or earlier
+(``make released_def_2.0`` there).
 
 Release 2.0 is the 1 GHz grade of release 1.2: the function and the cycle
 behaviour of release 1.2 at a core clock of 1.000 ns, with release 1.2's
@@ -73,6 +138,32 @@ Open
   a write that the core made in reset after answering with ``apb_pslverr``.
   Mutant 22 is argued as 17 is, not proved (formal/README.rst).
 - The latent reset race stays in releases 1.0 to 1.2.
+
+Errata of releases 1.0 to 2.0
+-----------------------------
+
+The RTL of releases 1.0 to 1.2 is locked as released, and release 2.0 builds
+from the same units, so all four carry three faults that release 2.1 and the
+derivative mend.
+
+- A grant's verdict is dropped when its flow is disabled between the grant's
+  examination and its verdict. The flow keeps the frame and, for a due grant,
+  its due time, so a flow disabled under traffic ends one frame too deep for
+  each verdict in flight and gets that many grants more than its frames. The
+  integration notes move a row by disabling its flows under traffic, which
+  meets this. The cause is in ``egs_bank``: the verdict requires the word's
+  ``enable`` bit.
+- A due grant whose flow's due time lies 2^14 positions or more ahead of now
+  sets ``due`` to now - 2^14 + p in place of ``due + p``, so the flow is due
+  at every later placement until it has caught up. A due time so far ahead is
+  met only when software writes it while one of the flow's due grants is in
+  flight. The cause is in ``egs_bank``: the margin against the floor is taken
+  as due - (now - 2^14) in 16 bits, which wraps.
+- ``enq_ready`` and ``map_grant_valid`` fall one ``clk`` edge after
+  ``map_req_ready`` when the core enters reset. At that edge an enqueue word
+  can be taken and lost, and a grant for a request taken before the reset can
+  transfer. The cause is in ``egs_enq`` and ``egs_grant_buf``, whose outputs
+  are registers that the synchronous reset clears one edge later.
 
 Release 1.2
 -----------

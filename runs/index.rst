@@ -319,3 +319,23 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 15,147 of cells, 12,219 of macros
      - r29_derivative_first_pass
+   * - r30 RTL mends: release 2.1 (grade) SIGNOFF PASS
+     - 31eeaf3
+     - signoff of nerja_egs_1ghz and the checks beside it
+     - +40.0
+     - 0
+     - +8.3
+     -
+     - 0 beyond stock rules
+     - 11,954 of cells, 9,410 of macros
+     - r30_mends_layouts
+   * - r30 RTL mends: derivative laid out again, SIGNOFF PASS
+     - 3cdfa35
+     - signoff of nerja_egs_16b and the checks beside it
+     - +55.6
+     - 0
+     - +8.6
+     -
+     - 0 beyond stock rules
+     - 15,327 of cells, 12,219 of macros
+     - r30_mends_layouts

@@ -18,36 +18,36 @@ nerja_egs,wire_length_um,683290
 nerja_egs_16b,bench_bank_round_trip_cycles,7
 nerja_egs_16b,bench_cycles_per_kplacement,2000
 nerja_egs_16b,bench_request_grant_cycles,10
-nerja_egs_16b,cell_area_um2,15147.1
+nerja_egs_16b,cell_area_um2,15327.2
 nerja_egs_16b,core_area_um2,63214
 nerja_egs_16b,die_area_um2,65433.6
 nerja_egs_16b,excepted_endpoints,3566
 nerja_egs_16b,exceptions,10
-nerja_egs_16b,hold_slack_ns,0.008807
+nerja_egs_16b,hold_slack_ns,0.008647
 nerja_egs_16b,max_delays_ns,11.1765
 nerja_egs_16b,period_ns,1.1765
-nerja_egs_16b,power_mw,89.0737
-nerja_egs_16b,setup_slack_ns,0.042559
-nerja_egs_16b,synth_cells,79050
-nerja_egs_16b,timed_endpoints,70272
-nerja_egs_16b,wire_length_um,938602
+nerja_egs_16b,power_mw,89.1753
+nerja_egs_16b,setup_slack_ns,0.055592
+nerja_egs_16b,synth_cells,79464
+nerja_egs_16b,timed_endpoints,70276
+nerja_egs_16b,wire_length_um,927251
 nerja_egs_1ghz,bench_bank_round_trip_cycles,7
 nerja_egs_1ghz,bench_cycles_per_kplacement,2000
 nerja_egs_1ghz,bench_request_grant_cycles,10
-nerja_egs_1ghz,cell_area_um2,11805.4
+nerja_egs_1ghz,cell_area_um2,11954.1
 nerja_egs_1ghz,core_area_um2,48315.1
 nerja_egs_1ghz,die_area_um2,50265.6
 nerja_egs_1ghz,excepted_endpoints,2902
 nerja_egs_1ghz,exceptions,10
-nerja_egs_1ghz,hold_slack_ns,0.007525
+nerja_egs_1ghz,hold_slack_ns,0.008337
 nerja_egs_1ghz,max_delays_ns,11
 nerja_egs_1ghz,period_ns,1
 nerja_egs_1ghz,placements_per_us,500
-nerja_egs_1ghz,power_mw,82.726
-nerja_egs_1ghz,setup_slack_ns,0.041932
-nerja_egs_1ghz,synth_cells,61180
-nerja_egs_1ghz,timed_endpoints,53946
-nerja_egs_1ghz,wire_length_um,719988
+nerja_egs_1ghz,power_mw,82.5527
+nerja_egs_1ghz,setup_slack_ns,0.039978
+nerja_egs_1ghz,synth_cells,61939
+nerja_egs_1ghz,timed_endpoints,53942
+nerja_egs_1ghz,wire_length_um,702273
 nerja_egs_eco1,bench_bank_round_trip_cycles,7
 nerja_egs_eco1,bench_cycles_per_kplacement,2000
 nerja_egs_eco1,bench_request_grant_cycles,10

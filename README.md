@@ -9,12 +9,12 @@ the position is idle fill. The winner returns to the mapper as a grant and to
 its bank as an exact-rate credit update. The block is flat, on ASAP7, with an
 asynchronous 100 MHz APB3 clock, 3,072 flows, about 61,000 cells and 15 SRAM
 macros, in an L-shaped outline around the line framer and mapper. Releases
-1.0 to 1.2 run the core clock at 850 MHz, and release 2.0 is the same block
-closed at 1 GHz in the same outline with the same pins.
+1.0 to 1.2 run the core clock at 850 MHz, and release 2.1 is the same block
+closed at 1 GHz in the same outline with the same pins, with three RTL mends.
 
-![Placed layout of release 2.0](doc/layout_1ghz.png)
+![Placed layout of release 2.1](doc/layout_1ghz.png)
 
-The placed cells of release 2.0, drawn without wires. The macros are blue, the
+The placed cells of release 2.1, drawn without wires. The macros are blue, the
 banks green, yellow and cyan; the group state is the short macro under the
 second calendar copy in the east arm. Release 1.2's picture is
 [doc/layout.png](doc/layout.png), and the colour key is in the
@@ -22,96 +22,87 @@ second calendar copy in the east arm. Release 1.2's picture is
 
 ## Status
 
+**Release 2.1, the 1 GHz grade with three RTL mends, is signed off.** It is
+release 2.0 with the mends of `grade/verdict_reset.patch` (commit `3cdfa35`)
+for three faults of the RTL of releases 1.0 to 2.0: a grant's verdict dropped
+when its flow is disabled under traffic, the due-grant floor taken for a due
+time far ahead, and `enq_ready` and `map_grant_valid` high for one edge into
+core reset. The [release notes](doc/releases.rst) list them as errata of
+releases 1.0 to 2.0. The grade was laid out again from its sources at commit
+`31eeaf3`, whose clock settings hold its insertion to release 1.2's, and run
+r30 gives SIGNOFF PASS for `nerja_egs_1ghz` with 29 checks at 1.000 ns (setup +40.0 ps at SS, hold +8.3 ps at FF), in one whole `signoff run` that recorded the level's figures. Every check beside it passes but one: the grade's own drop case with doubled cell power misses the `VDD` share of H2 (below). Releases 1.0 to 1.2
+rebuild byte for byte at that commit (the start checks and release 1.2's DEF
+check on a clean clone). Release 2.0 is replaced: its layout rebuilds only at
+commit `43d7213` or earlier, where `make released_def_2.0` holds it to its
+release sum.
+
+Closed for release 2.1:
+
+- The three faults, each with a bench case that fails with its mend undone (`tests/cases/mends_bad`) and passes on the grade and the derivative.
+- The command's whole run of `nerja_egs_1ghz` and every check beside it but the one below (r30).
+- H4: the mean `clk` insertion within 10 ps of release 1.2's at SS, TT and FF by the clock report (+5.1, +7.3 and +9.2 ps).
+- `pclk` now comes 4 to 5 ps after release 1.2's, against about 30 ps in release 2.0.
+- CI measures coverage and mutants on the grade's and the derivative's sources and proves every placed netlist that it builds equal to its level's sources.
+
+Open for release 2.1:
+
+- H2 is missed in one case: with the workload's cells at twice their power, `make grade_ir_budget` gives 2.17% on `VDD` (and on `VSS`) against the 1.96% share that release 1.2 takes, at the clock leaf buffer `clkbuf_leaf_3_clk`, which stands at the end of a short row beside a macro. The workload itself gives 1.39% and 1.41%, the slow corner 1.58% and 1.74%, and the command's limit of 3% passes. Release 2.0's layout gave 1.80% in the same case. Moving that buffer off the row end, or a strap over it, needs a new layout and a new whole run, which this release does not have. The top level keeps 0.83% on `VDD` in that case, against 1.04% with release 1.2.
+- `make release` was not run whole: the grade's whole run, the released levels' rebuilds and the checks beside them were run apart (r30), and the released levels' whole runs are those of r27. The grade's run recorded its figures, so it was not held to the release bars; a whole run with `--release` on the same layout has not been completed.
+- By the hand-off views, which the top level balances against, the grade's mean `clk` insertion is 11.0 ps later than release 1.2's at FF (+6.7 and +9.1 ps at SS and TT), while the clock report gives +9.2 ps. The integration notes give both, and the top level must take the views' figures into its tree.
+- Five mutants survive the grade's bench (26 of 30, 19 of 20 in control logic, both over the thresholds). Mutant 19 is caught by `make formal_enq` (its mutant 20, numbered by the draw before the mends) and 95 by `make formal_group_state`. Mutants 5, 16 and 21 are release 1.2's 5, 17 and 21, argued in the testbench document (17 bounded to 14 steps, 21 differing only in a credit one edge earlier).
+- The formal bank check of the mutants runs on the release bank of `rtl/`, not on the mended bank.
+- `make ci` passed 25 of 25 steps in 29 minutes on a clean clone of `31eeaf3`, beside a whole sign-off run (r30), over its 20-minute aim. Its grade and derivative lanes spend 13 to 15 minutes on their sources' coverage and mutants.
+- Releases 1.0 to 1.2 keep the three faults and the latent reset race of r26: their RTL is locked.
+
 **Release 3.0, the sixteen-bank derivative, is in progress and not yet signed
-off for release.** It is the block of release 2.0 at `NUM_BANKS` = 16 (4,096
+off for release.** It is the block of release 2.1 at `NUM_BANKS` = 16 (4,096
 flows, 19 macros) at 850 MHz in an L outline of its own, sign-off level
-`nerja_egs_16b`. Its RTL is frozen as it stands at commit `380beb5` (release
-2.0's sources with `derivative/num_banks.patch`), with a die area of
-65,433.6 um2 as the command reports it. Its first full pass reached GDS, and
-run r29, one whole `signoff run` of the level on a clean clone of `380beb5`,
-gives SIGNOFF PASS with 29 checks passing; the checks beside it pass on the
-same layout. Closure and the release follow: the level has no frozen checks
-yet, and the die area is not yet a locked goal. Its figures are in the
-[derivative's table](#release-30-in-progress) below; the trial synthesis and
-outline are run r28.
+`nerja_egs_16b`. Its RTL is frozen as it stands at commit `3cdfa35` (release
+2.1's sources with `derivative/num_banks.patch`), with a die area of
+65,433.6 um2 as the command reports it. Laid out again with the mends, run
+r30 gives SIGNOFF PASS with 28 checks passing in one whole `signoff run`, and
+every check beside it passes except the hand-off model's hold below. The
+routed layout rebuilds byte for byte at commit `31eeaf3`. Its figures are in
+the [derivative's table](#release-30-in-progress) below; the trial synthesis
+and outline are run r28.
 
 ![Placed layout of the sixteen-bank derivative](doc/layout_16b.png)
 
-The derivative's placed cells from its routed DEF (commit `380beb5`): banks
+The derivative's placed cells from its routed DEF (commit `3cdfa35`): banks
 0 to 3 green, 4 to 7 yellow, 8 to 11 cyan and 12 to 15 orange, the stations
 magenta and the notch-corner logic red; macros blue.
 
 Open for release 3.0:
 
-- The five-level `make signoff` has not been run whole. Its parts were run
-  apart at commits `f8e0884` and `380beb5` (r29): releases 1.0 to 2.0 rebuilt
-  byte for byte (the two start checks and the DEF checks of releases 1.2 and
-  2.0), the derivative's flow, whole run and the checks beside it. The four
-  released levels' whole runs were last made in r27.
-- `make ci` is over its 20-minute aim: 53 minutes on a clean clone of
-  `af5f0fe` with nothing else running, 58 on `f8e0884` beside a whole
-  sign-off run (22 of 22 steps each, r29). The three early sign-off runs take
-  6 to 8 minutes each and the sources' mutants most of the rest.
-- The formal bank check of the mutants runs on the 12-bank bank, with the
-  miter's read index held to 0 to 11; banks 12 to 15 are the same module and
-  are not checked apart.
-- Three mutants survive the derivative's bench (27 of 30 caught, 20 of 20 in
-  control logic): 5, 17 and 23 of its draw, the places of release 1.2's 5,
-  17 and 21, argued in the testbench document's derivative section.
-- The derivative's hand-off package (`make handoff`) is not yet collected;
-  its views are built by `make d16_views`.
-- Everything open for release 2.0 below that concerns the same RTL, the SRAM
-  estimates, DRC sampling, coupling and glitch power holds for the
-  derivative too.
+- The fast timing model asks the top level for 1.0 ps of hold at `apb_pwdata[3]`, which it times with an ideal input transition. The command, with the sheet's BUFx2 driver, gives the same path +8.6 ps. A hold repair of the APB inputs is not made yet.
+- The five-level `make signoff` has not been run whole. Its parts were run apart in r30 as listed above.
+- The level has no frozen checks yet, and the die area is not yet a locked goal.
+- Four mutants survive the derivative's bench (26 of 30, 20 of 20 in control logic): 5, 16 and 22 of its draw, the places of release 1.2's 5, 17 and 21, and 29, which holds `verdict_flush` of bank 10 high also when the verdict wins and changes nothing that can be seen since the mends, argued in the testbench document's derivative section. The formal bank check holds the miter's read index to 0 to 11 on the 12-bank release bank.
+- The derivative's hand-off package (`make handoff`) is not yet collected; its views are built by `make d16_views`.
+- Everything open for release 2.1 below that concerns the same RTL, the SRAM estimates, DRC sampling, coupling and glitch power holds for the derivative too.
 
-**Release 2.0, the 1 GHz grade of release 1.2, is signed off.** Run r27,
-one `make release` on a clean clone of commit `88350b0`, rebuilt releases
-1.0, 1.1 and 1.2 byte for byte and gives SIGNOFF PASS for `nerja_egs`,
-`nerja_egs_eco1`, `nerja_egs_eco2` and `nerja_egs_1ghz` at 1.000 ns, with
-every check beside them passing. The grade has the function and cycle
-behaviour of release 1.2, with two patches in `grade/`: a register stage
-behind the enqueue port, and an APB access cut by a core reset answered by the
-core alone (run r26). Release 1.2 was first signed off in run r24 on commit
-`96a6f3f`, release 1.1 in run r21 and release 1.0 in run r19. Every item below
-is given in full in the [release notes](doc/releases.rst).
+Open from earlier releases, for every level:
 
-Closed:
-
-- The command's checks and the checks beside them at all four levels (r27).
-- The gap at 1 GHz before any change (r25), and the design review's fifth round (H1 to H4).
-- H1: the corner quadrant at 58.7% at placement, with the group state moved to the east arm (r25).
-- H2: the grade's own drop cases at the scaled SRAM powers at or under 1.96% on `VDD` and 2.23% on `VSS` (worst 1.80% and 1.83%).
-- H3: the sheet's port budgets at 1 GHz, the enqueue input path behind a register stage (r26).
-- H4: the mean `clk` insertion within 10 ps of release 1.2's at SS, TT and FF by the clock report (+7.9, +9.0 and +9.5 ps).
-- The bus plan derived again for the 1.000 ns stage, worst stage +133.2 ps.
-
-Open:
-
-- By the hand-off views, which the top level balances against, the grade's mean `clk` insertion is 10.7 and 11.0 ps later than release 1.2's at TT and FF (+9.5 ps at SS). The clock report that the plan names gives +7.9, +9.0 and +9.5 ps. The views read 8.1 to 8.4 ps above the clock report on the grade and 6.5 to 6.8 ps on release 1.2, so the two measures differ by about 1.5 ps on the difference. The integration notes give both, and the top level must take the views' figures into its tree.
-- The root buffer also makes `pclk` about 30 ps later than in release 1.2 (111.2 ps mean at SS).
-- Releases 1.0 to 1.2 keep a latent race: a write cut by a core reset at some offsets takes effect and ends with `apb_pslverr` (r26). The release RTL is locked, so only the grade is fixed.
-- Five mutants survive the locked bench on the grade's RTL (26 of 30, 19 of 20 in control logic, both over the thresholds). Mutant 20 is caught by `make formal_enq` and 95 by `make formal_group_state`. Mutants 5 and 17 are those of release 1.2 (argued, 17 bounded to 14 steps). Mutant 22 applies release 1.2's mutant 21 to all seven entries of bank 8; its first difference found formally is at step 12, an enqueue credit one edge earlier, which the interface leaves free, and that it never empties the entry table is argued as for 17, not proved.
-- The locked bench checks neither the enqueue rate nor the `drained` rule of the new stage (covered by `make formal_enq` only), and no longer reaches the bridge's immediate refusal during a core reset at 1 GHz.
 - The clock of release 1.2 does not come back to release 1.0: 3,434 of 12,283 registers off the loaded leaves arrive within 1 ps of it (r22).
+- The locked bench checks neither the enqueue rate nor the `drained` rule of the grade's enqueue stage (covered by `make formal_enq`), and no longer reaches the bridge's immediate refusal during a core reset at 1 GHz.
 - Coupling across layers is neither measured nor kept apart.
-- DRC is judged on the command's sample of 106 of 529 windows, not on the full die.
+- DRC is judged on the command's sample of windows (106 of 529 for the grade, 136 of 676 for the derivative), not on the full die.
 - SRAM timing, power and IR drop are estimates, because the SRAM views are typical only and carry no power.
 - Glitch power is left out, because the activity for power comes from a run without cell delays.
-- Twelve banks, the fewest the sheet accepts, synthesize to 61,180 cells at 1 GHz (59,790 at 850 MHz) against about 48,000 planned.
-- From earlier releases, still open: the drop margin for twice the workload's cell power is argued in r18, not simulated; the flow's own drop estimate is not held to the limit; the counter's upper bits are checked only by `idle_wrap`; the release 1.0 bench passes a core that answers reads during core reset without `apb_pslverr`; the cause of the 1,905 shorts of the old ECO stage is unknown (r20); records r17 and earlier give skews too low and bus slacks too high.
+- Twelve banks, the fewest the sheet accepts, synthesize to 61,939 cells at 1 GHz (59,790 at 850 MHz) against about 48,000 planned.
+- The drop margin for twice the workload's cell power is argued in r18, not simulated; the flow's own drop estimate is not held to the limit; the counter's upper bits are checked only by `idle_wrap`; the release 1.0 bench passes a core that answers reads during core reset without `apb_pslverr`; the cause of the 1,905 shorts of the old ECO stage is unknown (r20); records r17 and earlier give skews too low and bus slacks too high.
 
 ## Targets
 
-Figures come from the release run r27 (`make release` on commit `88350b0`),
-which signed off release 2.0 (`nerja_egs_1ghz`) and rebuilt and signed off
-releases 1.2 (`nerja_egs_eco2`), 1.1 (`nerja_egs_eco1`) and 1.0 (`nerja_egs`)
-beside it: from the command, or from the named check in the same run. Releases
-1.0 to 1.2 are the layouts of runs r19, r21 and r24, byte for byte, and give
-r24's figures.
+Release 2.1's figures come from run r30 (the grade's layout of commit
+`31eeaf3`): from the command's whole run of `nerja_egs_1ghz`, or from the
+named check on the same layout. Releases 1.0 to 1.2 are the layouts of runs
+r19, r21 and r24, byte for byte (rebuilt again in r30), and give the figures
+of the release run r27 (`make release` on commit `88350b0`) and of r24.
 
-| Target (SS 0.63 V 100 C, 5% OCV) | Limit | Release 2.0 (1 GHz) | Release 1.2 | Release 1.1 | Release 1.0 | Source |
+| Target (SS 0.63 V 100 C, 5% OCV) | Limit | Release 2.1 (1 GHz) | Release 1.2 | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|---|---|
-| Core clock | 850 MHz (1.1765 ns); the grade 1 GHz (1.000 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +41.9 ps (SS), worst hold +7.5 ps (FF) | +45.9 ps, +6.8 ps | +45.2 ps, +6.8 ps | +46.4 ps, +6.8 ps | command |
+| Core clock | 850 MHz (1.1765 ns); the grade 1 GHz (1.000 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +40.0 ps (SS), worst hold +8.3 ps (FF) | +45.9 ps, +6.8 ps | +45.2 ps, +6.8 ps | +46.4 ps, +6.8 ps | command |
 | APB clock, scan shift | 100 MHz | timed in both modes; sdc passes | the same | the same | the same | command |
 | Uncertainty | 25 ps setup, 8 ps hold | in the constraints; sdc passes | the same | the same | the same | command |
 | Port budgets | map 420 ps, enq 590 ps, APB 4.5 ns | from the mean clock arrival; sdc passes | the same | the same | the same | command |
@@ -123,71 +114,79 @@ r24's figures.
 | Outline and pins | die area at most 50,266 um2 (locked goal); the grade keeps release 1.2's | 50,265.6 um2; ports, pins, pin order and outline frozen against release 1.2 | 50,265.6 um2 | 50,265.6 um2 | 50,265.6 um2 | command (frozen) |
 | ECO size (goals of each ECO level) | release 1.2: 0 cells added, removed, resized or moved, at most 120 nets rerouted; release 1.1: at most 582 added, 360 removed, 0 moved, 1,800 nets | (a new layout) | 0, 0, 0, 0, 114 | 582, 360, 0, 1,776 |  | command (frozen) |
 | Clock spacing | no wire of another net closer to the clock set than the clock rule's spacing | not measured (a new tree with the rule) | nothing found (2 spots at port pins listed, nothing in them) | 113 shapes of 49 nets | nothing found | `make clock_spacing_1.0`, `clock_spacing_1.1`, `eco2_clock_spacing` |
-| Utilization at placement | 60% per quadrant | north 56.3%, corner 58.7%, east 57.2% | corner 59.6% | 59.6% | 59.4% | `make grade_layout_check`, `layout_check`, `eco1_`, `eco2_layout_check` |
-| SLVT share | at most 28% of cells | 12.3% (9,067 of 73,453) | 4.8% (3,405 of 71,536) | the same | 4.7% (3,369 of 71,314) | `make grade_vt_check`, `vt_check` |
-| Static IR drop | 3% per rail | 1.27% on VDD, 1.47% on VSS (TT, 0.70 V, workload) | 1.63%, 1.75% | the same | 1.62%, 1.75% | command |
-| Static IR drop, own cases | 3% per rail; the grade at most 1.96% VDD and 2.23% VSS at SRAM powers scaled to 1 GHz | 1.80% and 1.83% (TT, cells at twice the workload); 1.54% and 1.75% of 0.63 V (SS) | 1.89% and 2.23%; 1.96% and 2.01% | the same | the same | `make grade_ir_budget`, `ir_budget` |
-| Power | (reported) | 82.73 mW at TT on the workload run, 74.3 mW of it in the macros (estimate) | 70.25 mW | 70.25 mW | 70.19 mW | command |
+| Utilization at placement | 60% per quadrant | north 55.9%, corner 59.3%, east 57.7% | corner 59.6% | 59.6% | 59.4% | `make grade_layout_check`, `layout_check`, `eco1_`, `eco2_layout_check` |
+| SLVT share | at most 28% of cells | 7.1% (5,289 of 74,120) | 4.8% (3,405 of 71,536) | the same | 4.7% (3,369 of 71,314) | `make grade_vt_check`, `vt_check` |
+| Static IR drop | 3% per rail | 1.42% on VDD, 1.46% on VSS (TT, 0.70 V, workload) | 1.63%, 1.75% | the same | 1.62%, 1.75% | command |
+| Static IR drop, own cases | 3% per rail; the grade at most 1.96% VDD and 2.23% VSS at SRAM powers scaled to 1 GHz | **2.17% and 2.17% (TT, cells at twice the workload), over the VDD share (open)**; 1.58% and 1.74% of 0.63 V (SS); 1.39% and 1.41% on the workload | 1.89% and 2.23%; 1.96% and 2.01% | the same | the same | `make grade_ir_budget`, `ir_budget` |
+| Power | (reported) | 82.55 mW at TT on the workload run (estimate) | 70.25 mW | 70.25 mW | 70.19 mW | command |
 | Modes | func and shift | both timed at SS, TT and FF; crossings pass | the same | the same | the same | command |
 | Scan | 16 chains, full scan | 16 chains, 12,486 flops (lengths 91 to 827) shift end to end | 12,453 flops (820 to 856 and 91) | the same | 12,419 flops | `make grade_scan_check`, `scan_check` |
-| Control outputs after reset | never unknown (four-state) | none unknown in 119,706 samples at 1.000 ns | the sources of release 1.1 | none unknown in 109,672 samples | none unknown in 109,025 samples | `make grade_xcheck`, `xcheck` |
-| Clock skew | 5% of the period at the port registers | clk 7.2 ps over the port registers at SS | 12.1 ps | 12.2 ps | 11.9 ps | command |
-| Clock skew, all registers | 5% of the period (own bound) | clk 27.5 ps over 12,395 registers at SS; SRAMs 29.2 ps | 39.2 ps, SRAMs 18.1 ps | 40.3 ps, SRAMs 20.3 ps | 35.3 ps, SRAMs 15.7 ps | `make grade_clock_report`, `clock_report` |
-| Clock insertion against release 1.2 | mean clk within 10 ps at SS, TT and FF (H4) | +7.9, +9.0, +9.5 ps by the clock report; +9.5, +10.7, +11.0 ps by the views | (the reference: 254.0, 185.7, 146.7 ps by the clock report; 260.8, 192.2, 153.3 ps by the views) |  |  | `make grade_clock_insertion`, `grade_views` |
+| Control outputs after reset | never unknown (four-state) | none unknown in 157,436 samples at 1.000 ns | the sources of release 1.1 | none unknown in 109,672 samples | none unknown in 109,025 samples | `make grade_xcheck`, `xcheck` |
+| Clock skew | 5% of the period at the port registers | clk 10.0 ps over the port registers at SS | 12.1 ps | 12.2 ps | 11.9 ps | command |
+| Clock skew, all registers | 5% of the period (own bound) | clk 29.0 ps over 12,395 registers at SS; SRAMs 24.1 ps | 39.2 ps, SRAMs 18.1 ps | 40.3 ps, SRAMs 20.3 ps | 35.3 ps, SRAMs 15.7 ps | `make grade_clock_report`, `clock_report` |
+| Clock insertion against release 1.2 | mean clk within 10 ps at SS, TT and FF (H4) | +5.1, +7.3, +9.2 ps by the clock report; +6.7, +9.1, +11.0 ps by the views | (the reference: 254.0, 185.7, 146.7 ps by the clock report; 260.8, 192.2, 153.3 ps by the views) |  |  | `make grade_clock_insertion`, `grade_views` |
 | Clock against release 1.0 | registers off the loaded leaves within 1 ps (ECO 2's aim, not met) |  | 3,434 of 12,283, mean +1.20 ps | 0 of 12,283, mean +2.32 ps |  | `make eco2_clock_compare` |
-| Bus plan | stations, layers, routed stage slack per bank bus | 24 stations in their regions, long runs 99.97% to 100% on M5 to M7, worst stage +133.2 ps at 1.000 ns | 99.0% to 100%, +152.6 ps | 100%, +153.1 ps | 100%, +150.9 ps | `make grade_bus_plan`, `bus_plan` |
-| Hand-off model hold | no input asks the top level for hold margin | worst hold in the models' own sessions +14.3 ps (SS), +8.7 ps (TT), +3.1 ps (FF) | +12.2, +7.4, +3.3 ps | the same | the same | `make grade_views`, `views` |
+| Bus plan | stations, layers, routed stage slack per bank bus | 24 stations in their regions, long runs 100% on M5 to M7, worst stage +70.5 ps at 1.000 ns | 99.0% to 100%, +152.6 ps | 100%, +153.1 ps | 100%, +150.9 ps | `make grade_bus_plan`, `bus_plan` |
+| Hand-off model hold | no input asks the top level for hold margin | worst hold in the models' own sessions +19.7 ps (SS), +9.9 ps (TT), +5.9 ps (FF) | +12.2, +7.4, +3.3 ps | the same | the same | `make grade_views`, `views` |
 | Hand-off abstract | agrees with the layout | outline, notch, 189 signal pins, VDD and VSS match the routed DEF | the same | the same | the same | `make grade_pin_order`, `pin_order` |
-| Mutation check | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30); control logic 95% (19 of 20), drawn from the grade's RTL; 20 and 95 caught by the formal checks | 90% (27 of 30); 100% (20 of 20) | the same | the same, drawn from the RTL | command, `make formal_enq`, `formal_group_state` |
+| Mutation check | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30); control logic 95% (19 of 20), drawn from the grade's RTL; 19 and 95 caught by the formal checks | 90% (27 of 30); 100% (20 of 20) | the same | the same, drawn from the RTL | command, `make formal_enq`, `formal_group_state` |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.4% of branches | 99.8%, 98.9% | the same | 99.4%, 98.6% | command |
-| Cells | about 48,000 planned (sheet), 96,000 (lock) | 61,180 synthesized at 1.000 ns | as release 1.1 | 59,687 synthesized with the counter; 582 added and 360 removed by ECO 1 | 59,790 | command |
+| Cells | about 48,000 planned (sheet), 96,000 (lock) | 61,939 synthesized at 1.000 ns | as release 1.1 | 59,687 synthesized with the counter; 582 added and 360 removed by ECO 1 | 59,790 | command |
 
 ## Release 3.0 in progress
 
-The sixteen-bank derivative's figures, from run r29 (commit `380beb5`): the
-command's whole run of `nerja_egs_16b` and the named checks on the same routed
-layout. The trial synthesis and outline are run r28 (commit `af74cfa`).
+The sixteen-bank derivative's figures, from run r30 (the layout of commit
+`3cdfa35`, which commit `31eeaf3` rebuilds byte for byte): the command's whole
+run of `nerja_egs_16b` and the named checks on the same routed layout. The trial synthesis and outline are run r28 (commit `af74cfa`).
 
 | Target (SS 0.63 V 100 C, 5% OCV) | Limit | Derivative | Source |
 |---|---|---|---|
-| Core clock | 850 MHz (1.1765 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +42.6 ps (SS), worst hold +8.8 ps (FF) | command |
-| Placed timing | within about 5% of the period at placement | +41.1 ps at SS after placement | flow, r28 and r29 |
+| Core clock | 850 MHz (1.1765 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +55.6 ps (SS), worst hold +8.6 ps (FF) | command |
+| Placed timing | within about 5% of the period at placement | +61.3 ps at SS after placement | flow, r30 |
 | Request to grant, round trip, placements | 13 cycles, 9 cycles, 2,000 per 1,000 | 10, 7, 2,000 | command, bench on the derivative's RTL |
 | Outline | L at 52% of the core from synthesis | 255.8 um square, notch 127.9 um, 52.05% at synthesis; die area 65,433.6 um2 (the freeze's figure) | command, r28 |
-| Utilization at placement | 60% per quadrant, near 57% at the freeze | north 57.2%, corner 56.2%, east 57.6% | `make d16_layout_check` |
-| Cells | 160,000 (lock, `size_ratio` 1.0) | 79,050 synthesized (78,849 logic cells counted) | command |
+| Utilization at placement | 60% per quadrant, near 57% at the freeze | north 57.7%, corner 55.4%, east 57.7% | `make d16_layout_check` |
+| Cells | 160,000 (lock, `size_ratio` 1.0) | 79,464 synthesized (79,258 logic cells counted) | command |
 | Static IR drop | 3% per rail | 1.54% on VDD, 1.73% on VSS (TT, workload) | command |
-| Static IR drop, own cases | at most 1.96% VDD (slow corner) and 2.23% VSS (cells doubled) | 1.86% (SS) and 1.73% (TT, cells doubled); worst VSS 2.07% (SS) | `make d16_ir_budget` |
-| Power | (reported) | 89.07 mW at TT, 80.29 mW of it in the macros (estimate) | command |
+| Static IR drop, own cases | at most 1.96% VDD and 2.23% VSS in every case | worst 1.86% on VDD and 2.07% on VSS (both SS); 1.81% and 1.88% with the cells doubled (TT) | `make d16_ir_budget` |
+| Power | (reported) | 89.18 mW at TT on the workload run (estimate) | command |
 | Scan | 16 chains | 16 chains, 16,280 flops (lengths 91 to 1,080) shift end to end | `make d16_scan_check` |
-| Control outputs after reset | never unknown | none unknown in 122,625 samples | `make d16_xcheck` |
-| SLVT share | at most 28% | 5.6% (5,241 of 94,101) | `make d16_vt_check` |
-| Clock skew | 5% of the period | port registers 14.8 ps (command); all 16,189 registers 37.9 ps, macros 23.9 ps | command, `make d16_clock_report` |
-| Clock insertion | (given to the top level) | mean clk 299.2, 221.7, 177.3 ps at SS, TT, FF by the views; 292.1, 214.8, 170.5 by the clock report | `make d16_views`, `d16_clock_insertion` |
-| Bus plan | one station per bus | 32 stations in their regions, worst stage +126.7 ps, long runs at least 99.8% on M5 to M7 | `make d16_bus_plan` |
+| Control outputs after reset | never unknown | none unknown in 163,290 samples | `make d16_xcheck` |
+| SLVT share | at most 28% | 7.7% (7,292 of 95,063) | `make d16_vt_check` |
+| Clock skew | 5% of the period | port registers 14.7 ps (command); all 16,189 registers 42.3 ps, macros 20.5 ps | command, `make d16_clock_report` |
+| Clock insertion | (given to the top level) | mean clk 310.1, 228.5, 181.9 ps at SS, TT, FF by the views; 302.8, 221.8, 175.6 by the clock report | `make d16_views`, `d16_clock_insertion` |
+| Hand-off model hold | no input asks the top level for hold margin | worst hold in the models' own sessions +8.0 ps (SS), +3.8 ps (TT), **-1.0 ps (FF)** at `apb_pwdata[3]` with an ideal input transition (open) | `make d16_views` |
+| Bus plan | one station per bus | 32 stations in their regions, worst stage +134.3 ps, long runs at least 99.4% on M5 to M7 | `make d16_bus_plan` |
 | Pins and abstract | the interface specification's derivative table | match the routed DEF, 189 signal pins | `make d16_pin_order` |
 | Equivalence | routed netlist and RTL | equivalent | command, `make d16_equiv` |
-| Mutation check | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20) | command |
+| Mutation check | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 100% (20 of 20) | command |
 | Coverage | 90% of lines and branches | 99.14%, 98.69% | command |
 | DRC | clean | 0 violations on the command's sample of 136 of 676 windows | command |
 
 ## Building and testing
 
-The test command is `make ci`. It runs, in order: sign-off of the sources
-(`make test`: lock, design, bench, coverage and mutants), sign-off of the
-sources of release 1.1 on the patched copy (`make test_eco1`: lock, design
-and bench), of the metal-only level (`make test_eco2`: lock and design) and
-of the 1 GHz grade (`make test_1ghz`: lock, design and bench at 1.000 ns),
-every run of the patched bench (`make eco1_bench`), the formal checks
-(`make formal_mutants`, `formal_enq`, `formal_group_state`), synthesis, the
-flow through placement (which stops on an unconstrained endpoint, a
-constraint that names nothing, an illegal macro or an unconnected supply),
-equivalence of the placed netlist with the RTL, early sign-off of the placed
-layout and the floorplan check, then the grade's synthesis and placement, its
-early sign-off and floorplan check, the constraint text check with its
-failing case, and the sixteen-bank derivative's sources and bench (`make
-test_16b`: lock, design and bench), its flow through placement, its early
-sign-off and its floorplan check. It ends with a line `ci: N passed, M failed`.
+The test command is `make ci`. It writes the sources of every level and
+then runs three lanes side by side, each step logged in `build/steps_ci`:
+
+- Release 1.0: sign-off of its sources (`make test`: lock, design and bench;
+  its sources and bench are locked, so `make signoff` measures their coverage
+  and mutants), of release 1.1 on the patched copy (`make test_eco1`: lock,
+  design and bench) and of the metal-only level (`make test_eco2`: lock and
+  design), every run of the patched bench (`make eco1_bench`), the formal
+  checks (`make formal_mutants`, `formal_enq`, `formal_group_state`),
+  synthesis, the constraint text check with its failing case, the flow
+  through placement (which stops on an unconstrained endpoint, a constraint
+  that names nothing, an illegal macro or an unconnected supply),
+  equivalence of the placed netlist with the RTL, early sign-off of the
+  placed layout and the floorplan check.
+- The 1 GHz grade: sign-off of its sources (`make test_1ghz`: lock, design,
+  bench, coverage and mutants at 1.000 ns), its flow through placement,
+  equivalence of the placed netlist with its sources, early sign-off and the
+  floorplan check.
+- The sixteen-bank derivative: the same for its sources (`make test_16b`)
+  and layout.
+
+It ends with a line `ci: N passed, M failed`.
 
 | Target | What it does |
 |---|---|
@@ -205,19 +204,19 @@ sign-off and its floorplan check. It ends with a line `ci: N passed, M failed`.
 | `make eco_route ECO_ROUND=edits.tcl`, `eco_wires_check` | a round of netlist edits on release 1.2 (`ECO_FROM`), routing only the touched nets, and its wiring check |
 | `make formal_mutants` | the formal check of bank mutants against the results in `formal/README.rst` |
 | `make views`, `eco1_views`, `eco2_views` | the hand-off views of releases 1.0, 1.1 and 1.2 in `build/nerja_egs/views/`, `views_eco1/` and `views_eco2/`: GDS, LEF abstract clipped to the L, netlist, SDC, and a Liberty timing model, SPEF and clock insertion for SS, TT and FF, each corner in a session of its own |
-| `make handoff` | the views of release 2.0, the constraints of both modes and the documents the top level needs, with a `manifest.txt` that names the release and gives each file's content, corner or mode, size, SHA-256 and source commit, in `build/nerja_egs/handoff_2.0/`; `HANDOFF_RELEASE=1.0`, `1.1` or `1.2` collects an earlier release |
+| `make handoff` | the views of release 2.1, the constraints of both modes and the documents the top level needs, with a `manifest.txt` that names the release and gives each file's content, corner or mode, size, SHA-256 and source commit, in `build/nerja_egs/handoff_2.1/`; `HANDOFF_RELEASE=1.0`, `1.1` or `1.2` collects an earlier release |
 | `make grade_src`, `grade_synth`, `grade_floorplan` to `grade_finish`, `grade_views`, `grade_equiv` | the 1 GHz grade: its sources (release 1.2's with the patches in `grade/`) in `build/nerja_egs_1ghz/src/`, synthesis at 1.000 ns, each layout stage with `FLOW_GRADE=1ghz`, its views, and equivalence of its routed netlist with its sources, all in `build/nerja_egs_1ghz/` |
 | `make grade_scan_check`, `grade_xcheck`, `grade_vt_check`, `grade_bus_plan`, `grade_clock_report`, `grade_clock_insertion`, `grade_pin_order`, `grade_ir_budget`, `grade_layout_check` | the checks beside sign-off on the grade's layout; the four-state check at 1.000 ns, the insertion against release 1.2's (`make eco2_clock_insertion`), the drop at the SRAM powers scaled to 1 GHz with release 1.2's shares as bounds |
 | `make grade_early` | early sign-off of the grade's placed layout |
-| `make d16_src`, `d16_synth`, `d16_floorplan` to `d16_finish`, `d16_views`, `d16_equiv` | the sixteen-bank derivative: its sources (release 2.0's with the patches in `derivative/`) in `build/nerja_egs_16b/src/`, synthesis, each layout stage with `FLOW_BANKS=16`, its views, and equivalence of its routed netlist with its sources, all in `build/nerja_egs_16b/` |
-| `make test_16b`, `d16_early`, `signoff_16b_run` | the derivative's sources and bench, early sign-off of its placed layout, and its whole `signoff run` (`D16_SIGNOFF_FLAGS` for its flags) |
+| `make d16_src`, `d16_synth`, `d16_floorplan` to `d16_finish`, `d16_views`, `d16_equiv` | the sixteen-bank derivative: its sources (release 2.1's with the patches in `derivative/`) in `build/nerja_egs_16b/src/`, synthesis, each layout stage with `FLOW_BANKS=16`, its views, and equivalence of its routed netlist with its sources, all in `build/nerja_egs_16b/` |
+| `make test_16b`, `d16_early`, `signoff_16b_run` | the derivative's sources, bench, coverage and mutants, early sign-off of its placed layout, and its whole `signoff run` (`D16_SIGNOFF_FLAGS` for its flags) |
 | `make d16_scan_check`, `d16_xcheck`, `d16_vt_check`, `d16_bus_plan`, `d16_clock_report`, `d16_clock_insertion`, `d16_pin_order`, `d16_ir_budget`, `d16_layout_check` | the checks beside sign-off on the derivative's layout, the drop with release 1.2's shares as bounds |
-| `make released_def_1.2`, `released_def_2.0`, `released_def_bad` | the rebuilt routed DEFs of releases 1.2 and 2.0 against their release sums (`derivative/released_defs.sha256`), and the check on a copy with one cell moved, which must fail |
+| `make released_def_1.2`, `released_def_2.0`, `released_def_bad` | the rebuilt routed DEF of release 1.2 against its release sum (`derivative/released_defs.sha256`), and the check on a copy with one cell moved, which must fail; release 2.0's check holds only at commit `43d7213` and earlier, before the grade's RTL mends, and `make signoff` no longer runs it |
 | `make doc/layout_16b.png` | the derivative's placement picture from its routed DEF |
 | `make sdc_text`, `sdc_text_bad` | each mode's constraints written back by the timer, against the sums of release 1.2's (`constraints/released.sha256`); the grade's files must differ |
 | `make formal_enq`, `formal_group_state` | formal checks of the grade's enqueue unit and of its group state behind the core, each with a mutant that must fail |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
-| `make test`, `test_eco1`, `test_eco2`, `test_1ghz` | sign-off of the sources of each level |
+| `make test`, `test_eco1`, `test_eco2`, `test_1ghz` | sign-off of the sources of each level, with coverage and mutants for the grade |
 | `make ci` | the landing gate above |
 | `make signoff` | all five levels: the flows to GDS, the views and hand-off packages, each level's whole `signoff run` and the checks beside it (`eco1_`, `eco2_`, `grade_` and `d16_` in front for the later levels), the released DEF checks, each step timed |
 | `make release` | `make signoff` with `signoff run --release` for the four released levels |

@@ -279,7 +279,10 @@ Where requests meet
 Flow word. The scheduler's read, a verdict, an enqueue and an APB access can
 meet on one flow word.
 
-- Each placement sees the verdicts of every earlier placement.
+- Each placement sees the verdicts of every earlier placement, with one
+  exception. A placement that reads a ``due`` written after an earlier due
+  grant of the flow was examined, and before that grant's verdict, applies
+  the credit rules to the written ``due`` and then adds the grant's period.
 - An enqueue counts from the edge at which its bank applies it. A placement
   whose bank read follows that edge sees the frames. The exact edge depends on
   port traffic, so a test may only rely on it after the bank's queue has
@@ -336,7 +339,7 @@ Sixteen-bank derivative
 -----------------------
 
 The sixteen-bank derivative (release 3.0, level ``nerja_egs_16b``) is the
-block of release 2.0 with ``NUM_BANKS`` set to 16, closed at 850 MHz in an L
+block of release 2.1 with ``NUM_BANKS`` set to 16, closed at 850 MHz in an L
 outline of its own. A window is 16 flows wide, and the block holds 4,096 flows
 and 19 macros (16 x fakeram_256x64, 2 x fakeram7_256x32, 1 x
 fakeregfile_128x64). The rest of this document holds for it, except for what
@@ -408,7 +411,7 @@ bound is 13/14 = 92.9%. At 16 banks they fit one row, whose bound is 13/13, so
 booked at most 17/18 = 94.4%. At 95% the row of 9 would ask for 50.3% of the
 positions against its share of 50%.
 
-The cycle behaviour is that of release 2.0 and does not depend on the bank
+The cycle behaviour is that of release 2.1 and does not depend on the bank
 count:
 
 - A grant is valid 10 cycles after its request was taken, and

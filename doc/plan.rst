@@ -328,10 +328,11 @@ merge edge. With the placement's own sequence number this gives the number
 tournament keeps the winner, bank, row and kind of the last two placements.
 For each candidate it counts the unseen wins of its flow (``n``) and the due
 ones among them (``m``), and takes ``due[m]``, ``slack[m]`` and ``backlog[n]``.
-This win lookahead makes every placement see every earlier one, so the result
-does not depend on request spacing, and one flow can win every placement. The
-``LOOKAHEAD_OFF`` control bit forces ``m = n = 0``. It exists to measure the
-bank round trip at the ports and is never set in service.
+This win lookahead makes every placement see every earlier one, except for
+a written due time (interface specification, Where requests meet), so the
+result does not depend on request spacing, and one flow can win every
+placement. The ``LOOKAHEAD_OFF`` control bit forces ``m = n = 0``. It exists
+to measure the bank round trip at the ports and is never set in service.
 
 Window order starts at the container's rotation and wraps over the
 ``NUM_BANKS`` banks, that is a bank's rank is ``(bank - rotation) mod
@@ -712,8 +713,10 @@ Constraints
 RTL
 ~~~
 
-The grade's sources are release 1.2's with two patches in ``grade/``, applied
-by make to a copy after ECO 1's. ``rtl/`` and ``eco/eco1/`` stay as they are.
+The grade's sources are release 1.2's with the patches in ``grade/``,
+applied by make to a copy after ECO 1's: ``enq_stage.patch`` and
+``rtl.patch`` (below) and, in release 2.1, ``verdict_reset.patch`` (the
+release notes' errata). ``rtl/`` and ``eco/eco1/`` stay as they are.
 
 - Enqueue stage (``grade/enq_stage.patch``). The enqueue input path missed by
   60 to 82 ps after layout with 438 ps of cells behind the port (run r25), so

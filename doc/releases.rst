@@ -14,7 +14,7 @@ of that run. The newest release comes first.
 Release 3.0 (in progress)
 -------------------------
 
-Release 3.0 will be the sixteen-bank derivative: the block of release 2.0 at
+Release 3.0 will be the sixteen-bank derivative: the block of release 2.1 at
 16 banks (4,096 flows, 19 macros) and 850 MHz, in an L outline of its own,
 sign-off level ``nerja_egs_16b``. It is not released. Its RTL is frozen as it
 stands at commit 3cdfa35, with release 2.1's mends, and a die area of

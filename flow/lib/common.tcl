@@ -88,11 +88,7 @@ proc read_budgets {} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold is repaired with ideal edges at the inputs, the faster case: the
-# block's timing model is written without drivers, and the top level must
-# find no input that asks it for hold margin. The drivers come back after.
 proc repair_hold {margin} {
-  set_input_transition 0 [all_inputs]
   repair_timing -hold -hold_margin $margin
   read_budgets
 }

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
+if {$hold_ideal_inputs} {
+  set ::ideal_port_drivers 1
+}
 load_stage cts
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -16,6 +19,11 @@ global_route -congestion_report_file [file join [stage_dir route] congestion.rpt
 
 estimate_parasitics -global_routing
 read_budgets
+if {$hold_ideal_inputs} {
+  repair_timing -hold -hold_margin $hold_margin
+  unset ::ideal_port_drivers
+  read_budgets
+}
 repair_design
 # Detailed routing and extraction took 14 ps from the worst bank write path
 # that global routing had left at +1 ps, so the repair here keeps a margin.

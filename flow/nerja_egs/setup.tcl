@@ -140,4 +140,9 @@ set place_density 0.62
 set scan_chains 16
 set sync_patterns {*u_sync* *u_reset_sync* *_sync.*}
 set hold_margin 10         ;# ps, on top of the SDC's hold uncertainty
+# The hand-off views are written without the constraints' input drivers, and
+# a driving cell, once set, holds its port for the whole session. The
+# derivative's fast view asked for 1.0 ps of hold at an APB input, so its
+# route stage repairs hold with ideal inputs before the drivers are read.
+set hold_ideal_inputs [expr {$flow_banks == 16}]
 set route_setup_margin 20 ;# ps, for the change from global routing to extraction

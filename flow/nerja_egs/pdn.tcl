@@ -21,6 +21,45 @@ if {$flow_grade eq "1ghz"} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
     -offset [expr {0.3 + 2.7 + 5.4 * $pair}]
 }
+# ROW END PAIRS
+# Clock leaf buffers gather at the macros' pin edges, at row ends that the
+# nearest M5 pair can leave up to a pitch away along the 18 nm rails. With
+# its cells at twice their power, the grade's worst drop (2.17% on VDD) was
+# at a BUFx12f leaf 3.5 um past its last pair. The grade adds a pair just
+# inside each row end beside a macro that no pair covers already.
+if {$flow_grade eq "1ghz"} {
+  set pair_width 0.312
+  set end_inset 0.3
+  set covered 1.0
+  set ends {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set rx0 [um [$box xMin]]
+    set rx1 [um [$box xMax]]
+    set ry [um [$box yMin]]
+    foreach macro [macro_boxes] {
+      lassign $macro x0 y0 x1 y1
+      if {$ry < $y0 - $macro_halo || $ry > $y1 + $macro_halo} {
+        continue
+      }
+      if {abs($rx1 - ($x0 - $macro_halo)) < 0.1} {
+        lappend ends [format %.3f [expr {$rx1 - $end_inset - $pair_width}]]
+      }
+      if {abs($rx0 - ($x1 + $macro_halo)) < 0.1} {
+        lappend ends [format %.3f [expr {$rx0 + $end_inset}]]
+      }
+    }
+  }
+  foreach x [lsort -unique -real $ends] {
+    set nearest [expr {$core_left + 0.3 + 5.4 * round(($x - $core_left - 0.3) / 5.4)}]
+    puts [format "M5 row end pair at %.3f, nearest pair at %.3f" $x $nearest]
+    if {abs($nearest - $x) < $covered} {
+      continue
+    }
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
+      -offset [expr {$x - $core_left}]
+  }
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps stand over the macro columns and over the east arm's channels,

@@ -221,8 +221,8 @@ that stage before its layout was built, from release 1.2's measured stages.
 The grade's floorplan moves the group state under the second calendar copy
 (run r25). That is south of the east region and clear of it, so the regions
 keep their place. On the grade's routed layout every stage holds at 1,000 ps.
-The worst is bank 2's candidate stage into the tournament at +70.5 ps, and
-the longest run from a station to the tournament is 97 um. The tables below
+The worst is bank 3's candidate stage into the tournament at +63.5 ps, and
+the longest run from a station to the tournament is 94 um (bank 5). The tables below
 are ``make grade_bus_plan_doc`` of that layout, and ``make grade_bus_plan``
 holds the grade's layout to them.
 
@@ -247,25 +247,25 @@ that the floorplan and the routing hook apply.
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit 31eeaf3.
+commit fa33ac0.
 
 .. table:: Candidate buses
 
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
    Bank  Station                x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``   81.1    126.6   north   yes     M5-M7    2100.2          M5 17.9, M6 56.9, M7 25.2  100.0        75.8                  63.3                        684.8          135.8
-   1     ``u_cand_station_1``   80.1    122.0   north   yes     M5-M7    810.4           M5 10.7, M6 81.2, M7 8.0   100.0        54.3                  43.1                        731.1          134.0
-   2     ``u_cand_station_2``   86.5    126.5   north   yes     M5-M7    1101.9          M5 25.3, M6 56.3, M7 18.4  100.0        50.6                  52.5                        697.3          70.5
-   3     ``u_cand_station_3``   96.4    125.4   north   yes     M5-M7    309.5           M5 22.9, M6 34.2, M7 42.9  100.0        55.3                  47.8                        694.8          75.7
-   4     ``u_cand_station_4``   68.6    97.6    corner  yes     M5-M7    1309.9          M5 25.0, M6 51.9, M7 23.2  100.0        52.2                  61.9                        706.0          115.0
-   5     ``u_cand_station_5``   68.7    92.5    corner  yes     M5-M7    2289.5          M5 33.7, M6 16.1, M7 50.1  100.0        107.0                 96.2                        665.1          102.3
-   6     ``u_cand_station_6``   75.3    91.9    corner  yes     M5-M7    1246.2          M5 42.8, M6 38.3, M7 18.9  100.0        70.5                  96.5                        684.6          152.9
-   7     ``u_cand_station_7``   77.7    98.8    corner  yes     M5-M7    64.8            M5 38.3, M6 25.3, M7 36.4  100.0        24.1                  39.7                        735.3          186.2
-   8     ``u_cand_station_8``   143.2   95.9    east    yes     M5-M7    945.6           M5 33.3, M6 45.9, M7 20.7  100.0        67.4                  62.2                        742.3          126.8
-   9     ``u_cand_station_9``   152.3   94.3    east    yes     M5-M7    1649.6          M5 29.9, M6 11.9, M7 58.2  100.0        72.9                  67.3                        738.8          118.1
-   10    ``u_cand_station_10``  156.4   99.7    east    yes     M5-M7    1072.0          M5 17.7, M6 56.8, M7 25.4  100.0        55.2                  45.6                        745.8          154.3
-   11    ``u_cand_station_11``  156.7   95.2    east    yes     M5-M7    199.9           M5 47.8, M6 27.8, M7 24.4  100.0        32.8                  69.0                        751.6          153.0
+   0     ``u_cand_station_0``   81.3    126.7   north   yes     M5-M7    2118.4          M5 16.7, M6 57.4, M7 25.9  100.0        75.0                  64.1                        688.5          97.7
+   1     ``u_cand_station_1``   80.2    122.0   north   yes     M5-M7    828.0           M5 11.4, M6 79.9, M7 8.6   100.0        55.7                  33.7                        725.7          141.4
+   2     ``u_cand_station_2``   86.7    126.5   north   yes     M5-M7    1111.7          M5 22.1, M6 55.3, M7 22.7  100.0        50.5                  55.3                        712.0          104.0
+   3     ``u_cand_station_3``   96.4    125.5   north   yes     M5-M7    318.6           M5 32.2, M6 32.6, M7 35.2  100.0        57.1                  46.8                        665.4          63.5
+   4     ``u_cand_station_4``   68.7    97.4    corner  yes     M5-M7    1305.6          M5 26.9, M6 51.8, M7 21.3  100.0        54.4                  57.2                        706.0          175.9
+   5     ``u_cand_station_5``   68.9    92.5    corner  yes     M5-M7    2276.8          M5 34.7, M6 15.4, M7 50.0  100.0        101.6                 94.0                        699.4          152.4
+   6     ``u_cand_station_6``   75.3    91.8    corner  yes     M5-M7    1057.9          M5 42.9, M6 30.3, M7 26.8  100.0        52.1                  67.9                        705.7          156.8
+   7     ``u_cand_station_7``   77.7    98.7    corner  yes     M5-M7    64.7            M5 33.4, M6 32.3, M7 34.3  100.0        24.8                  38.9                        751.1          175.5
+   8     ``u_cand_station_8``   143.2   95.9    east    yes     M5-M7    927.6           M5 29.6, M6 46.0, M7 24.4  100.0        68.3                  70.7                        758.2          137.1
+   9     ``u_cand_station_9``   152.4   94.4    east    yes     M5-M7    1666.3          M5 25.1, M6 12.4, M7 62.4  100.0        70.7                  68.0                        738.7          130.9
+   10    ``u_cand_station_10``  156.3   99.7    east    yes     M5-M7    1053.5          M5 23.2, M6 56.8, M7 19.9  100.0        55.7                  68.8                        743.8          109.6
+   11    ``u_cand_station_11``  156.7   95.2    east    yes     M5-M7    204.2           M5 32.0, M6 31.3, M7 36.7  100.0        35.0                  64.5                        754.7          112.9
    ====  =====================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
@@ -273,18 +273,18 @@ commit 31eeaf3.
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
    Bank  Station                   x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)        On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``   83.1    121.1   north   yes     M5-M7    423.4           M5 9.6, M6 50.1, M7 40.2   100.0        79.2                        224.9                 679.5          174.0
-   1     ``u_verdict_station_1``   84.5    120.8   north   yes     M5-M7    279.5           M5 2.1, M6 71.6, M7 26.3   100.0        79.8                        188.8                 679.5          123.5
-   2     ``u_verdict_station_2``   85.5    122.6   north   yes     M5-M7    339.8           M5 4.3, M6 45.1, M7 50.6   100.0        77.5                        235.7                 646.8          171.1
-   3     ``u_verdict_station_3``   95.1    123.6   north   yes     M5-M7    233.1           M5 10.2, M6 41.2, M7 48.6  100.0        77.5                        187.4                 646.8          119.4
-   4     ``u_verdict_station_4``   81.2    96.8    corner  yes     M5-M7    380.5           M5 14.0, M6 48.9, M7 37.1  100.0        108.7                       232.8                 606.0          141.6
-   5     ``u_verdict_station_5``   81.1    94.2    corner  yes     M5-M7    483.1           M5 11.0, M6 40.2, M7 48.8  100.0        112.0                       217.8                 606.0          171.4
-   6     ``u_verdict_station_6``   81.4    93.4    corner  yes     M5-M7    476.0           M5 16.7, M6 34.0, M7 49.3  100.0        111.2                       309.6                 606.0          143.9
-   7     ``u_verdict_station_7``   81.3    99.0    corner  yes     M5-M7    321.0           M5 13.1, M6 50.7, M7 36.3  100.0        116.0                       219.0                 645.5          172.9
-   8     ``u_verdict_station_8``   140.7   100.2   east    yes     M5-M7    425.5           M5 12.0, M6 62.7, M7 25.3  100.0        159.2                       198.0                 639.6          200.3
-   9     ``u_verdict_station_9``   146.3   94.0    east    yes     M5-M7    584.5           M5 10.2, M6 49.5, M7 40.3  100.0        171.6                       270.1                 600.2          140.0
-   10    ``u_verdict_station_10``  147.8   93.9    east    yes     M5-M7    540.8           M5 10.2, M6 57.2, M7 32.6  100.0        173.6                       248.1                 600.2          151.4
-   11    ``u_verdict_station_11``  147.9   93.6    east    yes     M5-M7    489.2           M5 11.4, M6 57.4, M7 31.2  100.0        174.4                       193.8                 600.2          191.3
+   0     ``u_verdict_station_0``   83.3    121.1   north   yes     M5-M7    420.3           M5 15.4, M6 50.9, M7 33.6  100.0        80.5                        230.3                 673.6          157.4
+   1     ``u_verdict_station_1``   84.4    120.9   north   yes     M5-M7    276.1           M5 9.1, M6 73.6, M7 17.3   100.0        80.8                        212.8                 673.6          159.7
+   2     ``u_verdict_station_2``   85.4    122.6   north   yes     M5-M7    346.8           M5 22.8, M6 44.8, M7 32.4  100.0        77.8                        228.1                 647.6          166.5
+   3     ``u_verdict_station_3``   95.3    123.3   north   yes     M5-M7    244.3           M5 25.0, M6 40.5, M7 34.5  100.0        76.3                        184.1                 647.6          149.8
+   4     ``u_verdict_station_4``   80.9    96.9    corner  yes     M5-M7    363.9           M5 20.0, M6 47.1, M7 32.9  100.0        107.1                       189.5                 607.1          207.7
+   5     ``u_verdict_station_5``   81.1    94.1    corner  yes     M5-M7    485.6           M5 19.4, M6 38.3, M7 42.3  100.0        111.7                       225.7                 607.1          172.1
+   6     ``u_verdict_station_6``   81.7    93.2    corner  yes     M5-M7    441.8           M5 16.1, M6 33.4, M7 50.4  100.0        112.4                       220.6                 607.1          197.7
+   7     ``u_verdict_station_7``   81.1    99.0    corner  yes     M5-M7    331.7           M5 16.9, M6 49.9, M7 33.3  100.0        114.9                       214.2                 640.2          151.2
+   8     ``u_verdict_station_8``   140.6   100.2   east    yes     M5-M7    445.4           M5 16.2, M6 60.2, M7 23.6  100.0        164.8                       175.8                 624.8          198.7
+   9     ``u_verdict_station_9``   146.3   93.9    east    yes     M5-M7    607.8           M5 9.8, M6 49.4, M7 40.8   100.0        173.9                       257.9                 602.2          146.0
+   10    ``u_verdict_station_10``  148.0   94.0    east    yes     M5-M7    551.4           M5 14.9, M6 57.3, M7 27.8  100.0        175.7                       241.6                 602.2          205.2
+   11    ``u_verdict_station_11``  147.8   93.7    east    yes     M5-M7    499.1           M5 13.7, M6 57.0, M7 29.3  100.0        175.1                       204.1                 602.2          210.0
    ====  ========================  ======  ======  ======  ======  =======  ==============  =========================  ===========  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
@@ -292,7 +292,7 @@ commit 31eeaf3.
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   460.2             11    123.0             3     M2-M7
+   617.2             11    104.6             11    M2-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan (1 GHz grade)
@@ -333,9 +333,10 @@ floorplan before its layout was built.
 
 On the derivative's routed layout every stage holds at 1,176.5 ps with one
 station. The worst is bank 8's candidate stage into the tournament at
-+134.3 ps, the longest run from a station to the tournament is 199 um (bank
-7), and every bus has at least 99.4% of its long runs on M5 to M7. The tables below are ``make d16_bus_plan_doc`` of that layout,
-and ``make d16_bus_plan`` holds the layout to them.
++130.4 ps, the longest run from a station to the tournament is 198 um (bank
+6), and every bus has at least 98.6% of its long runs on M5 to M7. The
+tables below are ``make d16_bus_plan_doc`` of that layout, and ``make
+d16_bus_plan`` holds the layout to them.
 
 .. begin generated bus groups (sixteen-bank derivative)
 
@@ -358,60 +359,60 @@ that the floorplan and the routing hook apply.
 
 These tables are written by ``scripts/check_bus_plan.py --write`` from the
 measurement that ``scripts/bus_plan.tcl`` made of the routed design at
-commit 3cdfa35.
+commit fa33ac0.
 
 .. table:: Candidate buses
 
    ====  =================================  ======  ======  ======  ======  =======  ==============  ================================  ===========  ====================  ==========================  =============  ==============
    Bank  Station                            x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)               On plan (%)  Bank to station (um)  Station to tournament (um)  Slack in (ps)  Slack out (ps)
    ====  =================================  ======  ======  ======  ======  =======  ==============  ================================  ===========  ====================  ==========================  =============  ==============
-   0     ``u_cand_station_0``               101.2   141.0   north   yes     M5-M7    4032.2          M5 19.6, M6 44.8, M7 35.7         100.0        124.5                 84.0                        853.1          198.3
-   1     ``u_cand_station_1``               98.0    137.9   north   yes     M5-M7    3146.1          M5 18.0, M6 56.2, M7 25.8         100.0        117.2                 101.9                       838.6          200.4
-   2     ``u_cand_station_2``               101.4   129.1   north   yes     M5-M7    2172.8          M4 0.2, M5 5.7, M6 85.5, M7 8.6   99.8         80.5                  39.7                        843.3          246.9
-   3     ``u_cand_station_3``               114.3   139.6   north   yes     M5-M7    1613.1          M5 50.3, M6 2.3, M7 47.4          100.0        77.2                  33.4                        907.2          266.5
-   4     ``u_cand_station_4``               108.3   141.4   north   yes     M5-M7    956.9           M5 56.4, M6 3.7, M7 39.9          100.0        36.2                  61.6                        911.7          206.2
-   5     ``u_cand_station_5``               100.1   132.5   north   yes     M5-M7    113.7           M4 0.5, M5 9.3, M6 36.8, M7 53.4  99.5         24.4                  38.8                        919.7          213.9
-   6     ``u_cand_station_6``               69.3    95.0    corner  yes     M5-M7    1725.4          M5 15.8, M6 62.4, M7 21.8         100.0        58.3                  196.3                       880.7          149.3
-   7     ``u_cand_station_7``               69.8    91.4    corner  yes     M5-M7    2540.1          M5 38.6, M6 33.2, M7 28.2         100.0        74.9                  199.1                       892.4          177.2
-   8     ``u_cand_station_8``               71.6    98.6    corner  yes     M5-M7    212.9           M5 5.5, M6 70.4, M7 24.1          100.0        24.1                  178.3                       926.9          134.3
-   9     ``u_cand_station_9``               82.8    93.4    corner  yes     M5-M7    2820.9          M5 38.9, M6 25.8, M7 35.4         100.0        100.9                 156.2                       898.0          136.2
-   10    ``u_cand_station_10``              125.0   75.6    east    yes     M5-M7    487.5           M5 38.2, M6 26.6, M7 35.2         100.0        38.5                  89.9                        887.0          225.4
-   11    ``u_cand_station_11``              127.7   63.3    east    yes     M5-M7    391.7           M5 55.6, M6 8.2, M7 36.2          100.0        25.6                  126.5                       920.1          239.4
-   12    ``gen_bank_12.u_cand_station_12``  134.5   73.1    east    yes     M5-M7    2005.6          M5 20.2, M6 46.2, M7 33.6         100.0        74.2                  62.2                        879.2          233.4
-   13    ``gen_bank_13.u_cand_station_13``  134.3   65.4    east    yes     M5-M7    3909.1          M5 11.7, M6 62.6, M7 25.7         100.0        128.9                 115.6                       855.7          171.7
-   14    ``gen_bank_14.u_cand_station_14``  134.1   75.7    east    yes     M5-M7    3235.4          M5 8.7, M6 82.3, M7 9.0           100.0        98.7                  61.1                        871.1          207.3
-   15    ``gen_bank_15.u_cand_station_15``  136.5   67.0    east    yes     M5-M7    3967.2          M5 10.8, M6 73.9, M7 15.3         100.0        128.4                 90.3                        864.3          177.1
+   0     ``u_cand_station_0``               101.2   141.0   north   yes     M5-M7    4042.0          M5 21.1, M6 44.5, M7 34.3         100.0        122.1                 85.0                        870.1          203.1
+   1     ``u_cand_station_1``               98.0    137.9   north   yes     M5-M7    3131.7          M5 15.9, M6 56.5, M7 27.6         100.0        108.1                 101.5                       834.4          174.2
+   2     ``u_cand_station_2``               101.4   129.1   north   yes     M5-M7    2170.4          M4 0.1, M5 6.1, M6 86.0, M7 7.8   99.9         86.9                  40.6                        838.2          252.2
+   3     ``u_cand_station_3``               114.2   139.6   north   yes     M5-M7    1614.0          M5 48.5, M6 2.0, M7 49.5          100.0        78.3                  34.1                        902.7          266.6
+   4     ``u_cand_station_4``               108.3   141.4   north   yes     M5-M7    956.8           M5 56.6, M6 3.4, M7 40.0          100.0        36.5                  61.2                        909.1          211.0
+   5     ``u_cand_station_5``               100.1   132.5   north   yes     M5-M7    119.2           M4 1.3, M5 6.3, M6 35.8, M7 56.5  98.7         24.2                  40.0                        917.1          213.7
+   6     ``u_cand_station_6``               69.3    95.0    corner  yes     M5-M7    1733.0          M5 15.8, M6 62.6, M7 21.6         100.0        59.4                  198.4                       882.5          143.3
+   7     ``u_cand_station_7``               69.8    91.4    corner  yes     M5-M7    2532.2          M5 38.6, M6 33.3, M7 28.1         100.0        73.7                  198.0                       890.8          168.1
+   8     ``u_cand_station_8``               71.6    98.6    corner  yes     M5-M7    223.2           M5 5.2, M6 70.8, M7 24.0          100.0        22.8                  194.0                       929.4          130.4
+   9     ``u_cand_station_9``               82.8    93.4    corner  yes     M5-M7    2811.0          M5 38.6, M6 25.9, M7 35.4         100.0        101.2                 150.4                       888.3          148.2
+   10    ``u_cand_station_10``              125.0   75.6    east    yes     M5-M7    501.7           M5 40.8, M6 29.9, M7 29.2         100.0        38.2                  89.8                        888.8          229.5
+   11    ``u_cand_station_11``              127.7   63.3    east    yes     M5-M7    390.0           M5 59.4, M6 8.4, M7 32.2          100.0        25.0                  126.1                       920.9          241.7
+   12    ``gen_bank_12.u_cand_station_12``  134.5   73.1    east    yes     M5-M7    2003.2          M5 21.2, M6 46.0, M7 32.7         100.0        73.2                  63.2                        877.7          213.4
+   13    ``gen_bank_13.u_cand_station_13``  134.3   65.4    east    yes     M5-M7    3912.0          M5 11.7, M6 62.3, M7 25.9         100.0        126.5                 115.5                       844.5          175.8
+   14    ``gen_bank_14.u_cand_station_14``  134.1   75.7    east    yes     M5-M7    3227.0          M5 9.3, M6 82.4, M7 8.3           100.0        96.9                  63.3                        872.6          209.7
+   15    ``gen_bank_15.u_cand_station_15``  136.5   67.0    east    yes     M5-M7    3962.1          M5 10.0, M6 74.1, M7 15.9         100.0        128.9                 90.7                        874.6          190.8
    ====  =================================  ======  ======  ======  ======  =======  ==============  ================================  ===========  ====================  ==========================  =============  ==============
 
 .. table:: Verdict buses
 
-   ====  ====================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ==========================  ====================  =============  ==============
-   Bank  Station                               x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)                On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
-   ====  ====================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ==========================  ====================  =============  ==============
-   0     ``u_verdict_station_0``               98.9    135.9   north   yes     M5-M7    276.8           M5 41.1, M6 45.5, M7 13.4          100.0        167.2                       292.6                 760.3          342.7
-   1     ``u_verdict_station_1``               99.8    135.8   north   yes     M5-M7    320.6           M4 0.1, M5 12.3, M6 59.3, M7 28.3  99.9         170.0                       256.3                 760.3          266.8
-   2     ``u_verdict_station_2``               99.0    134.9   north   yes     M5-M7    210.8           M5 8.4, M6 76.0, M7 15.6           100.0        163.5                       221.4                 760.6          279.8
-   3     ``u_verdict_station_3``               113.2   137.0   north   yes     M5-M7    216.4           M5 10.4, M6 9.7, M7 79.9           100.0        186.4                       262.9                 759.6          246.3
-   4     ``u_verdict_station_4``               105.5   136.4   north   yes     M5-M7    194.0           M5 25.0, M6 28.4, M7 46.6          100.0        176.9                       219.2                 769.1          251.1
-   5     ``u_verdict_station_5``               102.5   134.8   north   yes     M5-M7    119.4           M5 23.8, M6 35.9, M7 40.3          100.0        172.4                       170.8                 759.8          287.4
-   6     ``u_verdict_station_6``               78.9    98.5    corner  yes     M5-M7    477.4           M4 0.2, M5 7.9, M6 41.9, M7 50.0   99.8         131.1                       193.4                 804.4          387.0
-   7     ``u_verdict_station_7``               78.9    96.7    corner  yes     M5-M7    505.1           M5 17.2, M6 36.8, M7 46.0          100.0        135.7                       269.3                 841.9          243.6
-   8     ``u_verdict_station_8``               78.1    98.3    corner  yes     M5-M7    393.6           M4 0.1, M5 5.2, M6 40.6, M7 54.2   99.9         132.3                       139.7                 841.9          323.3
-   9     ``u_verdict_station_9``               82.9    98.0    corner  yes     M5-M7    547.2           M5 11.4, M6 29.4, M7 59.2          100.0        126.2                       240.8                 799.8          250.0
-   10    ``u_verdict_station_10``              122.5   71.4    east    yes     M5-M7    356.4           M5 49.0, M6 15.2, M7 35.8          100.0        163.9                       164.9                 759.1          323.0
-   11    ``u_verdict_station_11``              122.7   69.8    east    yes     M5-M7    417.3           M5 41.4, M6 7.0, M7 51.6           100.0        167.5                       195.5                 764.3          211.3
-   12    ``gen_bank_12.u_verdict_station_12``  121.7   75.4    east    yes     M5-M7    477.7           M5 38.4, M6 27.4, M7 34.2          100.0        151.1                       246.4                 766.0          258.8
-   13    ``gen_bank_13.u_verdict_station_13``  123.3   71.4    east    yes     M5-M7    552.7           M5 35.6, M6 28.8, M7 35.6          100.0        160.0                       266.8                 759.2          238.4
-   14    ``gen_bank_14.u_verdict_station_14``  123.0   73.8    east    yes     M5-M7    500.5           M5 33.5, M6 30.6, M7 35.9          100.0        156.7                       283.4                 759.4          205.4
-   15    ``gen_bank_15.u_verdict_station_15``  123.8   72.6    east    yes     M5-M7    581.8           M5 32.4, M6 33.5, M7 34.1          100.0        157.5                       288.7                 759.3          211.8
-   ====  ====================================  ======  ======  ======  ======  =======  ==============  =================================  ===========  ==========================  ====================  =============  ==============
+   ====  ====================================  ======  ======  ======  ======  =======  ==============  ================================  ===========  ==========================  ====================  =============  ==============
+   Bank  Station                               x (um)  y (um)  Group   Inside  Planned  Long runs (um)  Long-run layers (%)               On plan (%)  Tournament to station (um)  Station to bank (um)  Slack in (ps)  Slack out (ps)
+   ====  ====================================  ======  ======  ======  ======  =======  ==============  ================================  ===========  ==========================  ====================  =============  ==============
+   0     ``u_verdict_station_0``               98.9    135.9   north   yes     M5-M7    271.8           M5 16.1, M6 45.2, M7 38.7         100.0        164.1                       292.1                 768.0          323.5
+   1     ``u_verdict_station_1``               99.8    135.8   north   yes     M5-M7    319.9           M5 12.5, M6 59.6, M7 27.9         100.0        166.7                       259.8                 768.0          264.3
+   2     ``u_verdict_station_2``               99.1    134.9   north   yes     M5-M7    207.2           M5 7.4, M6 76.8, M7 15.8          100.0        161.9                       228.2                 768.5          278.2
+   3     ``u_verdict_station_3``               113.2   137.0   north   yes     M5-M7    214.7           M5 8.7, M6 8.8, M7 82.5           100.0        183.5                       249.3                 767.1          238.1
+   4     ``u_verdict_station_4``               105.5   136.4   north   yes     M5-M7    198.9           M5 45.1, M6 26.1, M7 28.8         100.0        174.0                       214.7                 775.8          264.1
+   5     ``u_verdict_station_5``               102.5   134.8   north   yes     M5-M7    120.9           M5 28.5, M6 36.4, M7 35.2         100.0        169.9                       163.2                 767.5          274.7
+   6     ``u_verdict_station_6``               78.9    98.5    corner  yes     M5-M7    482.2           M5 7.5, M6 41.9, M7 50.6          100.0        130.1                       196.0                 808.7          380.6
+   7     ``u_verdict_station_7``               78.9    96.7    corner  yes     M5-M7    505.3           M5 10.3, M6 37.2, M7 52.4         100.0        134.5                       267.4                 846.5          247.8
+   8     ``u_verdict_station_8``               78.1    98.3    corner  yes     M5-M7    392.8           M4 0.1, M5 9.2, M6 41.1, M7 49.6  99.9         131.3                       138.3                 846.5          329.3
+   9     ``u_verdict_station_9``               82.9    98.0    corner  yes     M5-M7    545.2           M5 15.5, M6 29.5, M7 55.0         100.0        125.3                       247.3                 805.3          251.6
+   10    ``u_verdict_station_10``              122.5   71.4    east    yes     M5-M7    349.6           M5 68.7, M6 13.4, M7 17.9         100.0        162.1                       169.1                 767.0          312.0
+   11    ``u_verdict_station_11``              122.7   69.8    east    yes     M5-M7    414.9           M5 57.5, M6 6.6, M7 36.0          100.0        165.8                       194.8                 770.9          237.4
+   12    ``gen_bank_12.u_verdict_station_12``  121.6   75.4    east    yes     M5-M7    474.6           M5 51.6, M6 26.7, M7 21.7         100.0        150.0                       255.3                 771.9          243.9
+   13    ``gen_bank_13.u_verdict_station_13``  123.3   71.4    east    yes     M5-M7    548.1           M5 47.5, M6 28.0, M7 24.5         100.0        158.0                       267.9                 767.1          219.1
+   14    ``gen_bank_14.u_verdict_station_14``  122.9   73.8    east    yes     M5-M7    506.5           M5 50.7, M6 29.7, M7 19.6         100.0        154.4                       284.8                 767.4          189.7
+   15    ``gen_bank_15.u_verdict_station_15``  123.9   72.6    east    yes     M5-M7    574.4           M5 44.4, M6 32.8, M7 22.9         100.0        156.0                       290.1                 767.2          213.7
+   ====  ====================================  ======  ======  ======  ======  =======  ==============  ================================  ===========  ==========================  ====================  =============  ==============
 
 .. table:: Window broadcast
 
    ================  ====  ================  ====  ======
    Longest run (um)  Bank  Worst slack (ps)  Bank  Layers
    ================  ====  ================  ====  ======
-   585.0             0     212.8             14    M2-M7
+   587.5             0     202.3             13    M2-M7
    ================  ====  ================  ====  ======
 
 .. end generated bus plan (sixteen-bank derivative)

@@ -18,19 +18,19 @@ nerja_egs,wire_length_um,683290
 nerja_egs_16b,bench_bank_round_trip_cycles,7
 nerja_egs_16b,bench_cycles_per_kplacement,2000
 nerja_egs_16b,bench_request_grant_cycles,10
-nerja_egs_16b,cell_area_um2,15327.2
+nerja_egs_16b,cell_area_um2,15343
 nerja_egs_16b,core_area_um2,63214
 nerja_egs_16b,die_area_um2,65433.6
 nerja_egs_16b,excepted_endpoints,3566
 nerja_egs_16b,exceptions,10
-nerja_egs_16b,hold_slack_ns,0.008647
+nerja_egs_16b,hold_slack_ns,0.009142
 nerja_egs_16b,max_delays_ns,11.1765
 nerja_egs_16b,period_ns,1.1765
-nerja_egs_16b,power_mw,89.1753
-nerja_egs_16b,setup_slack_ns,0.055592
+nerja_egs_16b,power_mw,89.1768
+nerja_egs_16b,setup_slack_ns,0.048692
 nerja_egs_16b,synth_cells,79464
 nerja_egs_16b,timed_endpoints,70276
-nerja_egs_16b,wire_length_um,927251
+nerja_egs_16b,wire_length_um,927258
 nerja_egs_1ghz,bench_bank_round_trip_cycles,7
 nerja_egs_1ghz,bench_cycles_per_kplacement,2000
 nerja_egs_1ghz,bench_request_grant_cycles,10

@@ -348,7 +348,7 @@ Clock insertion
 The grade's tree was built anew and its mean ``clk`` insertion was held to
 release 1.2's. ``make grade_clock_insertion`` compares the two layouts by the
 same measure (the clock report's extraction, ideal port drivers) and puts the
-grade 5.1 ps later at SS, 7.3 ps at TT and 9.2 ps at FF, inside the plan's
+grade 2.3 ps later at SS, 5.1 ps at TT and 7.4 ps at FF, inside the plan's
 10 ps. The views, which the top level balances against, use the flow's own
 extraction and give:
 
@@ -360,23 +360,23 @@ extraction and give:
      - Mean against release 1.2 (ps)
      - ``pclk``, 91 sinks: min, mean, max (ps)
    * - SS 0.63 V 100 C
-     - 252.7, 267.5, 286.9
-     - +6.7
-     - 81.5, 85.5, 87.5
+     - 243.5, 264.9, 285.4
+     - +4.1
+     - 82.0, 85.5, 87.1
    * - TT 0.70 V 25 C
-     - 188.7, 201.3, 218.8
-     - +9.1
-     - 62.5, 65.0, 66.7
+     - 182.6, 199.0, 211.8
+     - +6.8
+     - 63.1, 65.1, 66.6
    * - FF 0.77 V 0 C
-     - 152.3, 164.3, 181.1
-     - +11.0
-     - 51.4, 53.4, 55.0
+     - 148.4, 162.2, 171.9
+     - +8.9
+     - 52.2, 53.5, 55.0
 
-By the views the grade is 11.0 ps later than release 1.2 at FF. A top level
-balanced against release 1.2 must take those figures into its ``clk`` tree.
-The ``pclk`` tree comes 4 to 5 ps later than release 1.2's (81.3, 60.3 and
-48.4 ps). The worst hold in the models' own sessions is +19.7 ps at SS,
-+9.9 ps at TT and +5.9 ps at FF.
+By the views too the grade is within 10 ps of release 1.2 at every corner,
+so a top level balanced against release 1.2 keeps its ``clk`` tree. The
+``pclk`` tree comes 4 to 5 ps later than release 1.2's (81.3, 60.3 and
+48.4 ps). The worst hold in the models' own sessions is +14.2 ps at SS,
++7.5 ps at TT and +2.2 ps at FF.
 
 Drop and current
 ~~~~~~~~~~~~~~~~
@@ -385,7 +385,8 @@ Drop and current
 with the SRAM powers of the sheet scaled to 1 GHz (2.12 mW per 256x64, 1.18
 mW per 256x32 and 1.42 mW for the 128x64) and holds each to the share that
 release 1.2 takes, 1.96% on ``VDD`` and 2.23% on ``VSS``. The grid gains a
-second set of M8 straps and a second M5 pair over the group state for it.
+second set of M8 straps, a second M5 pair over the group state and an M5 pair
+inside each row end beside a macro for it.
 
 .. list-table::
    :header-rows: 1
@@ -400,27 +401,25 @@ second set of M8 straps and a second M5 pair over the group state for it.
      - TT, 0.70 V, 25 C
      - 8.3
      - 74.3
-     - 1.39
+     - 1.21
      - 1.41
    * - the workload's cells at twice their power
      - TT, 0.70 V, 25 C
-     - 16.5
+     - 16.7
      - 74.3
-     - 2.17
-     - 2.17
+     - 1.90
+     - 1.79
    * - the workload's activity on the slow corner's cells
      - SS, 0.63 V, 100 C
      - 8.2
      - 74.3
-     - 1.58
+     - 1.45
      - 1.74
 
-The case with the cells at twice their power misses the ``VDD`` share by
-0.21 points. Its worst point is the clock leaf buffer ``clkbuf_leaf_3_clk``
-at (65.9, 51.0) um, at the end of a short row beside a macro. The grade
-therefore leaves the top level 0.83% on each rail up to the M9 pins in that
-case, against release 1.2's 1.04% on ``VDD`` and 0.77% on ``VSS``, and at
-least 1.26% in the others. The workload draws about 118 mA on each rail at
+Every case stays within the shares. With the cells at twice their power the
+grade leaves the top level 1.10% on ``VDD`` and 1.21% on ``VSS`` up to the M9
+pins, against release 1.2's 1.04% and 0.77%, and at least 1.26% in the
+others. The workload draws about 118 mA on each rail at
 0.70 V.
 
 Power
@@ -435,8 +434,8 @@ The sixteen-bank derivative (release 3.0, in progress)
 
 The derivative is the block of release 2.1 at 16 banks and 850 MHz, with
 4,096 flows, for a chip that needs the sheet's full count. It is not yet
-released: its whole sign-off run passes on the layout with the RTL mends
-(run r30), and closure and the release follow. The figures below are those of
+released: its whole sign-off run passes on its layout of commit fa33ac0
+(run r31), and the release follows. The figures below are those of
 that layout, and a top level planned on them must take the release's views
 when they come.
 
@@ -467,24 +466,21 @@ session of its own (``make d16_views``):
      - ``clk``, 16,208 sinks: min, mean, max (ps)
      - ``pclk``, 91 sinks: min, mean, max (ps)
    * - SS 0.63 V 100 C
-     - 284.8, 310.1, 332.1
-     - 138.8, 151.8, 156.7
+     - 284.3, 310.0, 331.9
+     - 138.8, 151.6, 156.3
    * - TT 0.70 V 25 C
-     - 211.0, 228.5, 243.6
-     - 102.6, 112.0, 115.7
+     - 210.6, 228.6, 243.9
+     - 102.7, 111.8, 115.4
    * - FF 0.77 V 0 C
-     - 168.3, 181.9, 194.9
-     - 81.7, 89.3, 92.3
+     - 167.9, 182.0, 193.3
+     - 81.8, 89.1, 92.0
 
-The clock report gives 302.8, 221.8 and 175.6 ps for the mean ``clk``
-insertion (``make d16_clock_insertion``), 6.3 to 7.3 ps under the views, as
+The clock report gives 302.2, 221.5 and 175.3 ps for the mean ``clk``
+insertion (``make d16_clock_insertion``), 6.7 to 7.8 ps under the views, as
 the two measures differ on the earlier releases. The worst hold in the
-models' own sessions is +8.0 ps at SS, +3.8 ps at TT and -1.0 ps at FF. The
-FF miss is the APB input ``apb_pwdata[3]`` into the bridge, which the model
-times with an ideal input transition. With the sheet's driver (BUFx2) the
-command gives the same path +8.6 ps, so a top level that drives the APB
-inputs through at least a BUFx2 meets it. The miss stays open for the
-derivative's release.
+models' own sessions is +22.3 ps at SS, +15.1 ps at TT and +9.2 ps at FF,
+since the route stage repairs hold with ideal inputs, as the models are
+written, before it repairs with the sheet's drivers.
 
 Drop and current
 ~~~~~~~~~~~~~~~~
@@ -512,8 +508,8 @@ each to release 1.2's shares, 1.96% on ``VDD`` and 2.23% on ``VSS``:
      - TT, 0.70 V, 25 C
      - 17.8
      - 80.3
-     - 1.81
-     - 1.88
+     - 1.80
+     - 1.86
    * - the workload's activity on the slow corner's cells
      - SS, 0.63 V, 100 C
      - 8.9

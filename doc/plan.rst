@@ -478,9 +478,11 @@ repair add about 8 points after synthesis.
   buffer of its own, a copy of the nearest register leaf's buffer on the same
   input net, so that it is clocked at the depth of the registers around it
   without loading their leaf.
-- Hold is repaired with ideal edges at the inputs, which is faster than with
-  the drivers that sign-off assumes. The hand-off timing model is written
-  without drivers, so no input of it asks the top level for hold margin.
+- Hold is repaired with the drivers that sign-off assumes, since a driving
+  cell that the constraints set holds its port for the whole session. The
+  hand-off timing model is written without drivers, which makes the input
+  paths faster, so ``make views`` reports its own worst hold at each corner.
+  No input of it may ask the top level for hold margin.
 - Static drop is held to 3% per rail, with 1.8 mW per 256x64, 1.0 mW per
   256x32 and 1.2 mW for the 128x64 added to the macros. These powers are
   assumed, because the SRAM models carry none, so the drop is an estimate.
@@ -754,9 +756,10 @@ Layout
   straps between the others halves the current of each M8 feed into the M7
   straps, so that the grade's own drop cases stay at or under release 1.2's
   1.96% on ``VDD`` and 2.23% on ``VSS``. M9 and the supply pins do not move.
-  Release 2.1's layout misses the ``VDD`` share with the cells at twice their
-  power (2.17%, at a clock leaf buffer at the end of a short row beside a
-  macro), which is open.
+  Clock leaf buffers gather at the macros' pin edges, where a row end can lie
+  up to a pitch past the last M5 pair, so every row end beside a macro that
+  no pair covers within 1 um gets a pair 0.3 um inside it (1.90% on ``VDD``
+  with the cells doubled, against 2.17% without, run r31).
 - Clock. The tree is built anew with the clock rule of release 1.0. With the
   builder's own trunk it comes out deeper than release 1.2's and 20 to 26 ps
   later, which would break the top level's balance. Its root buffer is a
@@ -856,7 +859,7 @@ grant at 10 cycles and the round trip of 7 fix the count. The stations of each
 group (north six, corner four, east six) are bound to one region about two
 thirds of the way from the group's candidate registers to the tournament, and
 the long runs go on M5 to M7. On the routed layout the worst stage is bank
-7's candidate stage at +126.7 ps, and every bus has at least 99.8% of its
+8's candidate stage at +130.4 ps, and every bus has at least 98.6% of its
 long runs on M5 to M7 (``make d16_bus_plan``). The Nerja-EGS bus plan gives
 the derivation and the tables.
 
@@ -873,7 +876,7 @@ macro columns. The pitches hold the block's own drop cases at
 or under release 1.2's shares of the 3% limit, 1.96% on ``VDD`` at the slow
 corner and 2.23% on ``VSS`` with the cells at twice the workload's power, so
 the derivative's top level gives the block the same share: 1.86% on ``VDD``
-(SS 0.63 V) and 1.73% on ``VSS`` (TT, cells doubled) by ``make
+and 2.07% on ``VSS`` at worst (both SS 0.63 V, run r31) by ``make
 d16_ir_budget``. The SRAM powers are assumed, so the drop is an estimate.
 
 Clock and scan
@@ -886,7 +889,10 @@ pins' by 23.9 ps (``make d16_clock_report``). The mean ``clk`` insertion is 292.
 214.8 and 170.5 ps at SS, TT and FF by the clock report; the integration
 notes give the views' figures, against which the top level balances. Sixteen
 scan chains hold 16,280 flops, one clock each, and shift end to end
-(``make d16_scan_check``).
+(``make d16_scan_check``). The route stage repairs hold first with ideal
+inputs, as the hand-off views are written, and then with the sheet's
+drivers, so that the views ask the top level for no hold margin (+9.2 ps at
+FF, run r31).
 
 RTL freeze
 ~~~~~~~~~~

@@ -18,13 +18,13 @@ Release 3.0 will be the sixteen-bank derivative: the block of release 2.1 at
 16 banks (4,096 flows, 19 macros) and 850 MHz, in an L outline of its own,
 sign-off level ``nerja_egs_16b``. It is not released. Its RTL is frozen as it
 stands at commit 3cdfa35, with release 2.1's mends, and a die area of
-65,433.6 um2. Its layout with the mends gave SIGNOFF PASS in one whole
-``signoff run`` (run r30, after the first pass of run r29). The checks beside
-it pass except one: its fast timing model asks 1.0 ps of hold margin at
-``apb_pwdata[3]`` with an ideal input transition. The method is in the
-Nerja-EGS specification (Release 3.0: the sixteen-bank derivative), the trial
-synthesis and outline in run r28, and the open items in the README. Releases
-1.0 to 1.2 rebuild byte for byte beside it.
+65,433.6 um2. Its layout of commit fa33ac0 gives SIGNOFF PASS in one whole
+``signoff run`` (run r31), and every check beside it passes. Its route stage
+now repairs hold with ideal inputs first, so its fast timing model asks the
+top level for no hold margin (+9.2 ps, against -1.0 ps at ``apb_pwdata[3]``
+in run r30). The method is in the Nerja-EGS specification (Release 3.0: the
+sixteen-bank derivative), the trial synthesis and outline in run r28, and the
+open items in the README.
 
 Release 2.1
 -----------
@@ -38,13 +38,15 @@ longer floored, and ``enq_ready`` and ``map_grant_valid`` fall with
 specification fixes is unchanged, the grant at 10 cycles, the round trip of
 7 and one placement every two cycles among it.
 
-We signed it off in run r30. One whole ``signoff run`` of ``nerja_egs_1ghz``
-on the layout of commit 31eeaf3 gives SIGNOFF PASS with 29 checks at
-1.000 ns (setup +40.0 ps, hold +8.3 ps), the ``frozen`` check against release
-1.2's outline, pins and pin order among them. Every check beside it passes
-but the grade's own drop case with doubled cell power, listed below.
-Releases 1.0 to 1.2 rebuild byte for byte at that commit. The whole run with
-``--release`` on the same layout has not been completed.
+It is not signed off yet. Its layout of commit fa33ac0 gives SIGNOFF PASS
+in one whole ``signoff run`` of ``nerja_egs_1ghz`` on a clean clone of commit
+31a0275 with 30 checks at 1.000 ns (setup +44.3 ps, hold
++8.8 ps), the ``frozen`` check against release 1.2's outline, pins and
+pin order among them, and every check beside it passes (run r31). One
+``make signoff`` of all five levels on that clone was stopped in release
+1.0's whole run, with every step and check it had reached passing, so the
+release is signed off only when such a run ends with SIGNOFF PASS at every
+level. Releases 1.0 to 1.2 rebuild byte for byte at that commit.
 
 Changes
 ~~~~~~~
@@ -57,31 +59,27 @@ Changes
   ``reset_ports``, which sign-off reaches at the end of ``races``, ``credit``
   and ``core_reset``. Each fails with its mend undone
   (``tests/cases/mends_bad``).
+- Grid. An M5 pair stands 0.3 um inside each row end beside a macro that no
+  regular pair covers within 1 um, which holds the grade's own drop cases to
+  release 1.2's shares (1.90% on ``VDD`` with the cells doubled).
 - Clock. The trunk runs on BUFx12f and one BUFx12f stands between the
   ``clk`` port and the BUFx24 root, which hold the mean insertion within
-  10 ps of release 1.2's (+5.1, +7.3 and +9.2 ps at SS, TT and FF by the
-  clock report). ``pclk`` now comes 4 to 5 ps after release 1.2's, against
-  about 30 ps in release 2.0.
+  10 ps of release 1.2's at SS, TT and FF, by the clock report (+2.3, +5.1 and +7.4 ps)
+  and by the views (+4.1, +6.8 and +8.9 ps). ``pclk`` now comes 4 to 5 ps
+  after release 1.2's, against about 30 ps in release 2.0.
 - Checks. CI measures coverage and mutants on the grade's sources and proves
   its placed netlist equal to them.
 
 Open
 ~~~~
 
-- H2 is missed in one case. With the workload's cells at twice their power,
-  ``make grade_ir_budget`` gives 2.17% on ``VDD`` against release 1.2's share
-  of 1.96%, at a clock leaf buffer at the end of a short row beside a macro
-  (release 2.0: 1.80%). The workload gives 1.39% and the slow corner 1.58%,
-  and the command's 3% passes. A repair needs a new layout.
-- By the views the mean ``clk`` insertion is 11.0 ps later than release
-  1.2's at FF (+6.7 and +9.1 ps at SS and TT), over the plan's 10 ps, while
-  the clock report gives +9.2 ps. The integration notes give both.
+- ``make signoff`` has not run to its end at every level (above).
 - Mutants 5, 16, 19, 21 and 95 of the grade's draw survive the bench (26 of
   30, 19 of 20 in control logic). ``make formal_enq`` catches 19 and ``make
   formal_group_state`` catches 95. The others are release 1.2's 5, 17 and 21,
   argued in the testbench document.
-- ``make release`` was not run whole for this release. Releases 1.0 to 1.2
-  were rebuilt byte for byte beside it (run r30), and their whole runs are
+- ``make release`` was not run for this release. Releases 1.0 to 1.2 were
+  rebuilt byte for byte beside it (run r31), and their last whole runs are
   those of run r27.
 
 Release 2.0

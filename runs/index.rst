@@ -339,3 +339,23 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 15,327 of cells, 12,219 of macros
      - r30_mends_layouts
+   * - r31 row end pairs: release 2.1 (grade) whole run on a clean clone
+     - fa33ac0
+     - signoff of nerja_egs_1ghz and the checks beside it; make signoff stopped in release 1.0's run
+     - +44.3
+     - 0
+     - +8.8
+     -
+     - 0 beyond stock rules
+     - 11,941 of cells, 9,410 of macros
+     - r31_drop_and_hold
+   * - r31 hold with ideal inputs: derivative SIGNOFF PASS, recorded
+     - fa33ac0
+     - signoff of nerja_egs_16b and the checks beside it
+     - +48.7
+     - 0
+     - +9.1
+     -
+     - 0 beyond stock rules
+     - 15,343 of cells, 12,219 of macros
+     - r31_drop_and_hold

@@ -22,36 +22,36 @@ second calendar copy in the east arm. Release 1.2's picture is
 
 ## Status
 
-**Release 2.1, the 1 GHz grade with three RTL mends, is signed off.** It is
+**Release 2.1, the 1 GHz grade with three RTL mends, meets every target it
+is measured against but is not signed off**, because one `make signoff` has
+not yet run to its end at every level (below, and `signoff/pending`). It is
 release 2.0 with the mends of `grade/verdict_reset.patch` (commit `3cdfa35`)
 for three faults of the RTL of releases 1.0 to 2.0: a grant's verdict dropped
 when its flow is disabled under traffic, the due-grant floor taken for a due
 time far ahead, and `enq_ready` and `map_grant_valid` high for one edge into
 core reset. The [release notes](doc/releases.rst) list them as errata of
-releases 1.0 to 2.0. The grade was laid out again from its sources at commit
-`31eeaf3`, whose clock settings hold its insertion to release 1.2's, and run
-r30 gives SIGNOFF PASS for `nerja_egs_1ghz` with 29 checks at 1.000 ns (setup +40.0 ps at SS, hold +8.3 ps at FF), in one whole `signoff run` that recorded the level's figures. Every check beside it passes but one: the grade's own drop case with doubled cell power misses the `VDD` share of H2 (below). Releases 1.0 to 1.2
-rebuild byte for byte at that commit (the start checks and release 1.2's DEF
-check on a clean clone). Release 2.0 is replaced: its layout rebuilds only at
-commit `43d7213` or earlier, where `make released_def_2.0` holds it to its
-release sum.
+releases 1.0 to 2.0. The grade's layout is that of commit `fa33ac0`, whose
+power grid adds M5 pairs inside the row ends beside macros. Run r31 gives
+SIGNOFF PASS for `nerja_egs_1ghz` with 30 checks at 1.000 ns (setup
++44.3 ps at SS, hold +8.8 ps at FF) in one whole `signoff run` on a
+clean clone of commit `31a0275`, and every check beside it passes.
 
 Closed for release 2.1:
 
 - The three faults, each with a bench case that fails with its mend undone (`tests/cases/mends_bad`) and passes on the grade and the derivative.
-- The command's whole run of `nerja_egs_1ghz` and every check beside it but the one below (r30).
-- H4: the mean `clk` insertion within 10 ps of release 1.2's at SS, TT and FF by the clock report (+5.1, +7.3 and +9.2 ps).
-- `pclk` now comes 4 to 5 ps after release 1.2's, against about 30 ps in release 2.0.
+- The command's whole run of `nerja_egs_1ghz` and every check beside it (r31).
+- H2: with the workload's cells at twice their power the grade's own drop is 1.90% on `VDD` and 1.79% on `VSS`, within release 1.2's shares of 1.96% and 2.23% (2.17% and 2.17% on the layout of r30, at a clock leaf buffer past the last M5 pair of a row end).
+- H4: the mean `clk` insertion is within 10 ps of release 1.2's at SS, TT and FF by the clock report (+2.3, +5.1 and +7.4 ps) and, now, by the hand-off views too (+4.1, +6.8 and +8.9 ps).
+- Releases 1.0 to 1.2 rebuild byte for byte at commit `31a0275` (the start checks and release 1.2's DEF check on a clean clone, r31).
 - CI measures coverage and mutants on the grade's and the derivative's sources and proves every placed netlist that it builds equal to its level's sources.
 
 Open for release 2.1:
 
-- H2 is missed in one case: with the workload's cells at twice their power, `make grade_ir_budget` gives 2.17% on `VDD` (and on `VSS`) against the 1.96% share that release 1.2 takes, at the clock leaf buffer `clkbuf_leaf_3_clk`, which stands at the end of a short row beside a macro. The workload itself gives 1.39% and 1.41%, the slow corner 1.58% and 1.74%, and the command's limit of 3% passes. Release 2.0's layout gave 1.80% in the same case. Moving that buffer off the row end, or a strap over it, needs a new layout and a new whole run, which this release does not have. The top level keeps 0.83% on `VDD` in that case, against 1.04% with release 1.2.
-- `make release` was not run whole: the grade's whole run, the released levels' rebuilds and the checks beside them were run apart (r30), and the released levels' whole runs are those of r27. The grade's run recorded its figures, so it was not held to the release bars; a whole run with `--release` on the same layout has not been completed.
-- By the hand-off views, which the top level balances against, the grade's mean `clk` insertion is 11.0 ps later than release 1.2's at FF (+6.7 and +9.1 ps at SS and TT), while the clock report gives +9.2 ps. The integration notes give both, and the top level must take the views' figures into its tree.
+- `make signoff` was run as one command on a clean clone of `31a0275` (r31): its first 33 steps passed, release 1.0's whole run passed every one of its first 23 checks, and the command was stopped 57 minutes into that run, because the five whole runs in a row outlast the working session. The grade's and the derivative's whole runs on the same layouts were then made apart, and the released levels' last whole runs are those of r27. Until one `make signoff` passes at every level, no release here is signed off.
+- `make release` has not been run on these layouts, so release 2.1 has not been held to the release bars.
 - Five mutants survive the grade's bench (26 of 30, 19 of 20 in control logic, both over the thresholds). Mutant 19 is caught by `make formal_enq` (its mutant 20, numbered by the draw before the mends) and 95 by `make formal_group_state`. Mutants 5, 16 and 21 are release 1.2's 5, 17 and 21, argued in the testbench document (17 bounded to 14 steps, 21 differing only in a credit one edge earlier).
 - The formal bank check of the mutants runs on the release bank of `rtl/`, not on the mended bank.
-- `make ci` passed 25 of 25 steps in 29 minutes on a clean clone of `31eeaf3`, beside a whole sign-off run (r30), over its 20-minute aim. Its grade and derivative lanes spend 13 to 15 minutes on their sources' coverage and mutants.
+- `make ci` passed in 1,185 s at the last landing (commit `34a39d3`), within its 20-minute aim, but took 29 minutes on a clean clone beside a whole sign-off run (r30). Its grade and derivative lanes spend 13 to 15 minutes on their sources' coverage and mutants.
 - Releases 1.0 to 1.2 keep the three faults and the latent reset race of r26: their RTL is locked.
 
 **Release 3.0, the sixteen-bank derivative, is in progress and not yet signed
@@ -59,27 +59,28 @@ off for release.** It is the block of release 2.1 at `NUM_BANKS` = 16 (4,096
 flows, 19 macros) at 850 MHz in an L outline of its own, sign-off level
 `nerja_egs_16b`. Its RTL is frozen as it stands at commit `3cdfa35` (release
 2.1's sources with `derivative/num_banks.patch`), with a die area of
-65,433.6 um2 as the command reports it. Laid out again with the mends, run
-r30 gives SIGNOFF PASS with 28 checks passing in one whole `signoff run`, and
-every check beside it passes except the hand-off model's hold below. The
-routed layout rebuilds byte for byte at commit `31eeaf3`. Its figures are in
-the [derivative's table](#release-30-in-progress) below; the trial synthesis
-and outline are run r28.
+65,433.6 um2 as the command reports it. Its layout of commit `fa33ac0`, whose
+route stage repairs hold with ideal inputs first, gives SIGNOFF PASS with 28
+checks passing in one whole `signoff run` (r31), which recorded its figures,
+and every check beside it that was run again passes (the four-state check,
+which reads the unchanged sources, was not). A clean clone of `31a0275` rebuilds the
+same routed DEF. Its figures are in the
+[derivative's table](#release-30-in-progress) below; the trial synthesis and
+outline are run r28.
 
 ![Placed layout of the sixteen-bank derivative](doc/layout_16b.png)
 
-The derivative's placed cells from its routed DEF (commit `3cdfa35`): banks
+The derivative's placed cells from its routed DEF (commit `fa33ac0`): banks
 0 to 3 green, 4 to 7 yellow, 8 to 11 cyan and 12 to 15 orange, the stations
 magenta and the notch-corner logic red; macros blue.
 
 Open for release 3.0:
 
-- The fast timing model asks the top level for 1.0 ps of hold at `apb_pwdata[3]`, which it times with an ideal input transition. The command, with the sheet's BUFx2 driver, gives the same path +8.6 ps. A hold repair of the APB inputs is not made yet.
-- The five-level `make signoff` has not been run whole. Its parts were run apart in r30 as listed above.
+- The five-level `make signoff` has not run to its end (above).
 - The level has no frozen checks yet, and the die area is not yet a locked goal.
 - Four mutants survive the derivative's bench (26 of 30, 20 of 20 in control logic): 5, 16 and 22 of its draw, the places of release 1.2's 5, 17 and 21, and 29, which holds `verdict_flush` of bank 10 high also when the verdict wins and changes nothing that can be seen since the mends, argued in the testbench document's derivative section. The formal bank check holds the miter's read index to 0 to 11 on the 12-bank release bank.
 - The derivative's hand-off package (`make handoff`) is not yet collected; its views are built by `make d16_views`.
-- Everything open for release 2.1 below that concerns the same RTL, the SRAM estimates, DRC sampling, coupling and glitch power holds for the derivative too.
+- Everything open for release 2.1 above that concerns the same RTL, and what is open for every level below, holds for the derivative too.
 
 Open from earlier releases, for every level:
 
@@ -94,15 +95,16 @@ Open from earlier releases, for every level:
 
 ## Targets
 
-Release 2.1's figures come from run r30 (the grade's layout of commit
-`31eeaf3`): from the command's whole run of `nerja_egs_1ghz`, or from the
-named check on the same layout. Releases 1.0 to 1.2 are the layouts of runs
-r19, r21 and r24, byte for byte (rebuilt again in r30), and give the figures
+Release 2.1's figures come from run r31 (the grade's layout of commit
+`fa33ac0`, rebuilt byte for byte on a clean clone of `31a0275`): from the
+command's whole run of `nerja_egs_1ghz` on that clone, or from the named check
+on the same layout. Releases 1.0 to 1.2 are the layouts of runs
+r19, r21 and r24, byte for byte (rebuilt again in r31), and give the figures
 of the release run r27 (`make release` on commit `88350b0`) and of r24.
 
 | Target (SS 0.63 V 100 C, 5% OCV) | Limit | Release 2.1 (1 GHz) | Release 1.2 | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|---|---|
-| Core clock | 850 MHz (1.1765 ns); the grade 1 GHz (1.000 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +40.0 ps (SS), worst hold +8.3 ps (FF) | +45.9 ps, +6.8 ps | +45.2 ps, +6.8 ps | +46.4 ps, +6.8 ps | command |
+| Core clock | 850 MHz (1.1765 ns); the grade 1 GHz (1.000 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +44.3 ps (SS), worst hold +8.8 ps (FF) | +45.9 ps, +6.8 ps | +45.2 ps, +6.8 ps | +46.4 ps, +6.8 ps | command |
 | APB clock, scan shift | 100 MHz | timed in both modes; sdc passes | the same | the same | the same | command |
 | Uncertainty | 25 ps setup, 8 ps hold | in the constraints; sdc passes | the same | the same | the same | command |
 | Port budgets | map 420 ps, enq 590 ps, APB 4.5 ns | from the mean clock arrival; sdc passes | the same | the same | the same | command |
@@ -114,20 +116,20 @@ of the release run r27 (`make release` on commit `88350b0`) and of r24.
 | Outline and pins | die area at most 50,266 um2 (locked goal); the grade keeps release 1.2's | 50,265.6 um2; ports, pins, pin order and outline frozen against release 1.2 | 50,265.6 um2 | 50,265.6 um2 | 50,265.6 um2 | command (frozen) |
 | ECO size (goals of each ECO level) | release 1.2: 0 cells added, removed, resized or moved, at most 120 nets rerouted; release 1.1: at most 582 added, 360 removed, 0 moved, 1,800 nets | (a new layout) | 0, 0, 0, 0, 114 | 582, 360, 0, 1,776 |  | command (frozen) |
 | Clock spacing | no wire of another net closer to the clock set than the clock rule's spacing | not measured (a new tree with the rule) | nothing found (2 spots at port pins listed, nothing in them) | 113 shapes of 49 nets | nothing found | `make clock_spacing_1.0`, `clock_spacing_1.1`, `eco2_clock_spacing` |
-| Utilization at placement | 60% per quadrant | north 55.9%, corner 59.3%, east 57.7% | corner 59.6% | 59.6% | 59.4% | `make grade_layout_check`, `layout_check`, `eco1_`, `eco2_layout_check` |
-| SLVT share | at most 28% of cells | 7.1% (5,289 of 74,120) | 4.8% (3,405 of 71,536) | the same | 4.7% (3,369 of 71,314) | `make grade_vt_check`, `vt_check` |
-| Static IR drop | 3% per rail | 1.42% on VDD, 1.46% on VSS (TT, 0.70 V, workload) | 1.63%, 1.75% | the same | 1.62%, 1.75% | command |
-| Static IR drop, own cases | 3% per rail; the grade at most 1.96% VDD and 2.23% VSS at SRAM powers scaled to 1 GHz | **2.17% and 2.17% (TT, cells at twice the workload), over the VDD share (open)**; 1.58% and 1.74% of 0.63 V (SS); 1.39% and 1.41% on the workload | 1.89% and 2.23%; 1.96% and 2.01% | the same | the same | `make grade_ir_budget`, `ir_budget` |
-| Power | (reported) | 82.55 mW at TT on the workload run (estimate) | 70.25 mW | 70.25 mW | 70.19 mW | command |
+| Utilization at placement | 60% per quadrant | north 55.9%, corner 59.2%, east 57.7% | corner 59.6% | 59.6% | 59.4% | `make grade_layout_check`, `layout_check`, `eco1_`, `eco2_layout_check` |
+| SLVT share | at most 28% of cells | 6.5% (4,838 of 74,165) | 4.8% (3,405 of 71,536) | the same | 4.7% (3,369 of 71,314) | `make grade_vt_check`, `vt_check` |
+| Static IR drop | 3% per rail | 1.23% on VDD, 1.46% on VSS (TT, 0.70 V, workload) | 1.63%, 1.75% | the same | 1.62%, 1.75% | command |
+| Static IR drop, own cases | 3% per rail; the grade at most 1.96% VDD and 2.23% VSS at SRAM powers scaled to 1 GHz | 1.90% and 1.79% (TT, cells at twice the workload); 1.45% and 1.74% of 0.63 V (SS); 1.21% and 1.41% on the workload | 1.89% and 2.23%; 1.96% and 2.01% | the same | the same | `make grade_ir_budget`, `ir_budget` |
+| Power | (reported) | 82.62 mW at TT on the workload run (estimate) | 70.25 mW | 70.25 mW | 70.19 mW | command |
 | Modes | func and shift | both timed at SS, TT and FF; crossings pass | the same | the same | the same | command |
 | Scan | 16 chains, full scan | 16 chains, 12,486 flops (lengths 91 to 827) shift end to end | 12,453 flops (820 to 856 and 91) | the same | 12,419 flops | `make grade_scan_check`, `scan_check` |
 | Control outputs after reset | never unknown (four-state) | none unknown in 157,436 samples at 1.000 ns | the sources of release 1.1 | none unknown in 109,672 samples | none unknown in 109,025 samples | `make grade_xcheck`, `xcheck` |
-| Clock skew | 5% of the period at the port registers | clk 10.0 ps over the port registers at SS | 12.1 ps | 12.2 ps | 11.9 ps | command |
-| Clock skew, all registers | 5% of the period (own bound) | clk 29.0 ps over 12,395 registers at SS; SRAMs 24.1 ps | 39.2 ps, SRAMs 18.1 ps | 40.3 ps, SRAMs 20.3 ps | 35.3 ps, SRAMs 15.7 ps | `make grade_clock_report`, `clock_report` |
-| Clock insertion against release 1.2 | mean clk within 10 ps at SS, TT and FF (H4) | +5.1, +7.3, +9.2 ps by the clock report; +6.7, +9.1, +11.0 ps by the views | (the reference: 254.0, 185.7, 146.7 ps by the clock report; 260.8, 192.2, 153.3 ps by the views) |  |  | `make grade_clock_insertion`, `grade_views` |
+| Clock skew | 5% of the period at the port registers | clk 16.9 ps over the port registers at SS | 12.1 ps | 12.2 ps | 11.9 ps | command |
+| Clock skew, all registers | 5% of the period (own bound) | clk 40.2 ps over 12,395 registers at SS; SRAMs 25.0 ps | 39.2 ps, SRAMs 18.1 ps | 40.3 ps, SRAMs 20.3 ps | 35.3 ps, SRAMs 15.7 ps | `make grade_clock_report`, `clock_report` |
+| Clock insertion against release 1.2 | mean clk within 10 ps at SS, TT and FF (H4) | +2.3, +5.1, +7.4 ps by the clock report; +4.1, +6.8, +8.9 ps by the views | (the reference: 254.0, 185.7, 146.7 ps by the clock report; 260.8, 192.2, 153.3 ps by the views) |  |  | `make grade_clock_insertion`, `grade_views` |
 | Clock against release 1.0 | registers off the loaded leaves within 1 ps (ECO 2's aim, not met) |  | 3,434 of 12,283, mean +1.20 ps | 0 of 12,283, mean +2.32 ps |  | `make eco2_clock_compare` |
-| Bus plan | stations, layers, routed stage slack per bank bus | 24 stations in their regions, long runs 100% on M5 to M7, worst stage +70.5 ps at 1.000 ns | 99.0% to 100%, +152.6 ps | 100%, +153.1 ps | 100%, +150.9 ps | `make grade_bus_plan`, `bus_plan` |
-| Hand-off model hold | no input asks the top level for hold margin | worst hold in the models' own sessions +19.7 ps (SS), +9.9 ps (TT), +5.9 ps (FF) | +12.2, +7.4, +3.3 ps | the same | the same | `make grade_views`, `views` |
+| Bus plan | stations, layers, routed stage slack per bank bus | 24 stations in their regions, long runs 100% on M5 to M7, worst stage +63.5 ps at 1.000 ns | 99.0% to 100%, +152.6 ps | 100%, +153.1 ps | 100%, +150.9 ps | `make grade_bus_plan`, `bus_plan` |
+| Hand-off model hold | no input asks the top level for hold margin | worst hold in the models' own sessions +14.2 ps (SS), +7.5 ps (TT), +2.2 ps (FF) | +12.2, +7.4, +3.3 ps | the same | the same | `make grade_views`, `views` |
 | Hand-off abstract | agrees with the layout | outline, notch, 189 signal pins, VDD and VSS match the routed DEF | the same | the same | the same | `make grade_pin_order`, `pin_order` |
 | Mutation check | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30); control logic 95% (19 of 20), drawn from the grade's RTL; 19 and 95 caught by the formal checks | 90% (27 of 30); 100% (20 of 20) | the same | the same, drawn from the RTL | command, `make formal_enq`, `formal_group_state` |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.4% of branches | 99.8%, 98.9% | the same | 99.4%, 98.6% | command |
@@ -135,28 +137,29 @@ of the release run r27 (`make release` on commit `88350b0`) and of r24.
 
 ## Release 3.0 in progress
 
-The sixteen-bank derivative's figures, from run r30 (the layout of commit
-`3cdfa35`, which commit `31eeaf3` rebuilds byte for byte): the command's whole
-run of `nerja_egs_16b` and the named checks on the same routed layout. The trial synthesis and outline are run r28 (commit `af74cfa`).
+The sixteen-bank derivative's figures, from run r31 (the layout of commit
+`fa33ac0`, which a clean clone of `31a0275` rebuilds byte for byte): the
+command's whole run of `nerja_egs_16b`, which recorded them, and the named
+checks on the same routed layout. The trial synthesis and outline are run r28 (commit `af74cfa`).
 
 | Target (SS 0.63 V 100 C, 5% OCV) | Limit | Derivative | Source |
 |---|---|---|---|
-| Core clock | 850 MHz (1.1765 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +55.6 ps (SS), worst hold +8.6 ps (FF) | command |
+| Core clock | 850 MHz (1.1765 ns) | slack passes in both modes at SS, TT and FF (36 of 36 items): worst setup +48.7 ps (SS), worst hold +9.1 ps (FF) | command |
 | Placed timing | within about 5% of the period at placement | +61.3 ps at SS after placement | flow, r30 |
 | Request to grant, round trip, placements | 13 cycles, 9 cycles, 2,000 per 1,000 | 10, 7, 2,000 | command, bench on the derivative's RTL |
 | Outline | L at 52% of the core from synthesis | 255.8 um square, notch 127.9 um, 52.05% at synthesis; die area 65,433.6 um2 (the freeze's figure) | command, r28 |
 | Utilization at placement | 60% per quadrant, near 57% at the freeze | north 57.7%, corner 55.4%, east 57.7% | `make d16_layout_check` |
 | Cells | 160,000 (lock, `size_ratio` 1.0) | 79,464 synthesized (79,258 logic cells counted) | command |
 | Static IR drop | 3% per rail | 1.54% on VDD, 1.73% on VSS (TT, workload) | command |
-| Static IR drop, own cases | at most 1.96% VDD and 2.23% VSS in every case | worst 1.86% on VDD and 2.07% on VSS (both SS); 1.81% and 1.88% with the cells doubled (TT) | `make d16_ir_budget` |
+| Static IR drop, own cases | at most 1.96% VDD and 2.23% VSS in every case | worst 1.86% on VDD and 2.07% on VSS (both SS); 1.80% and 1.86% with the cells doubled (TT) | `make d16_ir_budget` |
 | Power | (reported) | 89.18 mW at TT on the workload run (estimate) | command |
 | Scan | 16 chains | 16 chains, 16,280 flops (lengths 91 to 1,080) shift end to end | `make d16_scan_check` |
 | Control outputs after reset | never unknown | none unknown in 163,290 samples | `make d16_xcheck` |
-| SLVT share | at most 28% | 7.7% (7,292 of 95,063) | `make d16_vt_check` |
-| Clock skew | 5% of the period | port registers 14.7 ps (command); all 16,189 registers 42.3 ps, macros 20.5 ps | command, `make d16_clock_report` |
-| Clock insertion | (given to the top level) | mean clk 310.1, 228.5, 181.9 ps at SS, TT, FF by the views; 302.8, 221.8, 175.6 by the clock report | `make d16_views`, `d16_clock_insertion` |
-| Hand-off model hold | no input asks the top level for hold margin | worst hold in the models' own sessions +8.0 ps (SS), +3.8 ps (TT), **-1.0 ps (FF)** at `apb_pwdata[3]` with an ideal input transition (open) | `make d16_views` |
-| Bus plan | one station per bus | 32 stations in their regions, worst stage +134.3 ps, long runs at least 99.4% on M5 to M7 | `make d16_bus_plan` |
+| SLVT share | at most 28% | 7.8% (7,447 of 95,479) | `make d16_vt_check` |
+| Clock skew | 5% of the period | port registers 15.4 ps (command); all 16,189 registers 42.3 ps, macros 19.1 ps | command, `make d16_clock_report` |
+| Clock insertion | (given to the top level) | mean clk 310.0, 228.6, 182.0 ps at SS, TT, FF by the views; 302.2, 221.5, 175.3 by the clock report | `make d16_views`, `d16_clock_insertion` |
+| Hand-off model hold | no input asks the top level for hold margin | worst hold in the models' own sessions +22.3 ps (SS), +15.1 ps (TT), +9.2 ps (FF) | `make d16_views` |
+| Bus plan | one station per bus | 32 stations in their regions, worst stage +130.4 ps, long runs at least 98.6% on M5 to M7 | `make d16_bus_plan` |
 | Pins and abstract | the interface specification's derivative table | match the routed DEF, 189 signal pins | `make d16_pin_order` |
 | Equivalence | routed netlist and RTL | equivalent | command, `make d16_equiv` |
 | Mutation check | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 100% (20 of 20) | command |

@@ -59,10 +59,14 @@ layout_force:
 # STAMPS
 # A stage runs again only when the checksum of its inputs changes: the stamp
 # is rewritten only then, and each stage's database depends on its stamp.
+# Each make writes the checksum to a file of its own (named by its shell's
+# process number) and renames it into place, so that two makes that weigh
+# the same stage at once each compare a whole file with the stamp.
 $(LAYOUT_DIR)/%/inputs.sha256: layout_force
 	@mkdir -p $(@D)
-	@{ sha256sum $(layout_inputs.$*) $(layout_common); echo "$(layout_settings)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(layout_inputs.$*) $(layout_common); echo "$(layout_settings)"; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$*: inputs changed"; fi
 
 $(LAYOUT_DIR)/floorplan/inputs.sha256: $(layout_inputs.floorplan)
 $(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/floorplan/$(DESIGN_TOP).odb

@@ -86,14 +86,17 @@ ci:
 # the metal-only ECO of release 1.2 from its checked start, each with the same
 # for its level; the 1 GHz grade with its own flow and the same checks, some
 # held to release 1.2's figures; and the derivative likewise. Never two whole
-# sign-off runs run at once.
+# sign-off runs run at once, and no two lanes of a group reach the same
+# layout stage: the grade's floorplan check and its hand-off package (through
+# its views) both weigh the grade's floorplan and placement stamps, so they
+# share a lane.
 SIGNOFF_STEPS := finish+d16_finish \
 	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0+formal_mutants,formal_enq,formal_group_state+sdc_text,sdc_text_bad,grade_finish,grade_views,grade_equiv+d16_views,d16_equiv \
 	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,released_def_1.2,released_def_bad,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff_1.2 \
 	signoff_eco1_run+scan_check,xcheck,vt_check,bus_plan,clock_report,pin_order,ir_budget,layout_check \
 	signoff_eco2_run+eco1_scan_check+eco1_xcheck+eco1_vt_check+eco1_bus_plan+eco1_clock_report+eco1_pin_order+eco1_ir_budget+eco1_layout_check \
 	signoff_1ghz_run+eco2_scan_check+eco2_vt_check+eco2_bus_plan+eco2_clock_report,eco2_clock_compare+eco2_pin_order+eco2_ir_budget+eco2_layout_check+eco2_clock_insertion \
-	signoff_16b_run+grade_scan_check+grade_xcheck+grade_vt_check+grade_bus_plan+grade_clock_report,grade_clock_insertion+grade_pin_order+grade_ir_budget+grade_layout_check+handoff \
+	signoff_16b_run+grade_scan_check+grade_xcheck+grade_vt_check+grade_bus_plan+grade_clock_report,grade_clock_insertion+grade_pin_order+grade_ir_budget+grade_layout_check,handoff \
 	d16_scan_check+d16_xcheck+d16_vt_check+d16_bus_plan+d16_clock_report,d16_clock_insertion+d16_pin_order+d16_ir_budget+d16_layout_check
 STEPS_DIR := build/steps
 

@@ -83,10 +83,11 @@ eco2_settings := reach $(ECO2_REACH) scale $(ECO2_SCALE) grow $(ECO2_GROW_LAYERS
 .PHONY: eco2_settings_force
 eco2_settings_force:
 
+# Written as the layout stamps are, through a file of each make's own.
 $(ECO2_MEASURE_DIR)/settings.txt: eco2_settings_force
 	@mkdir -p $(@D)
-	@echo "$(eco2_settings)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; echo "$(eco2_settings)" > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(ECO2_MEASURE_DIR)/found_nets.txt: $(ECO2_START_DEF) $(BUILD_DIR)/eco1_wires/$(DESIGN_TOP).odb scripts/clock_spacing.py \
 		scripts/def_hold.py $(ECO2_MEASURE_DIR)/settings.txt | eco2_start

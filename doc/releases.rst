@@ -18,11 +18,11 @@ Release 3.0 will be the sixteen-bank derivative: the block of release 2.1 at
 16 banks (4,096 flows, 19 macros) and 850 MHz, in an L outline of its own,
 sign-off level ``nerja_egs_16b``. It is not released. Its RTL is frozen as it
 stands at commit 3cdfa35, with release 2.1's mends, and a die area of
-65,433.6 um2. Its layout of commit fa33ac0 gives SIGNOFF PASS in one whole
-``signoff run`` (run r31), and every check beside it passes. Its route stage
-now repairs hold with ideal inputs first, so its fast timing model asks the
-top level for no hold margin (+9.2 ps, against -1.0 ps at ``apb_pwdata[3]``
-in run r30). The method is in the Nerja-EGS specification (Release 3.0: the
+65,433.6 um2. Its layout of commit fa33ac0 gives SIGNOFF PASS in the whole
+``make signoff`` of commit 1fd84f6 (run r32), and every check beside it
+passes. Its route stage repairs hold with ideal inputs first, so its fast
+timing model asks the top level for no hold margin (+9.2 ps at FF). The
+method is in the Nerja-EGS specification (Release 3.0: the
 sixteen-bank derivative), the trial synthesis and outline in run r28, and the
 open items in the README.
 
@@ -38,15 +38,15 @@ longer floored, and ``enq_ready`` and ``map_grant_valid`` fall with
 specification fixes is unchanged, the grant at 10 cycles, the round trip of
 7 and one placement every two cycles among it.
 
-It is not signed off yet. Its layout of commit fa33ac0 gives SIGNOFF PASS
-in one whole ``signoff run`` of ``nerja_egs_1ghz`` on a clean clone of commit
-31a0275 with 30 checks at 1.000 ns (setup +44.3 ps, hold
-+8.8 ps), the ``frozen`` check against release 1.2's outline, pins and
-pin order among them, and every check beside it passes (run r31). One
-``make signoff`` of all five levels on that clone was stopped in release
-1.0's whole run, with every step and check it had reached passing, so the
-release is signed off only when such a run ends with SIGNOFF PASS at every
-level. Releases 1.0 to 1.2 rebuild byte for byte at that commit.
+It is not released yet. One ``make signoff`` of all five levels on a clean
+clone of commit 1fd84f6 passed all 82 steps (run r32): its layout of commit
+fa33ac0 gives SIGNOFF PASS for ``nerja_egs_1ghz`` with 30 checks at
+1.000 ns (setup +44.3 ps, hold +8.8 ps), the ``frozen`` check against
+release 1.2's outline, pins and pin order among them, every check beside it
+passes, and releases 1.0 to 1.2 rebuild byte for byte and pass their whole
+runs. ``make release`` has not been run on this layout, and ``make signoff``
+of commit 0384042, whose lanes no longer reach one layout stage side by
+side, has been run without its whole runs, on the same routed layouts.
 
 Changes
 ~~~~~~~
@@ -73,14 +73,12 @@ Changes
 Open
 ~~~~
 
-- ``make signoff`` has not run to its end at every level (above).
+- ``make signoff`` of commit 0384042 has not run to its end (above).
 - Mutants 5, 16, 19, 21 and 95 of the grade's draw survive the bench (26 of
   30, 19 of 20 in control logic). ``make formal_enq`` catches 19 and ``make
   formal_group_state`` catches 95. The others are release 1.2's 5, 17 and 21,
   argued in the testbench document.
-- ``make release`` was not run for this release. Releases 1.0 to 1.2 were
-  rebuilt byte for byte beside it (run r31), and their last whole runs are
-  those of run r27.
+- ``make release`` was not run for this release.
 
 Release 2.0
 -----------

@@ -359,3 +359,23 @@ the RTL and flow that the run used.
      - 0 beyond stock rules
      - 15,343 of cells, 12,219 of macros
      - r31_drop_and_hold
+   * - r32 make signoff to its end at every level (82 of 82 steps)
+     - 1fd84f6
+     - signoff of all five levels and the checks beside them
+     - +44.3 (release 2.1), +45.9 (release 1.2), +48.7 (derivative)
+     - 0
+     - +8.8, +6.8, +9.1
+     -
+     - 0 beyond stock rules
+     - 11,941 of cells, 9,410 of macros (release 2.1)
+     - r32_signoff_lanes
+   * - r32 lanes mended: make signoff without its whole runs on a clean clone
+     - 0384042
+     - the builds, views, ECOs and checks of make signoff, without the five whole runs and own drop checks
+     - (same layouts)
+     -
+     -
+     -
+     -
+     -
+     - r32_signoff_lanes

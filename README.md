@@ -22,36 +22,40 @@ second calendar copy in the east arm. Release 1.2's picture is
 
 ## Status
 
-**Release 2.1, the 1 GHz grade with three RTL mends, meets every target it
-is measured against but is not signed off**, because one `make signoff` has
-not yet run to its end at every level (below, and `signoff/pending`). It is
+**Release 2.1, the 1 GHz grade with three RTL mends, passes every check of
+one whole `make signoff` of all five levels (run r32, commit `1fd84f6`, 82 of
+82 steps, SIGNOFF PASS at every level) but is not yet released**: `make
+release` has not been run on its layout, and the mended `make signoff` of
+commit `0384042` has been run without its five whole runs (below, and
+`signoff/pending`). It is
 release 2.0 with the mends of `grade/verdict_reset.patch` (commit `3cdfa35`)
 for three faults of the RTL of releases 1.0 to 2.0: a grant's verdict dropped
 when its flow is disabled under traffic, the due-grant floor taken for a due
 time far ahead, and `enq_ready` and `map_grant_valid` high for one edge into
 core reset. The [release notes](doc/releases.rst) list them as errata of
 releases 1.0 to 2.0. The grade's layout is that of commit `fa33ac0`, whose
-power grid adds M5 pairs inside the row ends beside macros. Run r31 gives
-SIGNOFF PASS for `nerja_egs_1ghz` with 30 checks at 1.000 ns (setup
-+44.3 ps at SS, hold +8.8 ps at FF) in one whole `signoff run` on a
-clean clone of commit `31a0275`, and every check beside it passes.
+power grid adds M5 pairs inside the row ends beside macros. In run r32,
+`make signoff` on a clean clone of commit `1fd84f6` gives SIGNOFF PASS for
+`nerja_egs_1ghz` with 30 checks at 1.000 ns (setup +44.3 ps at SS, hold
++8.8 ps at FF), as in r31, and every check beside it passes.
 
 Closed for release 2.1:
 
 - The three faults, each with a bench case that fails with its mend undone (`tests/cases/mends_bad`) and passes on the grade and the derivative.
-- The command's whole run of `nerja_egs_1ghz` and every check beside it (r31).
-- H2: with the workload's cells at twice their power the grade's own drop is 1.90% on `VDD` and 1.79% on `VSS`, within release 1.2's shares of 1.96% and 2.23% (2.17% and 2.17% on the layout of r30, at a clock leaf buffer past the last M5 pair of a row end).
-- H4: the mean `clk` insertion is within 10 ps of release 1.2's at SS, TT and FF by the clock report (+2.3, +5.1 and +7.4 ps) and, now, by the hand-off views too (+4.1, +6.8 and +8.9 ps).
-- Releases 1.0 to 1.2 rebuild byte for byte at commit `31a0275` (the start checks and release 1.2's DEF check on a clean clone, r31).
+- The command's whole run of `nerja_egs_1ghz` and every check beside it, inside one `make signoff` that passed all 82 steps at every level (r32).
+- H2: with the workload's cells at twice their power the grade's own drop is 1.90% on `VDD` and 1.79% on `VSS`, within release 1.2's shares of 1.96% and 2.23%.
+- H4: the mean `clk` insertion is within 10 ps of release 1.2's at SS, TT and FF by the clock report (+2.3, +5.1 and +7.4 ps) and by the hand-off views (+4.1, +6.8 and +8.9 ps).
+- Releases 1.0 to 1.2 rebuild byte for byte at commits `1fd84f6` and `0384042` (the start checks and release 1.2's DEF check on clean clones, r32), and their whole runs pass again at `1fd84f6` (r32).
+- No two lanes of a group in `make signoff` reach the same layout stage, and each make writes a stage's checksum to a file of its own, so that makes weighing one stage at once see no change where there is none (r32).
 - CI measures coverage and mutants on the grade's and the derivative's sources and proves every placed netlist that it builds equal to its level's sources.
 
 Open for release 2.1:
 
-- `make signoff` was run as one command on a clean clone of `31a0275` (r31): its first 33 steps passed, release 1.0's whole run passed every one of its first 23 checks, and the command was stopped 57 minutes into that run, because the five whole runs in a row outlast the working session. The grade's and the derivative's whole runs on the same layouts were then made apart, and the released levels' last whole runs are those of r27. Until one `make signoff` passes at every level, no release here is signed off.
-- `make release` has not been run on these layouts, so release 2.1 has not been held to the release bars.
+- `make signoff` of the mended commit `0384042` has not run to its end: on a clean clone, its steps without the five whole runs and the five own drop checks passed, on routed layouts byte for byte those of the full run of `1fd84f6` (r32). The full command takes about three and a half hours on this machine.
+- `make release` has not been run on these layouts, so release 2.1 has not been held to the release bars, and no level since release 2.0 is released.
 - Five mutants survive the grade's bench (26 of 30, 19 of 20 in control logic, both over the thresholds). Mutant 19 is caught by `make formal_enq` (its mutant 20, numbered by the draw before the mends) and 95 by `make formal_group_state`. Mutants 5, 16 and 21 are release 1.2's 5, 17 and 21, argued in the testbench document (17 bounded to 14 steps, 21 differing only in a credit one edge earlier).
 - The formal bank check of the mutants runs on the release bank of `rtl/`, not on the mended bank.
-- `make ci` passed in 1,185 s at the last landing (commit `34a39d3`), within its 20-minute aim, but took 29 minutes on a clean clone beside a whole sign-off run (r30). Its grade and derivative lanes spend 13 to 15 minutes on their sources' coverage and mutants.
+- `.ci/run` with an empty `HOME` on a clean clone of `0384042` passed 25 of 25 steps in about 17 minutes (01:55 to 02:12 UTC, r32), beside the reduced `make signoff` on another clone; it has taken 29 minutes beside a whole sign-off run (r30). Its grade and derivative lanes spend 8 to 10 minutes on their sources' coverage and mutants.
 - Releases 1.0 to 1.2 keep the three faults and the latent reset race of r26: their RTL is locked.
 
 **Release 3.0, the sixteen-bank derivative, is in progress and not yet signed
@@ -60,11 +64,11 @@ flows, 19 macros) at 850 MHz in an L outline of its own, sign-off level
 `nerja_egs_16b`. Its RTL is frozen as it stands at commit `3cdfa35` (release
 2.1's sources with `derivative/num_banks.patch`), with a die area of
 65,433.6 um2 as the command reports it. Its layout of commit `fa33ac0`, whose
-route stage repairs hold with ideal inputs first, gives SIGNOFF PASS with 28
-checks passing in one whole `signoff run` (r31), which recorded its figures,
-and every check beside it that was run again passes (the four-state check,
-which reads the unchanged sources, was not). A clean clone of `31a0275` rebuilds the
-same routed DEF. Its figures are in the
+route stage repairs hold with ideal inputs first, gives SIGNOFF PASS with 29
+checks passing in the complete `make signoff` of r32 (28 in r31, which
+recorded the same figures), and every check beside it passes, the
+four-state check among them. Clean clones of `1fd84f6` and `0384042`
+rebuild the same routed DEF. Its figures are in the
 [derivative's table](#release-30-in-progress) below; the trial synthesis and
 outline are run r28.
 
@@ -76,7 +80,7 @@ magenta and the notch-corner logic red; macros blue.
 
 Open for release 3.0:
 
-- The five-level `make signoff` has not run to its end (above).
+- `make signoff` of `0384042` has not run to its end (above); that of `1fd84f6` passed at every level (r32).
 - The level has no frozen checks yet, and the die area is not yet a locked goal.
 - Four mutants survive the derivative's bench (26 of 30, 20 of 20 in control logic): 5, 16 and 22 of its draw, the places of release 1.2's 5, 17 and 21, and 29, which holds `verdict_flush` of bank 10 high also when the verdict wins and changes nothing that can be seen since the mends, argued in the testbench document's derivative section. The formal bank check holds the miter's read index to 0 to 11 on the 12-bank release bank.
 - The derivative's hand-off package (`make handoff`) is not yet collected; its views are built by `make d16_views`.
@@ -95,12 +99,13 @@ Open from earlier releases, for every level:
 
 ## Targets
 
-Release 2.1's figures come from run r31 (the grade's layout of commit
-`fa33ac0`, rebuilt byte for byte on a clean clone of `31a0275`): from the
-command's whole run of `nerja_egs_1ghz` on that clone, or from the named check
-on the same layout. Releases 1.0 to 1.2 are the layouts of runs
-r19, r21 and r24, byte for byte (rebuilt again in r31), and give the figures
-of the release run r27 (`make release` on commit `88350b0`) and of r24.
+Release 2.1's figures come from run r32 (the grade's layout of commit
+`fa33ac0`, rebuilt byte for byte on clean clones of `1fd84f6` and
+`0384042`): from the command's whole run of `nerja_egs_1ghz` in `make
+signoff` of `1fd84f6`, or from the named check on the same layout, and equal
+those of r31. Releases 1.0 to 1.2 are the layouts of runs r19, r21 and r24,
+byte for byte (rebuilt again in r32); their whole runs in r32 give the same
+figures as the release run r27 (`make release` on commit `88350b0`) and r24.
 
 | Target (SS 0.63 V 100 C, 5% OCV) | Limit | Release 2.1 (1 GHz) | Release 1.2 | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|---|---|
@@ -137,10 +142,11 @@ of the release run r27 (`make release` on commit `88350b0`) and of r24.
 
 ## Release 3.0 in progress
 
-The sixteen-bank derivative's figures, from run r31 (the layout of commit
-`fa33ac0`, which a clean clone of `31a0275` rebuilds byte for byte): the
-command's whole run of `nerja_egs_16b`, which recorded them, and the named
-checks on the same routed layout. The trial synthesis and outline are run r28 (commit `af74cfa`).
+The sixteen-bank derivative's figures, from run r32 (the layout of commit
+`fa33ac0`, which clean clones of `1fd84f6` and `0384042` rebuild byte for
+byte): the command's whole run of `nerja_egs_16b` in `make signoff` of
+`1fd84f6`, with the figures that r31 recorded, and the named checks on the
+same routed layout. The trial synthesis and outline are run r28 (commit `af74cfa`).
 
 | Target (SS 0.63 V 100 C, 5% OCV) | Limit | Derivative | Source |
 |---|---|---|---|

@@ -1,5 +1,5 @@
 r32 make signoff to its end, and two of its lanes racing on the grade's stamps
-=============================================================================
+==============================================================================
 
 This run made ``make signoff`` of commit 1fd84f6 once to its end on a clean
 clone, found in its lines a race between two lanes of one group that can fail

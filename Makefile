@@ -45,29 +45,18 @@ test_1ghz: grade_src
 
 # STEP GROUPS
 # Groups run one after the other. In a group, steps joined by a comma run one
-# after the other, and such lanes joined by a plus run side by side. Each
-# step's output goes to the steps folder and is printed when the step ends;
-# the last line counts the steps, and every step runs.
-define run_groups
-	@rm -rf $(2); mkdir -p $(2); \
-	run_step() { \
-		echo "== $(3) step $$1 started"; start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$1 > $(2)/$$1.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
-		sed "s/^/[$$1] /" $(2)/$$1.log; \
-		echo "$$verdict" > $(2)/$$1.verdict; \
-		echo "== $(3) step $$1 $$verdict in $$(( $$(date +%s) - start )) s"; \
-	}; \
-	for group in $(1); do \
-		for lane in $$(echo $$group | tr '+' ' '); do \
-			( for step in $$(echo $$lane | tr ',' ' '); do run_step $$step; done ) & \
-		done; \
-		wait; \
-	done; \
-	passed=$$(grep -l '^passed' $(2)/*.verdict | wc -l); \
-	failed=$$(grep -l '^FAILED' $(2)/*.verdict | wc -l); \
-	echo "$(3): $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
-endef
+# after the other, and such lanes joined by a plus run side by side, as far as
+# memory allows: each step declares its peak memory in
+# scripts/step_memory.tsv, and scripts/run_steps.py starts a step only when
+# the declared memory of the steps running and its own fit in STEPS_MEM_MB. A
+# level's whole signoff run is declared at 20,000 MB, so at the default bound
+# nothing runs beside it. Each step's output goes to the steps folder and is
+# printed when the step ends, with the step's measured peak; each group ends
+# with its peaks, and the last line counts the steps. Every step runs.
+# The default bound suits a machine of 24 GB without swap.
+STEPS_MEM_MB ?= 21000
+run_groups = python3 scripts/run_steps.py --name $(3) --dir $(2) \
+	--table scripts/step_memory.tsv --bound $(STEPS_MEM_MB) --make $(MAKE) $(1)
 
 # The gate for every landing: sign-off of the sources, the flow through
 # placement, equivalence of the placed netlist with its level's sources, early
@@ -79,20 +68,20 @@ CI_STEPS := d16_src \
 CI_STEPS_DIR := build/steps_ci
 
 ci:
-	$(call run_groups,$(CI_STEPS),$(CI_STEPS_DIR),ci)
+	@$(call run_groups,$(CI_STEPS),$(CI_STEPS_DIR),ci)
 
-# The whole sign-off: release 1.0 rebuilt to GDS, the command in full and the
-# checks beside it; then the ECO of release 1.1 from the checked start, and
-# the metal-only ECO of release 1.2 from its checked start, each with the same
-# for its level; the 1 GHz grade with its own flow and the same checks, some
-# held to release 1.2's figures; and the derivative likewise. Never two whole
-# sign-off runs run at once, and no two lanes of a group reach the same
-# layout stage: the grade's floorplan check and its hand-off package (through
-# its views) both weigh the grade's floorplan and placement stamps, so they
-# share a lane.
+# The whole sign-off: release 1.0 rebuilt to GDS, the ECO of release 1.1 from
+# the checked start and the metal-only ECO of release 1.2 from its checked
+# start, the 1 GHz grade with its own flow and the derivative likewise; then
+# each level's whole signoff run, with nothing beside it, and the checks of
+# the level before it, some of the grade's held to release 1.2's figures.
+# Never two whole sign-off runs run at once, and no two lanes of a group
+# reach the same layout stage: the grade's floorplan check and its hand-off
+# package (through its views) both weigh the grade's floorplan and placement
+# stamps, so they share a lane.
 SIGNOFF_STEPS := finish+d16_finish \
-	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0+formal_mutants,formal_enq,formal_group_state+sdc_text,sdc_text_bad,grade_finish,grade_views,grade_equiv+d16_views,d16_equiv \
-	signoff_run+eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,released_def_1.2,released_def_bad,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff_1.2 \
+	views,handoff_1.0,eco1_bench,eco1_start,eco1_start_bad,clock_spacing_1.0,eco1_finish,eco1_except_check,eco1_wires_check,eco1_views,handoff_1.1,eco2_start,eco2_start_bad,clock_spacing_1.1,eco2_finish,released_def_1.2,released_def_bad,eco2_wires_check,eco2_clock_spacing,eco2_views,handoff_1.2+formal_mutants,formal_enq,formal_group_state+sdc_text,sdc_text_bad,grade_finish,grade_views,grade_equiv+d16_views,d16_equiv \
+	signoff_run \
 	signoff_eco1_run+scan_check,xcheck,vt_check,bus_plan,clock_report,pin_order,ir_budget,layout_check \
 	signoff_eco2_run+eco1_scan_check+eco1_xcheck+eco1_vt_check+eco1_bus_plan+eco1_clock_report+eco1_pin_order+eco1_ir_budget+eco1_layout_check \
 	signoff_1ghz_run+eco2_scan_check+eco2_vt_check+eco2_bus_plan+eco2_clock_report,eco2_clock_compare+eco2_pin_order+eco2_ir_budget+eco2_layout_check+eco2_clock_insertion \
@@ -101,7 +90,7 @@ SIGNOFF_STEPS := finish+d16_finish \
 STEPS_DIR := build/steps
 
 signoff:
-	$(call run_groups,$(SIGNOFF_STEPS),$(STEPS_DIR),signoff)
+	@$(call run_groups,$(SIGNOFF_STEPS),$(STEPS_DIR),signoff)
 
 # SIGNOFF_FLAGS=--release holds the run to the release bars.
 SIGNOFF_FLAGS ?=

@@ -23,7 +23,12 @@ include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
 
 # CHECKS
+# SIGNOFF_JOBS runs the command's checks of the sources and early sign-off.
+# A level's whole run holds the command itself (about 9 GB) and one timing
+# session or simulator build of up to about 2.7 GB for each job, so
+# WHOLE_RUN_JOBS at 4 keeps it near 20 GB, within a machine of 24 GB.
 SIGNOFF_JOBS ?= 8
+WHOLE_RUN_JOBS ?= 4
 
 # Release 1.0's sources and bench are locked, so its coverage and mutants are
 # measured in the whole run of make signoff. The grade and the derivative can
@@ -98,16 +103,16 @@ SIGNOFF_FLAGS ?=
 # The two runs name no prerequisite, so that they start no layout stage and
 # read no stage's stamp while another lane builds: make signoff builds first.
 signoff_run:
-	signoff run signoff/nerja_egs.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs
+	signoff run signoff/nerja_egs.toml $(SIGNOFF_FLAGS) -j $(WHOLE_RUN_JOBS) --out build/signoff/nerja_egs
 
 signoff_eco1_run:
-	signoff run signoff/nerja_egs_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_eco1
+	signoff run signoff/nerja_egs_eco1.toml $(SIGNOFF_FLAGS) -j $(WHOLE_RUN_JOBS) --out build/signoff/nerja_egs_eco1
 
 signoff_eco2_run:
-	signoff run signoff/nerja_egs_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_eco2
+	signoff run signoff/nerja_egs_eco2.toml $(SIGNOFF_FLAGS) -j $(WHOLE_RUN_JOBS) --out build/signoff/nerja_egs_eco2
 
 signoff_1ghz_run:
-	signoff run signoff/nerja_egs_1ghz.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_1ghz
+	signoff run signoff/nerja_egs_1ghz.toml $(SIGNOFF_FLAGS) -j $(WHOLE_RUN_JOBS) --out build/signoff/nerja_egs_1ghz
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

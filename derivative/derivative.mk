@@ -100,7 +100,7 @@ D16_SIGNOFF_FLAGS ?=
 .PHONY: signoff_16b_run d16_early
 
 signoff_16b_run:
-	signoff run signoff/nerja_egs_16b.toml $(D16_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/nerja_egs_16b
+	signoff run signoff/nerja_egs_16b.toml $(D16_SIGNOFF_FLAGS) -j $(WHOLE_RUN_JOBS) --out build/signoff/nerja_egs_16b
 
 ifndef D16_SUBMAKE
 d16_early: d16_place

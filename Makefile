@@ -24,11 +24,14 @@ include scripts/checks.mk
 
 # CHECKS
 # SIGNOFF_JOBS runs the command's checks of the sources and early sign-off.
-# A level's whole run holds the command itself (about 9 GB) and one timing
-# session or simulator build of up to about 2.7 GB for each job, so
-# WHOLE_RUN_JOBS at 4 keeps it near 20 GB, within a machine of 24 GB.
+# A level's whole run holds the command's own process (up to about 14 GB),
+# its routing check (up to about 11 GB, the derivative's) and one timing
+# session or simulator build of up to about 2.7 GB for each further job.
+# WHOLE_RUN_JOBS at 3 held the derivative's whole run at 21,651 MiB at most
+# in a memory group of 24,101 MiB (run r33); at 4 jobs release 1.1's reached
+# 23,631 MiB, and at 8 jobs it filled the group.
 SIGNOFF_JOBS ?= 8
-WHOLE_RUN_JOBS ?= 4
+WHOLE_RUN_JOBS ?= 3
 
 # Release 1.0's sources and bench are locked, so its coverage and mutants are
 # measured in the whole run of make signoff. The grade and the derivative can
@@ -53,9 +56,9 @@ test_1ghz: grade_src
 # after the other, and such lanes joined by a plus run side by side, as far as
 # memory allows: each step declares its peak memory in
 # scripts/step_memory.tsv, and scripts/run_steps.py starts a step only when
-# the declared memory of the steps running and its own fit in STEPS_MEM_MB. A
-# level's whole signoff run is declared at 20,000 MB, so at the default bound
-# nothing runs beside it. Each step's output goes to the steps folder and is
+# the declared memory of the steps running and its own fit in STEPS_MEM_MB
+# (MiB). A level's whole signoff run is declared at 22,000 MiB, above the
+# bound, so nothing runs beside it. Each step's output goes to the steps folder and is
 # printed when the step ends, with the step's measured peak; each group ends
 # with its peaks, and the last line counts the steps. Every step runs.
 # The default bound suits a machine of 24 GB without swap.

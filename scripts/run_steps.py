@@ -29,7 +29,7 @@ PAGE = os.sysconf("SC_PAGE_SIZE")
 
 
 def read_table(path):
-    """Return [(pattern, megabytes)] from the step memory table."""
+    """Return [(pattern, MiB)] from the step memory table."""
     rows = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -38,7 +38,7 @@ def read_table(path):
                 continue
             fields = line.split()
             if len(fields) != 2 or not fields[1].isdigit():
-                sys.exit(f"{path}:{number}: expected a step pattern and megabytes, got: {line}")
+                sys.exit(f"{path}:{number}: expected a step pattern and MiB, got: {line}")
             rows.append((fields[0], int(fields[1])))
     if not rows:
         sys.exit(f"{path}: no rows")
@@ -46,9 +46,9 @@ def read_table(path):
 
 
 def declared(table, step):
-    for pattern, megabytes in table:
+    for pattern, mebibytes in table:
         if fnmatch.fnmatchcase(step, pattern):
-            return megabytes
+            return mebibytes
     sys.exit(f"step memory table: no row matches step {step}")
 
 
@@ -100,7 +100,7 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--dir", required=True)
     parser.add_argument("--table", required=True)
-    parser.add_argument("--bound", type=int, required=True, help="megabytes")
+    parser.add_argument("--bound", type=int, required=True, help="MiB")
     parser.add_argument("--make", required=True)
     parser.add_argument("groups", nargs="+")
     args = parser.parse_args()
@@ -169,12 +169,12 @@ def main():
                         sys.stdout.write(f"[{step}] {line}" if line.endswith("\n") else f"[{step}] {line}\n")
                 over = "" if mb(entry["peak"]) <= entry["need"] else ", above its declared"
                 print(f"== {args.name} step {step} {verdict} in {int(time.time() - entry['start'])} s, "
-                      f"peak {mb(entry['peak'])} MB (declared {entry['need']} MB{over})", flush=True)
+                      f"peak {mb(entry['peak'])} MiB (declared {entry['need']} MiB{over})", flush=True)
                 if entry["position"] + 1 < len(lanes[entry["lane"]]):
                     ready.append((entry["lane"], entry["position"] + 1))
         print(f"== {args.name} group {index} of {len(groups)} ended in {int(time.time() - group_start)} s: "
-              f"steps held at most {mb(steps_peak)} MB together, memory in use at most "
-              f"{mb(machine_peak)} of {mb(total)} MB, bound {args.bound} MB", flush=True)
+              f"steps held at most {mb(steps_peak)} MiB together, memory in use at most "
+              f"{mb(machine_peak)} of {mb(total)} MiB, bound {args.bound} MiB", flush=True)
 
     passed = sum(1 for verdict in verdicts.values() if verdict == "passed")
     failed = len(verdicts) - passed

@@ -27,9 +27,9 @@ include scripts/checks.mk
 # A level's whole run holds the command's own process (up to about 14 GB),
 # its routing check (up to about 11 GB, the derivative's) and one timing
 # session or simulator build of up to about 2.7 GB for each further job.
-# WHOLE_RUN_JOBS at 3 held the derivative's whole run at 21,651 MiB at most
-# in a memory group of 24,101 MiB (run r33); at 4 jobs release 1.1's reached
-# 23,631 MiB, and at 8 jobs it filled the group.
+# At 3 jobs the derivative's whole run held 21,651 MiB at most in the
+# first 6,437 s of its run in a memory group of 24,101 MiB (run r33); at 4
+# jobs release 1.1's reached 23,631 MiB, and at 8 jobs it filled the group.
 SIGNOFF_JOBS ?= 8
 WHOLE_RUN_JOBS ?= 3
 

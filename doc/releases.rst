@@ -45,8 +45,8 @@ fa33ac0 gives SIGNOFF PASS for ``nerja_egs_1ghz`` with 30 checks at
 release 1.2's outline, pins and pin order among them, every check beside it
 passes, and releases 1.0 to 1.2 rebuild byte for byte and pass their whole
 runs. ``make release`` has not been run on this layout, and ``make signoff``
-of commit 0384042, whose lanes no longer reach one layout stage side by
-side, has been run without its whole runs, on the same routed layouts.
+of the current commit, whose steps run within a memory bound for a machine
+of 24 GB, has not run to its end (run r33).
 
 Changes
 ~~~~~~~
@@ -73,7 +73,7 @@ Changes
 Open
 ~~~~
 
-- ``make signoff`` of commit 0384042 has not run to its end (above).
+- ``make signoff`` of the current commit has not run to its end (above).
 - Mutants 5, 16, 19, 21 and 95 of the grade's draw survive the bench (26 of
   30, 19 of 20 in control logic). ``make formal_enq`` catches 19 and ``make
   formal_group_state`` catches 95. The others are release 1.2's 5, 17 and 21,

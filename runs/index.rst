@@ -379,3 +379,13 @@ the RTL and flow that the run used.
      -
      -
      - r32_signoff_lanes
+   * - r33 make signoff within a memory bound, whole runs measured at 8, 4 and 3 jobs
+     - ed237f6 to 0437f04
+     - the first three groups of make signoff, and the whole runs of releases 1.0 and 1.1 and of the derivative, in a memory group of 24,101 MiB
+     - (same layouts)
+     -
+     -
+     -
+     -
+     -
+     - r33_memory_bound

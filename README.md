@@ -25,9 +25,9 @@ second calendar copy in the east arm. Release 1.2's picture is
 **Release 2.1, the 1 GHz grade with three RTL mends, passes every check of
 one whole `make signoff` of all five levels (run r32, commit `1fd84f6`, 82 of
 82 steps, SIGNOFF PASS at every level) but is not yet released**: `make
-release` has not been run on its layout, and the mended `make signoff` of
-commit `0384042` has been run without its five whole runs (below, and
-`signoff/pending`). It is
+release` has not been run on its layout, and `make signoff` of the current
+commit, whose steps run within a memory bound, has not run to its end
+(below, and `signoff/pending`). It is
 release 2.0 with the mends of `grade/verdict_reset.patch` (commit `3cdfa35`)
 for three faults of the RTL of releases 1.0 to 2.0: a grant's verdict dropped
 when its flow is disabled under traffic, the due-grant floor taken for a due
@@ -45,17 +45,18 @@ Closed for release 2.1:
 - The command's whole run of `nerja_egs_1ghz` and every check beside it, inside one `make signoff` that passed all 82 steps at every level (r32).
 - H2: with the workload's cells at twice their power the grade's own drop is 1.90% on `VDD` and 1.79% on `VSS`, within release 1.2's shares of 1.96% and 2.23%.
 - H4: the mean `clk` insertion is within 10 ps of release 1.2's at SS, TT and FF by the clock report (+2.3, +5.1 and +7.4 ps) and by the hand-off views (+4.1, +6.8 and +8.9 ps).
-- Releases 1.0 to 1.2 rebuild byte for byte at commits `1fd84f6` and `0384042` (the start checks and release 1.2's DEF check on clean clones, r32), and their whole runs pass again at `1fd84f6` (r32).
+- Releases 1.0 to 1.2 rebuild byte for byte at commits `1fd84f6`, `0384042` (r32) and `8ea7605` (r33), by the start checks and release 1.2's DEF check on clean clones, and their whole runs pass again at `1fd84f6` (r32).
 - No two lanes of a group in `make signoff` reach the same layout stage, and each make writes a stage's checksum to a file of its own, so that makes weighing one stage at once see no change where there is none (r32).
+- `make signoff`, `make release` and `make ci` run their steps within a memory bound (`STEPS_MEM_MB`, 21,000 MiB): each step declares its peak in `scripts/step_memory.tsv`, nothing runs beside a level's whole run, and a whole run takes three jobs (`WHOLE_RUN_JOBS`). In a memory group of 24,101 MiB without swap, the builds, views, ECOs and their checks of the first two groups passed within 6,000 MiB, release 1.0's whole run gave SIGNOFF PASS alone at four jobs (18,618 MiB at most), and the derivative's whole run at three jobs held 21,651 MiB at most in the 6,437 s that it ran before it was stopped, its 24 checks so far passing (r33).
 - CI measures coverage and mutants on the grade's and the derivative's sources and proves every placed netlist that it builds equal to its level's sources.
 
 Open for release 2.1:
 
-- `make signoff` of the mended commit `0384042` has not run to its end: on a clean clone, its steps without the five whole runs and the five own drop checks passed, on routed layouts byte for byte those of the full run of `1fd84f6` (r32). The full command takes about three and a half hours on this machine.
+- `make signoff` of the current commit has not run to its end, on a machine of 24 GB or any other. Release 1.0's whole run took 4,087 s at four jobs against 1,851 s at eight (r32); scaled to three jobs, the whole command is estimated at about nine hours here, nearly all of it in the five whole runs one after the other (r33). The last whole `make signoff` to pass all its steps is that of `1fd84f6` (r32), with the lanes side by side and no memory bound.
 - `make release` has not been run on these layouts, so release 2.1 has not been held to the release bars, and no level since release 2.0 is released.
 - Five mutants survive the grade's bench (26 of 30, 19 of 20 in control logic, both over the thresholds). Mutant 19 is caught by `make formal_enq` (its mutant 20, numbered by the draw before the mends) and 95 by `make formal_group_state`. Mutants 5, 16 and 21 are release 1.2's 5, 17 and 21, argued in the testbench document (17 bounded to 14 steps, 21 differing only in a credit one edge earlier).
 - The formal bank check of the mutants runs on the release bank of `rtl/`, not on the mended bank.
-- `.ci/run` with an empty `HOME` on a clean clone of `0384042` passed 25 of 25 steps in about 17 minutes (01:55 to 02:12 UTC, r32), beside the reduced `make signoff` on another clone; it has taken 29 minutes beside a whole sign-off run (r30). Its grade and derivative lanes spend 8 to 10 minutes on their sources' coverage and mutants.
+- `.ci/run` with an empty `HOME` on a clean clone of `0437f04` passed 25 of 25 steps in 26 minutes on 5 processors, beside a whole run on 10 others (r33); its steps held at most 10,742 MiB together. Its grade and derivative lanes spend 13 to 15 minutes there on their sources' coverage and mutants.
 - Releases 1.0 to 1.2 keep the three faults and the latent reset race of r26: their RTL is locked.
 
 **Release 3.0, the sixteen-bank derivative, is in progress and not yet signed
@@ -80,7 +81,7 @@ magenta and the notch-corner logic red; macros blue.
 
 Open for release 3.0:
 
-- `make signoff` of `0384042` has not run to its end (above); that of `1fd84f6` passed at every level (r32).
+- `make signoff` of the current commit has not run to its end (above); that of `1fd84f6` passed at every level (r32).
 - The level has no frozen checks yet, and the die area is not yet a locked goal.
 - Four mutants survive the derivative's bench (26 of 30, 20 of 20 in control logic): 5, 16 and 22 of its draw, the places of release 1.2's 5, 17 and 21, and 29, which holds `verdict_flush` of bank 10 high also when the verdict wins and changes nothing that can be seen since the mends, argued in the testbench document's derivative section. The formal bank check holds the miter's read index to 0 to 11 on the 12-bank release bank.
 - The derivative's hand-off package (`make handoff`) is not yet collected; its views are built by `make d16_views`.
@@ -101,7 +102,7 @@ Open from earlier releases, for every level:
 
 Release 2.1's figures come from run r32 (the grade's layout of commit
 `fa33ac0`, rebuilt byte for byte on clean clones of `1fd84f6` and
-`0384042`): from the command's whole run of `nerja_egs_1ghz` in `make
+`0384042`; no later commit changes a source, constraint or flow script): from the command's whole run of `nerja_egs_1ghz` in `make
 signoff` of `1fd84f6`, or from the named check on the same layout, and equal
 those of r31. Releases 1.0 to 1.2 are the layouts of runs r19, r21 and r24,
 byte for byte (rebuilt again in r32); their whole runs in r32 give the same
@@ -144,7 +145,7 @@ figures as the release run r27 (`make release` on commit `88350b0`) and r24.
 
 The sixteen-bank derivative's figures, from run r32 (the layout of commit
 `fa33ac0`, which clean clones of `1fd84f6` and `0384042` rebuild byte for
-byte): the command's whole run of `nerja_egs_16b` in `make signoff` of
+byte; no later commit changes a source, constraint or flow script): the command's whole run of `nerja_egs_16b` in `make signoff` of
 `1fd84f6`, with the figures that r31 recorded, and the named checks on the
 same routed layout. The trial synthesis and outline are run r28 (commit `af74cfa`).
 
@@ -196,6 +197,29 @@ then runs three lanes side by side, each step logged in `build/steps_ci`:
   and layout.
 
 It ends with a line `ci: N passed, M failed`.
+
+`make ci`, `make signoff` and `make release` run their steps through
+`scripts/run_steps.py`. Steps joined by a comma run one after the other,
+and lanes joined by a plus side by side, as far as memory allows: each step
+declares its peak memory in `scripts/step_memory.tsv`, and a step starts only
+when the declared memory of the running steps and its own fit in
+`STEPS_MEM_MB` (21,000 MiB). Each step's line gives its measured peak (the
+resident memory of its processes, sampled every 2 s) beside its declared
+figure, and each group's last line its peaks.
+
+**Memory.** `make signoff` and `make release` are sized for a machine of
+24 GB without swap; neither has yet run to its end within that bound (see
+Status). A level's whole `signoff run` is declared at 22,000 MiB and
+runs alone, at three jobs (`WHOLE_RUN_JOBS`): the command's own process
+holds up to about 14 GB, the derivative's routing check about 11 GB, and each
+further job a timing session or simulator build of up to about 2.7 GB. In a
+memory group of 24,101 MiB, the derivative's whole run held 21,651 MiB at
+most at three jobs in the 6,437 s that it ran, and release 1.1's 23,631 MiB
+at four (r33). `make ci`
+holds about 11 GB. On a machine of 48 GB, `WHOLE_RUN_JOBS=8` shortens each
+whole run (release 1.0's took 1,851 s at eight jobs in r32, 4,087 s at four
+in r33); as long as `STEPS_MEM_MB` stays below the whole runs' declared
+figure, they still run alone.
 
 | Target | What it does |
 |---|---|
